@@ -18,6 +18,7 @@ set branch_buffer   BUFx16f_ASAP7_75t_L
 set leaf_sinks      24
 set receive_gate    ICGx5_ASAP7_75t_L
 set gate_leaf_sinks 40
+set gate_leaf       BUFx16f_ASAP7_75t_SL
 set tree_fanout     6
 set capture_fanout  3
 set macro_lead      30.0
@@ -72,15 +73,16 @@ proc split_sinks {sinks limit} {
 
 # Moves the sinks onto leaf buffers, one per cluster, placed at the cluster's
 # centre. The buffer inputs are left open and returned.
-proc hang_sinks {iterms limit name} {
+proc hang_sinks {iterms limit name {master ""}} {
     global block buffer
+    if {$master eq ""} { set master $buffer }
     set sinks [lmap iterm $iterms {concat [list $iterm] [iterm_xy $iterm]}]
     set inputs {}
     set index 0
     foreach cluster [split_sinks $sinks $limit] {
         set x [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 1}]] / double([llength $cluster]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap sink $cluster {lindex $sink 2}]] / double([llength $cluster]))}]
-        set inst [odb::dbInst_create $block $buffer ${name}_$index]
+        set inst [odb::dbInst_create $block $master ${name}_$index]
         set net  [odb::dbNet_create $block ${name}_${index}_clock]
         $net setSigType CLOCK
         foreach sink $cluster {
@@ -89,7 +91,7 @@ proc hang_sinks {iterms limit name} {
             $iterm connect $net
         }
         [$inst findITerm Y] connect $net
-        $inst setLocation [expr {$x - [$buffer getWidth] / 2}] [expr {$y - [$buffer getHeight] / 2}]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         $inst setPlacementStatus PLACED
         lappend inputs [$inst findITerm A]
         incr index
@@ -122,8 +124,8 @@ proc instance_of {iterm} {
 
 # Leaves, then upper levels of at most fanout loads, until the top level
 # fits under one driver. Returns the top-level inputs, left open.
-proc hang_tree {iterms name leaf_limit fanout} {
-    set tops [hang_sinks $iterms $leaf_limit ${name}_leaf]
+proc hang_tree {iterms name leaf_limit fanout {leaf_master ""}} {
+    set tops [hang_sinks $iterms $leaf_limit ${name}_leaf $leaf_master]
     set level 1
     while {[llength $tops] > $fanout} {
         set tops [hang_sinks $tops $fanout ${name}_level_$level]
@@ -206,10 +208,12 @@ proc pin_mean {pins} {
 # ------------------------------------------------------------------------------
 # Each module's tree is local. The FIFO storage hangs on its clock gates,
 # which sit on a buffer of their own at the pin. Each gate is sized up and
-# drives its leaves directly, 40 flops to a leaf, and still takes about
-# 90 ps at SS. The capture, pointer and reset flops hang below a root buffer
-# beside it on a three-level tree, which puts them within 80 ps of the
-# storage flops. With one level below the root the two were 129 ps apart.
+# drives its leaves directly, 40 flops to a leaf. With BUFx12 leaves this
+# took about 90 ps at SS and left a clock pin slew of 63 ps at TT, where
+# sign-off allows 60 ps on this kit, so the leaves are BUFx16f in SLVT.
+# The capture, pointer and reset flops hang below a root buffer beside it on
+# a three-level tree, which puts them within 80 ps of the storage flops.
+# With one level below the root the two were 129 ps apart.
 set open_tops   {}
 set open_gates  {}
 set gate_master [$db findMaster $receive_gate]
@@ -233,7 +237,8 @@ foreach module {a b} {
     foreach gate $gates {
         set gated [[[$gate getInst] findITerm GCLK] getNet]
         [$gate getInst] swapMaster $gate_master
-        foreach iterm [hang_tree [sink_inputs $gated] [instance_of $gate]_clock $gate_leaf_sinks $tree_fanout] {
+        foreach iterm [hang_tree [sink_inputs $gated] [instance_of $gate]_clock $gate_leaf_sinks $tree_fanout \
+                           [$db findMaster $gate_leaf]] {
             $iterm connect $gated
         }
         $gate disconnect
@@ -294,6 +299,65 @@ unset_dont_use [get_lib_cells [concat $core_root $core_buffers]]
 clock_tree_synthesis -root_buf $core_root -buf_list $core_buffers -sink_clustering_enable \
     -dont_use_dummy_load {*}$tree_options
 unset_dont_use $slvt
+
+# The tree builder leaves a few registers on an upper level of a gated tree,
+# one buffer ahead of their neighbours. After routing one such register
+# (u_banks.u_bank_6.read_data[57]) was clocked at 221 ps at SS, while every
+# other register came at 240 ps or later, and alone it set the skew. Each
+# register found on a net that also drives buffers moves to the nearest leaf
+# net below that net, so it keeps its clock gate.
+proc leaf_nets {net} {
+    set leaves {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach upper $frontier {
+            foreach iterm [sink_inputs $upper] {
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                set lower [[$inst findITerm Y] getNet]
+                if {[llength [lmap load [sink_inputs $lower] {expr {[string match BUF* [[[$load getInst] getMaster] getName]] ? $load : [continue]}}]]} {
+                    lappend next $lower
+                } else {
+                    lappend leaves $lower
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $leaves
+}
+
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [sink_inputs $net]
+    set buffered [lmap iterm $loads {expr {[string match BUF* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+    if {![llength $buffered]} continue
+    set registers [lmap iterm $loads {expr {[$iterm getMTerm] eq [[[$iterm getInst] getMaster] findMTerm CLK]
+                                            && ![string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+    if {![llength $registers]} continue
+    set leaves [leaf_nets $net]
+    foreach iterm $registers {
+        lassign [iterm_xy $iterm] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign [iterm_xy [$leaf getFirstOutput]] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best   $distance
+                set target $leaf
+            }
+        }
+        if {$best eq ""} continue
+        $iterm disconnect
+        $iterm connect $target
+        puts [format "register %s moved from %s to leaf %s, %.1f um away" [instance_of $iterm] [$net getName] \
+                  [$target getName] [expr {$best / double($dbu)}]]
+        incr moved
+    }
+}
+puts "registers moved to a leaf: $moved"
 
 dict for {net tops} $open_tops {
     add_root $net $tops [$net getName]_root

@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] open.tcl]
 set layer_adjustment    {M2 0.50 M3 0.40 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 set eco_route_attempts  3
 set route_threads       14
-set route_iterations    2
+set route_iterations    10
 
 set ::clock_tree_built 1
 open_stage route
@@ -21,6 +21,10 @@ set block [ord::get_db_block]
 foreach corner {ss ff} {
     read_spef -corner $corner $build/route.spef
 }
+
+# As at the tree stage, scan enable and scan mode are free, so that shift
+# paths are repaired with the functional ones.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # With both corners in one session the forwarded clocks mix their latencies,
 # so the transmit outputs would be repaired against figures that no one-corner

@@ -34,8 +34,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $top_pitch -offset [expr {$top_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_width -pitch $top_pitch -offset [expr {$top_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $supply_width -spacing $supply_width -pitch $supply_pitch -offset [expr {$supply_pitch / 4}]
+add_pdn_stripe -grid core -layer M9 -width $supply_width -spacing $supply_width -pitch $supply_pitch -offset [expr {$supply_pitch / 4}]
 
 # The default via arrays above M6 break the deck's V6 spacing and the GDS
 # check on V8, so those connections get a wider cut pitch.
@@ -51,11 +51,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ------------------------------------------------------------------------------
 # The register files have their supply pins as M4 bars across the whole macro,
 # so M5 straps at a finer pitch cross each one and meet the core M6 straps.
+# The macros draw most of the block's power, and fed from the core M7 straps
+# alone their thin M6 straps dropped 12 mV over 4 um beside each macro. One
+# M7 strap of each net over every macro takes the current straight down from
+# the M8 straps above it.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
     -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap -offset 1.0
+set macro_width [expr {[[[ord::get_db] findMaster fakeregfile_64x64] getWidth] / double([$block getDbUnitsPerMicron])}]
+add_pdn_stripe -grid banks -layer M7 -width $macro_top_width -spacing 0.544 -pitch $macro_width -offset 3.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen
 

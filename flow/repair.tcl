@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 open_stage tree
 set_wire_rc -clock -layer M5
 
+# Scan enable and scan mode are left free, as at placement, so that hold
+# repair sees the shift paths through the scan muxes as well. Held low, they
+# hid 648 endpoints that failed hold in shift at FF by up to 17.4 ps.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
@@ -81,6 +86,38 @@ foreach module {a b} {
     }
 }
 puts "launch flops made x2: $stronger"
+
+# The scan wire from a launch flop to the next element of its chain can run
+# far. On QN it made bit 52 of module B the slowest output, 98 ps from clock
+# to QN at SS with 8.8 fF, and 48 ps outside the window after routing. Each
+# launch flop's scan load gets a buffer beside the flop, so QN drives only
+# its output path and that buffer.
+set scan_master [$db findMaster [lindex $buffer_cell 0]]
+set isolated 0
+foreach module {a b} {
+    foreach inst [[$block findRegion port_tx_$module] getRegionInsts] {
+        set qn [$inst findITerm QN]
+        if {$qn eq "NULL" || [$qn getNet] eq "NULL"} continue
+        set scan_loads [lmap iterm [[$qn getNet] getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            expr {$pin eq "SI" || ($pin eq "B1" && [string match scan_mux_* [[$iterm getInst] getName]]) ? $iterm : [continue]}
+        }]
+        if {![llength $scan_loads]} continue
+        set name [string map {. _ \\ {} [ _ ] _ $ _} [$inst getName]]_scan
+        set buffer [odb::dbInst_create $block $scan_master $name]
+        set net    [odb::dbNet_create $block ${name}_out]
+        foreach iterm $scan_loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm [lindex $buffer_cell 1]] connect [$qn getNet]
+        [$buffer findITerm [lindex $buffer_cell 2]] connect $net
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        incr isolated
+    }
+}
+puts "launch flops with their scan load buffered: $isolated"
 connect_supplies
 detailed_placement
 estimate_parasitics -placement

@@ -15,11 +15,12 @@ set layer_adjustment    {M2 0.50 M3 0.40 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 set antenna_iterations  5
 
 # Detailed routing runs on more threads than the other stages, pinned, since
-# it is most of the flow's time. At 8 threads the first two iterations of the
-# full design took 37 and 47 minutes and left 1,868 violations, so the
-# iterations are bounded and what remains is reported as DRC.
+# it is most of the flow's time. At 14 threads four iterations took 75 minutes
+# and left 15,865, 1,793, 1,181 and then 34 violations. Later iterations
+# work only around the markers left, so the route may run to eleven, and
+# stops earlier once clean. What remains is reported as DRC.
 set route_threads       14
-set route_iterations    3
+set route_iterations    10
 
 # ------------------------------------------------------------------------------
 # Timing at one corner

@@ -106,7 +106,9 @@ set rail_pitch      0.54
 set strap_pitch     5.4
 set macro_strap     2.16
 set top_pitch       21.6
-set top_width       1.6
+set supply_pitch    10.8
+set supply_width    1.6
+set macro_top_width 0.544
 
 # ------------------------------------------------------------------------------
 # Placement and routing

@@ -26,8 +26,11 @@ step() {
 
 # The sign-off command passes only on SIGNOFF PASS. SIGNOFF OPEN, where every
 # failure stands in signoff/pending, is reported as a failed step here too.
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, to be
+# committed after a change that moves them.
 signoff_whole() {
-  signoff run signoff/lanner_d2d.toml --out build/signoff/lanner_d2d -j "${SIGNOFF_JOBS:-8}"
+  signoff run signoff/lanner_d2d.toml --out build/signoff/lanner_d2d -j "${SIGNOFF_JOBS:-8}" \
+    ${SIGNOFF_RECORD:+--record}
   tail -1 "$out/signoff.log" | grep -q "^SIGNOFF PASS"
 }
 
