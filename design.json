@@ -77,6 +77,7 @@
     "files": [
       "tb/d2d_pkg.sv",
       "tb/far_die.sv",
+      "tb/tx_edge_monitor.sv",
       "tb/lanner_d2d_tb.sv"
     ],
     "inc": [],

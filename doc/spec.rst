@@ -405,11 +405,17 @@ of 40 ps, because the flops spread over about 70 ps and the skew with the
 macro pins must stay within 80 ps. The channels keep room for one hold
 buffer per macro input.
 
+Registers that the tree builder leaves on an upper level of a gated tree are
+moved to the nearest leaf below it, since they arrive one buffer ahead of
+their neighbours and widen the skew.
+
 Each ``rx_fclk`` tree is local to its module. The FIFO storage hangs behind
 its clock gates, which sit on a buffer of their own at the pin, and each
-gate drives its leaves directly. A gate takes about 90 ps at SS, so the
-capture, pointer and reset flops hang on three levels below a root buffer
-beside it, and the two groups stay within the 80 ps skew. The lane inputs
+gate drives its leaves of 40 flops directly. The leaves are BUFx16f in SLVT,
+which keeps the clock pin slew under 60 ps at TT. The gate and its leaf put
+the storage flops late, so the capture, pointer and reset flops hang on
+three levels below a root buffer beside it, and the two groups stay within
+the 80 ps skew. The lane inputs
 have no matched delay. With the capture insertion at about 120 ps at SS, the
 pin-to-flop data delay minus the insertion lies near -90 ps, inside the
 +/-150 ps window, and delay cells on 322 inputs would serve no target.
@@ -439,13 +445,31 @@ M3       vertical     signals
 M4       horizontal   signals, macro signal and supply pins
 M5       vertical     supply straps (crossing the macros), signals
 M6       horizontal   supply straps, signals
-M7       vertical     signals, top signal layer
+M7       vertical     supply straps, signals, top signal layer
 M8       horizontal   supply straps only
 M9       vertical     supply straps only, the block's supply pins
 =======  ===========  ==============================================================
 
-The M5 straps cross each macro to reach its M4 supply stripes. No strap
-enters the notch.
+The supply straps are listed below. Each pitch is that between two straps of
+one net.
+
+=======  ==========  ==========  ==============================================
+Layer    Width (um)  Pitch (um)  Placement
+=======  ==========  ==========  ==============================================
+M1, M2   0.018       0.54        rails along the rows
+M5       0.12        5.4         core, cut over the macros
+M5       0.12        2.16        over each macro, to its M4 supply stripes
+M6       0.288       5.4         core and macros
+M7       0.544       21.6        core, cut over the macros
+M7       0.544       one each    over each macro
+M8       1.6         10.8        core
+M9       1.6         10.8        core, the block's supply pins
+=======  ==========  ==========  ==============================================
+
+The register files draw most of the block's power, so each macro has its
+own M7 strap of each net, fed from the M8 straps above it. Without them the
+macro current ran sideways through the M6 straps to the nearest core M7
+strap. No strap enters the notch.
 
 8. Scan
 =======
@@ -650,6 +674,15 @@ of the clock, hence the aim of about 10 ps. OCV of 5% on the paths that the
 data and the clock do not share (about 270 ps each at SS) takes about 13 ps
 from each side, so the 161 outputs of a module must lie within about 35 ps
 of each other.
+
+The same-edge check is set by a multicycle of 0 for setup and -1 for hold
+on the transmit outputs. It rests on two facts that the testbench asserts
+in every run (``tx_edge_monitor``, one instance per module): the forwarded
+clock rises once in every high phase of ``tx_clk`` and falls once in every
+low phase, through every reset and module enable, and valid and data change
+only in the time step of a rising ``tx_clk`` edge. Two planted faults, data
+launched on the falling edge and a forwarded clock stopped by the module's
+PHY reset, each fail that check.
 
 The forwarded clock delay is matched to the launch flop's clock-to-output
 (SDFHx1, 67 ps at SS and 36 ps at FF). A clock gate in its place (ICGx1, 24

@@ -413,7 +413,6 @@ module lanner_d2d_tb;
   // ==========================================================================
 
   int  tx_cycle = 0;
-  int  fclk_edges [2] = '{0, 0};
   int  tx_release_cycle [2] = '{0, 0};
   bit  tx_wait_first [2] = '{0, 0};
   bit  tx_in_reset [2] = {1'b1, 1};
@@ -424,18 +423,26 @@ module lanner_d2d_tb;
   always @(posedge tx_clk)
     tx_cycle++;
 
-  always @(posedge tx_fclk_a)
-    fclk_edges[0]++;
+  // Same-edge launch of the transmit pins
+  tx_edge_monitor #(.NAME("a")) tx_edges_a (
+    .tx_clk         (tx_clk),
+    .tx_fclk        (tx_fclk_a),
+    .tx_valid       (tx_a_valid),
+    .tx_data        (tx_a_data),
+    .module_rst_n   (core_rst_n & phy_a_rst_n),
+    .module_enabled (control[0]),
+    .checks_on      (checks_on)
+  );
 
-  always @(posedge tx_fclk_b)
-    fclk_edges[1]++;
-
-  // The forwarded clocks run through every reset.
-  always @(negedge tx_clk)
-    if (checks_on)
-      for (int m = 0; m < 2; m++)
-        if (fclk_edges[m] < tx_cycle - 1 || fclk_edges[m] > tx_cycle + 1)
-          fail($sformatf("tx_fclk_%s stopped or runs apart from tx_clk", m == 0 ? "a" : "b"));
+  tx_edge_monitor #(.NAME("b")) tx_edges_b (
+    .tx_clk         (tx_clk),
+    .tx_fclk        (tx_fclk_b),
+    .tx_valid       (tx_b_valid),
+    .tx_data        (tx_b_data),
+    .module_rst_n   (core_rst_n & phy_b_rst_n),
+    .module_enabled (control[1]),
+    .checks_on      (checks_on)
+  );
 
   always @(negedge tx_fclk_a)
     tx_sample(0, tx_a_valid, tx_a_data);
@@ -2270,6 +2277,8 @@ module lanner_d2d_tb;
              dut_accepted, far.total_released, far.total_accepted, dut_released);
     $display("summary: %0d faults injected, far die restarts %0d, lost in link resets %0d and %0d",
              faults_injected, far.total_restarts, dut_to_far.lost, far_to_dut.lost);
+    tx_edges_a.report();
+    tx_edges_b.report();
     pass();
   end
 
