@@ -15,6 +15,13 @@ set eco_route_attempts  3
 set route_threads       14
 set route_iterations    10
 
+# The routed parasitics are extracted with the rules that sign-off uses, and
+# the first pass read the same worst hold at FF here as sign-off did
+# (-12.2 ps). The flow's 10 ps margin made hold repair on the routed
+# database insert about 5,300 buffers and reroute 10,000 nets, so the ECO
+# keeps 4 ps.
+set eco_hold_margin     4
+
 set ::clock_tree_built 1
 open_stage route
 set block [ord::get_db_block]
@@ -101,7 +108,7 @@ if {[dict get $before setup_ss] < 0 || [dict get $before setup_ff] < 0} {
     repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -max_passes $repair_passes
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # ------------------------------------------------------------------------------
 # Legal placement of the new and changed cells
