@@ -165,6 +165,14 @@ proc destroy_wire {net} {
 dict for {name net} $dirty { destroy_wire $net }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# Routed only on the changed nets, the detailed route stopped on DRT-1231 at
+# pins of untouched registers, one at a time, and each restart cost a first
+# iteration as long as that of the whole route. Every signal net is routed
+# again from its guides instead, so that all pin access is computed afresh.
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { destroy_wire $net }
+}
+
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------

@@ -34,8 +34,13 @@ signoff_whole() {
   tail -1 "$out/signoff.log" | grep -q "^SIGNOFF PASS"
 }
 
-# Flow to GDS, and the hand-off views
+# Flow to GDS, and the hand-off views. Every later step would start the
+# failed stage again through make, so a failed flow ends the run.
 step flow        make gds THREADS=8
+if [ $failed -gt 0 ]; then
+  echo "0 passed, 1 failed: the flow stopped, later steps not run"
+  exit 1
+fi
 step views       make views
 
 # The command, then the project's own checks of the final layout
