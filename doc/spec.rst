@@ -706,15 +706,16 @@ module's ``rx_fclk`` tree. The early macro branch uses part of the
 =====================================  ================  ==========
 Item                                   Arrival (ps)      Measured
 =====================================  ================  ==========
-flops, spread about their mean         -35 to +35        -49 to +38
-macro clock pins, early branch         -40 to -20        -32 to +10
-skew, all ``core_clk`` sinks           75 of 80          86.6
-insertion, each clock                  350 at most       307.7
+flops, spread about their mean         -35 to +35        -30 to +38
+macro clock pins, early branch         -40 to -20        -36 to +8
+skew, all ``core_clk`` sinks           75 of 80          74.5
+insertion, each clock                  350 at most       310.8
 =====================================  ================  ==========
 
-The measured column comes from the routed design at SS (runs/route_first.rst).
-The flops alone spread over 86.6 ps, so the skew miss lies in the register
-tree and not in the macro branch, whose mean runs 20.2 ps ahead.
+The measured column comes from the routed design at SS, before its ECO
+(runs/route_second.rst). The macro branch's mean runs 20.3 ps ahead of the
+flops' mean. The ``rx_fclk_a`` and ``rx_fclk_b`` trees measured 74.6 and
+59.4 ps of skew there.
 
 With the branch 30 ps early, the launching flop's clock-to-output and wire
 must cover 33 ps at a macro input (55 ps derated hold plus 8 ps uncertainty,
@@ -739,14 +740,26 @@ Item                                       Value
 ten 128x64 macros, 1.5 mW each             15.0 mW
 ten 64x64 macros, 1.0 mW each              10.0 mW
 macro current at 0.63 V                    39.7 mA
-cell power                                 pending (workload activity)
 budget, each rail                          18.9 mV
-worst drop, VDD                            40.9 mV (5.84%), missed
-worst drop, VSS                            40.5 mV (5.79%), missed
 =========================================  ===========================
 
-The receive row draws 24 mA of the macro current in a strip 34 um tall, so
-the M5 straps over it carry the largest share.
+Sign-off adds these figures to each macro's own Liberty power and solves
+the grid at the typical corner (0.7 V). The kit's register file views
+charge every clock edge on both clock pins, so each macro counts 6.9 to
+7.4 mW there, and the macros draw 142 mW of the block's 169 mW in the
+workload. Each macro therefore has its own M7 straps (section 7.7). The
+results are listed below.
+
+=========================================  ===========================
+Result (routed design, before its ECO)     Value
+=========================================  ===========================
+block power, workload                      168.7 mW
+worst drop, VDD                            10.5 mV (1.50%)
+worst drop, VSS                            10.5 mV (1.50%)
+=========================================  ===========================
+
+The figures come from runs/route_second.rst. The first grid, with M8 and M9
+at 21.6 um and no M7 over the macros, dropped 5.84% (runs/ir_grid.rst).
 
 9.7 Threshold voltage mix
 -------------------------
@@ -754,5 +767,5 @@ the M5 straps over it carry the largest share.
 LVT is the primary flavour. SLVT is used only where timing repair needs it,
 at most 32% of cells, which is about 14,000 of the estimated 44,000. The
 project's own script measures the share on the placed design, and the
-measured share is 2.5% of the logic cells of the routed design (1,410 of
-57,083, runs/route_first.rst).
+measured share is 2.5% of the logic cells of the routed design (1,465 of
+57,762, runs/route_second.rst).

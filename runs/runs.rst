@@ -32,6 +32,8 @@ tree_planned           ba9f5d5d2866  clock tree,     +1.1     0         +1.8    
                                      repaired
 route_first            ba9f5d5d2866  GDS, sign-off   -35.2    -868.7    -12.2   0         34     9197    57,083
                                      (ECO stopped)
+route_second           ba9f5d5d2866  route, ECO      -31.6    -1105.9   -12.5   0         0      9252    57,762
+                                     (DRT-1231)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -66,11 +68,16 @@ a review or a failing test, and CI runs coverage.
   placed trial database.
 - ``route_first.rst``: the first pass through routing, GDS and the whole
   sign-off run, with the project's own checks on the final database.
+- ``ir_grid.rst``: the drop at the macros and the grid that fixed it.
+- ``route_second.rst``: ``make signoff`` from a clean checkout with the new
+  grid, trees and repair, the ECO route's DRT-1231, and sign-off of the
+  routed database.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
-``make picture``, and ``final.png`` from the ``route_first`` run by ``make
-picture-final``. From ``tree_planned`` on, slack comes from extracted or
-estimated parasitics with propagated clocks, and the ``route_first`` row
-gives the routed database's setup at SS and hold at FF. Its cells are the
-logic cells of the final netlist, and its area that of the standard cells
-before fill.
+``make picture``, and ``final.png`` from the ``route_second`` run by ``make
+picture-final``, on the final database built from the routed one. From
+``tree_planned`` on, slack comes from extracted or estimated parasitics with
+propagated clocks. The ``route_first`` and ``route_second`` rows give the
+routed database's setup at SS and hold at FF, before any ECO, their cells
+are the logic cells of the final netlist, and their area that of the
+standard cells before fill.

@@ -13,65 +13,72 @@ driven by make.
 The final layout above (supply nets hidden) is the L-shaped core with the PHY's notch at the
 south-east corner: transmit banks at the west, receive banks in one row
 across the north half, mesh ports on the north edge and both PHY modules on
-the south edge west of the notch.
+the south edge west of the notch. It is the routed database of the second
+full pass, made final without its ECO.
 
 ## Status
 
-**Not signed off.** The full design has been taken through every stage to
-GDS once (runs/route_first.rst): planned clock trees, repair, global and
-detailed routing, fill, GDS and the hand-off views. The whole sign-off run
-on that layout ends SIGNOFF FAIL, and each miss is listed in
+**Not signed off.** `make signoff` was started on a clean clone and ran
+from synthesis through detailed routing, which now ends with no violation.
+Its ECO stage then stopped on DRT-1231 (a register pin without access after
+the ECO's placement), so that run produced no final database or verdict
+(runs/route_second.rst). The routed database, made final without the ECO,
+was judged by `signoff run --only grid,routing,power,ir,lvs,clocks,slack`:
+routing, LVS, IR drop and the clock checks are clean there, and slack fails
+on setup, hold and the transmit window. Each miss is listed in
 `signoff/pending` with its figure. RTL is frozen at commit `bd0593a` (RTL
-hash ba9f5d5d2866); the flow figures below come from the flow of commit
-`2736ad7` on that RTL, the bench figures from the bench of this commit.
-The bench catches 27 of the 30 drawn mutants (bar 26) and passes the
-control draw (runs/mutants.rst). `make ci` passed (8 of 8) in 25 minutes on a
-clean clone of commit `e334899`, while the whole sign-off run shared the
-machine; coverage, added at RTL freeze, takes the sign-off front end from
-about 5 to 8 minutes.
+hash ba9f5d5d2866). The flow figures below come from the flow of commit
+`802bffb` on that RTL (runs/route_second.rst), the bench figures from the
+bench of this commit. The bench catches 27 of the 30 drawn mutants (bar 26)
+and passes the control draw (runs/mutants.rst). `make ci` passed (8 of 8)
+in 29 minutes on a clean clone of commit `cf326ae`, while the flow ran on
+the same machine.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Transmit rate | 2.5 link cycles per store or less | 2.500 | bench `+test=workload` |
 | Receive rate | 2.5 link cycles per store or less | 2.499 | bench `+test=workload` |
 | Release latency | 11.353 ns or less | 10.41 ns (worst of 400) | bench `+test=latency` |
-| Setup, all modes, SS | met | core_clk -35.2 ps (215 endpoints, register file inputs); transmit window -48.3 ps | sign-off `slack`, route_first |
-| Hold, all modes, SS and FF | met | func FF -12.2 ps (585 endpoints, receive FIFO writes); shift FF -17.4 ps | sign-off `slack`, route_first |
-| Transmit outputs against forwarded clock | +/-50 ps | +42.2 ps worst at SS, -20.7 ps at FF | doc/lane_offsets.rst |
-| Receive per-lane offset | +/-150 ps | -120.8 ps worst at SS, -75.2 ps at FF | doc/lane_offsets.rst |
-| Clock insertion | 350 ps | core_clk 307.7 ps at SS; others under 210 ps | `make clock-check`, route_first |
-| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 86.6 ps, rx_fclk_a 87.2 ps, rx_fclk_b 65.8 ps at SS | same |
-| Utilization over the L-shaped core | 53% at start | 53.0% at floorplan, 63.6% routed | runs/tree_planned.rst |
-| Placed cells | about 50,000 | 57,083 logic cells routed (46,244 placed before the tree, 42,186 at synthesis) | `make slvt-share`, route_first |
+| Setup, all modes, SS | met | core_clk -31.6 ps (121 endpoints, register file inputs) before the ECO; transmit window -31.6 ps | sign-off `slack`, route_second |
+| Hold, all modes, SS and FF | met | func and shift FF -12.5 ps (376 endpoints, receive FIFO writes) before the ECO | sign-off `slack`, route_second |
+| Transmit outputs against forwarded clock | +/-50 ps | +24.5 ps worst at SS, -16.7 ps at FF | doc/lane_offsets.rst |
+| Receive per-lane offset | +/-150 ps | -119.7 ps worst at SS, -74.6 ps at FF | doc/lane_offsets.rst |
+| Clock insertion | 350 ps | core_clk 310.8 ps at SS; others under 200 ps | `make own-checks`, route_second |
+| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 74.5 ps, rx_fclk_a 74.6 ps, rx_fclk_b 59.4 ps at SS | same |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | met | sign-off `clocks`, route_second |
+| Utilization over the L-shaped core | 53% at start | 53.0% at floorplan, 63.8% routed | runs/tree_planned.rst, route_second |
+| Placed cells | about 50,000 | 57,762 logic cells routed (55,334 after the tree and repair, 42,186 at synthesis) | `make own-checks`, route_second |
 | SLVT share | 32% or less | 2.5% | same |
-| Global route overflow | none | 0 | route_first |
-| DRC after detailed route | none | 34 (routing bounded to four iterations) | route_first |
-| Static IR drop | 3% per rail | VDD 5.84%, VSS 5.79% from the 9 M9 pin shapes of each rail | sign-off `ir`, route_first |
-| Scan | 16 chains, shift through every chain | 16 chains, 12,743 elements, pass on the final netlist | `make scan-shift` |
-| No unknown control output after reset | pass | pass on RTL and on the final netlist | `make x-reset` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, failures by class in runs/route_first.rst | `make signoff` |
+| Global route overflow | none | 0 | route_second |
+| DRC after detailed route | none | 0 (seven iterations); sign-off `routing` clean | route_second |
+| LVS | clean | no short or open | sign-off `lvs`, route_second |
+| Static IR drop | 3% per rail | VDD 1.50%, VSS 1.50% | sign-off `ir`, route_second |
+| Scan | 16 chains, shift through every chain | 16 chains, 12,743 elements, pass on the final netlist of route_first | `make scan-shift` |
+| No unknown control output after reset | pass | pass on RTL and on the final netlist of route_first | `make x-reset` |
+| Sign-off | SIGNOFF PASS | not reached: `make signoff` stopped at the ECO | `make signoff`, route_second |
 
 ## Closed and open
 
 Closed: the interface and design specifications, the review table, the RTL
 of every unit at full size (`TX_FIFO_DEPTH` 10, `RX_FIFO_DEPTH` 8), the
 self-checking testbench with the far-die reference model (twelve runs, all
-passing), the Murphi models, constraints for the func and shift modes, the
-flow from synthesis to GDS with scan chains and the planned clock trees, the
+passing, with an assertion behind the transmit same-edge exception), the
+Murphi models, constraints for the func and shift modes, the flow from
+synthesis to GDS with scan chains and the planned clock trees, the
 hand-off views (`make views`), the crossing entries of the sign-off
 configuration, and the project's own checks (lane offsets, clock insertion
-and skew, SLVT share, scan shift, X after reset, floorplan).
+and skew, SLVT share, scan shift, X after reset, floorplan). Routing now
+ends clean, and the power grid, clock skew and clock pin slew meet their
+targets on the routed design.
 
-Open, each with its figure in `signoff/pending`: setup on the register file
-inputs and the transmit window, hold on receive FIFO writes and shift paths,
-core_clk and rx_fclk_a skew, the DRC left by the bounded detailed route, and
-the ECO stage, which stopped on this pass (RSZ-0074) so that the final
-database was built from the routed one (`FINAL_FROM=route`). `make signoff`
-from a clean checkout therefore stops at the ECO stage until that is fixed.
-The hold repair of the scan shift paths took 7,053 buffers, which scan
-chains ordered by clock leaf would largely save. The locked limit
-`cells = 100000` is twice the specification's planned size and is listed
-in `signoff/pending` as well.
+Open, each with its figure in `signoff/pending`: the ECO stage's route,
+and with it a whole `make signoff` from a clean checkout; setup on the
+register file inputs and hold on the receive FIFO writes, which the ECO
+repairs in its own session; the transmit window at SS, where the data lags
+its forwarded clock; and `runs/signoff.csv`. The ECO now routes every
+signal net again from its guides, which has not yet run to its end. The
+locked limit `cells = 100000` is twice the specification's planned size and
+is listed in `signoff/pending` as well.
 
 ## Use
 
