@@ -208,7 +208,9 @@ tx_clk insertion, skew (ps)                 117.4, 27.1    75.0, 27.1     350
 SLVT share of logic cells                   2.5%           \-             32%
 ==========================================  =============  =============  =======
 
-The logic cells number 57,762, with 1,465 in SLVT. Against ``route_first``,
+The logic cells number 57,762, with 1,465 in SLVT. Scan shift through all
+16 chains (12,743 elements, 137 s) and the four-state reset check (82 s)
+both pass on the same database. Against ``route_first``,
 core_clk skew fell from 86.6 to 74.5 ps and rx_fclk_a skew from 87.2 to
 74.6 ps at SS, so both now meet 80 ps.
 

@@ -53,8 +53,8 @@ the same machine.
 | DRC after detailed route | none | 0 (seven iterations); sign-off `routing` clean | route_second |
 | LVS | clean | no short or open | sign-off `lvs`, route_second |
 | Static IR drop | 3% per rail | VDD 1.50%, VSS 1.50% | sign-off `ir`, route_second |
-| Scan | 16 chains, shift through every chain | 16 chains, 12,743 elements, pass on the final netlist of route_first | `make scan-shift` |
-| No unknown control output after reset | pass | pass on RTL and on the final netlist of route_first | `make x-reset` |
+| Scan | 16 chains, shift through every chain | 16 chains, 12,743 elements, pass on the final netlist | `make scan-shift`, route_second |
+| No unknown control output after reset | pass | pass on RTL and on the final netlist | `make x-reset`, route_second |
 | Sign-off | SIGNOFF PASS | not reached: `make signoff` stopped at the ECO | `make signoff`, route_second |
 
 ## Closed and open
