@@ -134,23 +134,32 @@ proc hang_tree {iterms name leaf_limit fanout {leaf_master ""}} {
     return $tops
 }
 
-# Buffered nets below a clock net, each with its driver's arrival and place
-proc tree_taps {net} {
-    set taps {}
+# Nets driven by buffers below a clock net, level by level
+proc buffered_nets {net} {
+    set found {}
     set frontier [list $net]
     while {[llength $frontier]} {
         set next {}
-        foreach net $frontier {
-            foreach iterm [sink_inputs $net] {
-                set inst [$iterm getInst]
-                if {[string match BUF* [[$inst getMaster] getName]]} {
-                    set out [$inst findITerm Y]
-                    dict set taps [$out getNet] [list [get_property [get_pins [$inst getName]/Y] arrival_max_rise] {*}[iterm_xy $out]]
-                    lappend next [$out getNet]
+        foreach upper $frontier {
+            foreach iterm [sink_inputs $upper] {
+                if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    lappend next [[[$iterm getInst] findITerm Y] getNet]
                 }
             }
         }
+        lappend found {*}$next
         set frontier $next
+    }
+    return $found
+}
+
+# Buffered nets below a clock net, each with its driver's arrival and place
+proc tree_taps {net} {
+    set taps {}
+    foreach lower [buffered_nets $net] {
+        set out [$lower getFirstOutput]
+        set driver [[$out getInst] getName]
+        dict set taps $lower [list [get_property [get_pins $driver/Y] arrival_max_rise] {*}[iterm_xy $out]]
     }
     return $taps
 }
@@ -307,25 +316,10 @@ unset_dont_use $slvt
 # register found on a net that also drives buffers moves to the nearest leaf
 # net below that net, so it keeps its clock gate.
 proc leaf_nets {net} {
-    set leaves {}
-    set frontier [list $net]
-    while {[llength $frontier]} {
-        set next {}
-        foreach upper $frontier {
-            foreach iterm [sink_inputs $upper] {
-                set inst [$iterm getInst]
-                if {![string match BUF* [[$inst getMaster] getName]]} continue
-                set lower [[$inst findITerm Y] getNet]
-                if {[llength [lmap load [sink_inputs $lower] {expr {[string match BUF* [[[$load getInst] getMaster] getName]] ? $load : [continue]}}]]} {
-                    lappend next $lower
-                } else {
-                    lappend leaves $lower
-                }
-            }
-        }
-        set frontier $next
+    lmap lower [buffered_nets $net] {
+        set buffered [lmap load [sink_inputs $lower] {expr {[string match BUF* [[[$load getInst] getMaster] getName]] ? $load : [continue]}}]
+        expr {[llength $buffered] ? [continue] : $lower}
     }
-    return $leaves
 }
 
 set moved 0

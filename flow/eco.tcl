@@ -8,18 +8,14 @@ source [file join [file dirname [info script]] open.tcl]
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-# The global router's adjustments follow route.tcl, so that the nets routed
-# again see the same capacities as the rest.
-set layer_adjustment    {M2 0.50 M3 0.40 M4 0.25 M5 0.10 M6 0.10 M7 0.10}
 set eco_route_attempts  3
 set route_threads       14
 set route_iterations    10
 
 # The routed parasitics are extracted with the rules that sign-off uses, and
 # the first pass read the same worst hold at FF here as sign-off did
-# (-12.2 ps). The flow's 10 ps margin made hold repair on the routed
-# database insert about 5,300 buffers and reroute 10,000 nets, so the ECO
-# keeps 4 ps.
+# (-12.2 ps). A 10 ps margin made hold repair on the routed database insert
+# about 5,300 buffers and reroute 10,000 nets, so the ECO keeps 4 ps.
 set eco_hold_margin     4
 
 set ::clock_tree_built 1

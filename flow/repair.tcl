@@ -22,7 +22,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set launch_slew     60.0
 
 # Scan shift makes every chain neighbour a hold path, and neighbours by place
-# often sit on different leaves. With the flow's 10 ps margin hold repair
+# often sit on different leaves. With a 10 ps margin hold repair
 # inserted 10,834 buffers and stopped at its buffer limit (RSZ-0060) with
 # 8,512 endpoints found failing, most by a few ps. The tree stage's margin is
 # 5 ps, and the buffer limit is raised to 40% of the cells.

@@ -129,3 +129,42 @@ proc report_stage {stage} {
         error "SLVT share [dict get $summary slvt_share] over $slvt_share_max"
     }
 }
+
+# Timing of a routed stage with one corner loaded. With both corners in one
+# session a generated clock mixes their latencies, so the forwarded clocks
+# are judged this way, in a session of their own for each corner.
+proc report_one_corner {stage corner} {
+    global build reports lib_dir macro_libs corner_tag sdc_file
+    read_db $build/$stage.odb
+    define_corners $corner
+    set tag [dict get $corner_tag $corner]
+    foreach lib [concat [corner_libs $corner {L SL}] $macro_libs \
+                     [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib.gz]] {
+        read_liberty -corner $corner $lib
+    }
+    set ::mode func
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    read_spef -corner $corner $build/$stage.spef
+
+    set out [open $reports/${stage}_$corner.txt w]
+    puts $out [format "%-10s %-6s %10s %12s %10s" clock corner setup_wns setup_tns hold_wns]
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        set failing [find_timing_paths -path_group $clock -path_delay max \
+                         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+        set tns 0.0
+        foreach path $failing { set tns [expr {$tns + [get_property $path slack]}] }
+        set row [list $clock $corner]
+        foreach delay {max min} {
+            set worst [find_timing_paths -path_group $clock -path_delay $delay]
+            lappend row [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "-"}]
+            if {$delay eq "max"} { lappend row [format %.1f $tns] }
+        }
+        puts $out [format "%-10s %-6s %10s %12s %10s" {*}$row]
+    }
+    close $out
+    foreach clock {tx_fclk_a tx_fclk_b} {
+        report_checks -path_group $clock -path_delay min_max -format full -fields {capacitance slew}
+    }
+    puts [read [open $reports/${stage}_$corner.txt]]
+}

@@ -223,7 +223,16 @@ core_clk skew fell from 86.6 to 74.5 ps and rx_fclk_a skew from 87.2 to
   30 ps more delay at SS, which a third trim buffer would give, with the
   FF hold side (own check -16.7 ps) to be watched.
 - ``runs/signoff.csv``, which the whole run with ``--record`` writes.
-- The stage scripts repeat some code: the tree walks of ``tree_taps`` and
-  ``leaf_nets`` in ``clock.tcl``, the one-corner report in ``route.tcl``
-  and ``final.tcl``, and the layer adjustments in ``route.tcl`` and
-  ``eco.tcl``. ``hold_margin`` in ``setup.tcl`` is no longer read.
+
+8. Flow clean-up after the pass
+===============================
+
+After the pass, the one-corner timing report moved from ``route.tcl`` and
+``final.tcl`` into ``report.tcl``, the global routing layer adjustments
+from ``route.tcl`` and ``eco.tcl`` into ``setup.tcl``, the tree walks of
+``clock.tcl`` now share one procedure, and the unused ``hold_margin`` left
+``setup.tcl``. The one-corner sessions of ``route.tcl`` (SS) and
+``final.tcl`` (FF) gave the tables of this pass's databases, and the tree
+stage on the placed database of ``route_first`` gave the same tree figures
+and moved the same two registers as before. Because ``setup.tcl`` changed,
+the next ``make`` runs every stage again from synthesis.
