@@ -125,8 +125,11 @@ flow step.
 The ECO now destroys the wires of every signal net after its incremental
 global route, so that the detailed route starts afresh from the guides, as
 the route stage does, and meets no stale pin access. A trial of it on the
-routed database of this pass had not finished when this record was
-written.
+routed database of this pass repaired as before (34 cells resized, 707
+cells new or changed) and ran two iterations of the full route, 15,399 and
+then 2,171 violations, as the route stage did, with no DRT-1231. It had not
+finished when this record was written, so the ECO's routed result,
+extraction and timing are still to be seen.
 
 5. Sign-off of the routed database
 ==================================

@@ -20,8 +20,8 @@ full pass, made final without its ECO.
 
 **Not signed off.** `make signoff` was started on a clean clone and ran
 from synthesis through detailed routing, which now ends with no violation.
-Its ECO stage then stopped on DRT-1231 (a register pin without access after
-the ECO's placement), so that run produced no final database or verdict
+Its ECO stage then stopped on DRT-1231 (register pins without an access
+point), so that run produced no final database or verdict
 (runs/route_second.rst). The routed database, made final without the ECO,
 was judged by `signoff run --only grid,routing,power,ir,lvs,clocks,slack`:
 routing, LVS, IR drop and the clock checks are clean there, and slack fails
@@ -29,10 +29,12 @@ on setup, hold and the transmit window. Each miss is listed in
 `signoff/pending` with its figure. RTL is frozen at commit `bd0593a` (RTL
 hash ba9f5d5d2866). The flow figures below come from the flow of commit
 `802bffb` on that RTL (runs/route_second.rst), the bench figures from the
-bench of this commit. The bench catches 27 of the 30 drawn mutants (bar 26)
-and passes the control draw (runs/mutants.rst). `make ci` passed (8 of 8)
-in 29 minutes on a clean clone of commit `cf326ae`, while the flow ran on
-the same machine.
+bench of this commit. Later commits make the ECO route every signal net
+again and tidy the flow scripts (sections 4 and 8 of that record), so the
+next `make` rebuilds every stage. The bench catches 27 of the 30 drawn
+mutants (bar 26) and passes the control draw (runs/mutants.rst). `make ci`
+passed (8 of 8) in 29 minutes on a clean clone of commit `ae99245`, while
+an ECO trial ran on the same machine.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
