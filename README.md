@@ -33,7 +33,7 @@ bench of this commit. Later commits make the ECO route every signal net
 again and tidy the flow scripts (sections 4 and 8 of that record), so the
 next `make` rebuilds every stage. The bench catches 27 of the 30 drawn
 mutants (bar 26) and passes the control draw (runs/mutants.rst). `make ci`
-passed (8 of 8) in 29 minutes on a clean clone of commit `ae99245`, while
+passed (8 of 8) in 27 minutes on a clean clone of commit `ae99245`, while
 an ECO trial ran on the same machine.
 
 | Target | Specification | Measured | Run |
