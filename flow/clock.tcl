@@ -16,6 +16,8 @@ set core_buffers    {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set tree_options    {}
 set branch_buffer   BUFx16f_ASAP7_75t_L
 set leaf_sinks      24
+set launch_leaf     BUFx24_ASAP7_75t_SL
+set launch_leaves   2
 set receive_gate    ICGx5_ASAP7_75t_L
 set gate_leaf_sinks 40
 set gate_leaf       BUFx16f_ASAP7_75t_SL
@@ -261,23 +263,39 @@ foreach module {a b} {
 # ------------------------------------------------------------------------------
 # Transmit clock
 # ------------------------------------------------------------------------------
-# One level of leaf buffers over both modules' launch and FIFO read flops. The
-# forwarded clock delay of each module takes its clock from the leaf nearest
-# to it, so it sees the same insertion as the launch flops around it.
+# Each module's launch flops and its forwarded clock delay hang on two leaf
+# buffers below a module buffer of their own, so data and forwarded clock
+# share the path down to that buffer, and down to the leaf for the lanes on
+# the delay's own leaf. With 23 flops a leaf and the delay on the nearest
+# leaf, the two split at the root: the derates on the leaves then took about
+# 11 ps from each side of the transmit window at SS, and the leaves'
+# arrivals spread by up to 16 ps within a module. One leaf for all 162 sinks
+# shared the most, but its clock pin slew reached 69 ps at TT, where
+# sign-off allows 60 ps. The other transmit flops get ordinary leaves.
 set net     [[$block findBTerm tx_clk] getNet]
-set delays  {}
+set launch  {}
 set flops   {}
 foreach iterm [sink_inputs $net] {
-    if {[string match HB* [[[$iterm getInst] getMaster] getName]]} {
-        lappend delays $iterm
+    set name [instance_of $iterm]
+    if {[regexp {^u_port_([ab])\.(tx_launch_|u_fclk_delay\.)} $name -> module]} {
+        dict lappend launch $module $iterm
     } else {
         lappend flops $iterm
     }
 }
 set tx_tops [hang_sinks $flops $leaf_sinks tx_clk_leaf]
-foreach iterm $delays { $iterm disconnect }
+set delays 0
+foreach module {a b} {
+    set sinks [dict get $launch $module]
+    incr delays [llength [lsearch -all -regexp [lmap iterm $sinks {instance_of $iterm}] {u_fclk_delay}]]
+    set leaves [hang_sinks $sinks [expr {([llength $sinks] + $launch_leaves - 1) / $launch_leaves}] \
+                    tx_clk_launch_$module [$db findMaster $launch_leaf]]
+    lappend tx_tops {*}[hang_sinks $leaves [llength $leaves] tx_clk_module_$module]
+}
+if {$delays != 2} { error "found $delays forwarded clock delays on tx_clk, expected 2" }
 dict set open_tops $net $tx_tops
-puts [format "tx_clk: %d flops on %d leaves, %d forwarded clock delays" [llength $flops] [llength $tx_tops] [llength $delays]]
+puts [format "tx_clk: %d flops on %d leaves, launch leaves with %d and %d sinks" [llength $flops] \
+          [expr {[llength $tx_tops] - 2}] [llength [dict get $launch a]] [llength [dict get $launch b]]]
 
 # ------------------------------------------------------------------------------
 # Register file clock pins
@@ -358,22 +376,6 @@ dict for {net tops} $open_tops {
 }
 dict for {net gates} $open_gates {
     add_root $net $gates [$net getName]_gates
-}
-
-# Forwarded clock delays on the nearest transmit leaf
-foreach iterm $delays {
-    lassign [iterm_xy $iterm] x y
-    set best ""
-    foreach top $tx_tops {
-        lassign [iterm_xy $top] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set leaf [[[$top getInst] findITerm Y] getNet]
-        }
-    }
-    $iterm connect $leaf
-    puts [format "forwarded clock delay %s on %s, %.1f um away" [instance_of $iterm] [$leaf getName] [expr {$best / double($dbu)}]]
 }
 
 connect_supplies
