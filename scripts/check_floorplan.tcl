@@ -18,6 +18,33 @@ proc pass {message} {
 proc box_of {shape} {
     list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
 }
+# dbWire's own bounding box comes back as a type that Tcl cannot read, and
+# it would cover the notch for a net that runs around its corner, so each
+# routed segment is decoded and given its own box.
+proc wire_segments {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set last {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {[llength $last]} {
+                lassign $last x0 y0
+                # A segment is a line, so its box is widened by one database
+                # unit to give it an area.
+                lappend segments [list [expr {min($x0, $x) - 1}] [expr {min($y0, $y) - 1}] [expr {max($x0, $x) + 1}] [expr {max($y0, $y) + 1}]]
+            }
+            set last [list $x $y]
+        } elseif {$op != $::odb::dbWireDecoder_VIA && $op != $::odb::dbWireDecoder_TECH_VIA
+                  && $op != $::odb::dbWireDecoder_ITERM && $op != $::odb::dbWireDecoder_BTERM
+                  && $op != $::odb::dbWireDecoder_RULE && $op != $::odb::dbWireDecoder_RECT} {
+            set last {}
+        }
+    }
+    return $segments
+}
+
 proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -112,8 +139,11 @@ proc check_all {} {
     set macros {}
     set cell_area 0.0
     set macro_area 0.0
+    # Filler and decap cells of a final database fill the rows and carry no
+    # logic, so they are left out.
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [expr {[$master getWidth] * double([$master getHeight]) * $um2}]
         if {[$master isBlock]} {
             lappend macros $inst
@@ -148,8 +178,10 @@ proc check_all {} {
             }
         }
         set wire [$net getWire]
-        if {$wire ne "NULL" && [$wire getLength] > 0 && [overlaps [box_of [$wire getBBox]] $notch]} {
-            lappend inside "wire of [$net getName]"
+        if {$wire ne "NULL"} {
+            foreach segment [wire_segments $wire] {
+                if {[overlaps $segment $notch]} { lappend inside "wire of [$net getName]" ; break }
+            }
         }
     }
     foreach bterm [$block getBTerms] {
@@ -429,9 +461,12 @@ proc check_all {} {
                     set inst [$iterm getInst]
                     set master [[$inst getMaster] getName]
                     if {$pin eq "SI" && [string match SDFH* $master]} { set next $inst }
+                    # Hold repair can put buffers between a scan mux and its flop.
                     if {$pin eq "B1" && [string match AO22* $master] && [dict exists $enable_nets [[$inst findITerm B2] getNet]]} {
-                        foreach load [[[$inst findITerm Y] getNet] getITerms] {
-                            if {[[$load getMTerm] getName] eq "D" && [string match DFF* [[[$load getInst] getMaster] getName]]} { set next [$load getInst] }
+                        foreach muxed [through_buffers [[$inst findITerm Y] getNet] 8] {
+                            foreach load [$muxed getITerms] {
+                                if {[[$load getMTerm] getName] eq "D" && [string match DFF* [[[$load getInst] getMaster] getName]]} { set next [$load getInst] }
+                            }
                         }
                     }
                 }
