@@ -420,14 +420,19 @@ have no matched delay. With the capture insertion at about 120 ps at SS, the
 pin-to-flop data delay minus the insertion lies near -90 ps, inside the
 +/-150 ps window, and delay cells on 322 inputs would serve no target.
 
-The ``tx_clk`` tree starts at its pin between the two modules and drives the
-launch registers, the FIFO read logic and the two forwarded clock paths on
-one level of leaf buffers. A forwarded clock runs whenever ``tx_clk`` runs
-and is not gated by a module enable or reset. It takes its clock from the
-leaf nearest to its delay, and leaves through a ``clock_delay`` matched to
+The ``tx_clk`` tree starts at its pin between the two modules. Each
+module's 161 launch flops and its forwarded clock delay hang on two leaf
+buffers below a module buffer of their own, so that data and forwarded
+clock share most of their clock path, and the FIFO read logic has leaves of
+its own. A forwarded clock runs whenever ``tx_clk`` runs and is not gated
+by a module enable or reset. It leaves through a ``clock_delay`` matched to
 the launch flop's clock-to-output, followed by an output buffer of the same
-cell as those of the data outputs. The data is aimed about 10 ps ahead of
-its clock (section 9.4).
+cell as those of the data outputs. The flow then sizes each data output's
+inverter, output buffer and launch flop threshold towards its module's
+median arrival, and trims the forwarded clock to arrive 7 ps after the
+latest data output at SS, which centres the data in its window
+(runs/tx_window.rst). The routed design of runs/route_third.rst predates
+this structure.
 
 The ``ring_clk`` tree starts at the west edge and stays in the west core.
 
@@ -670,10 +675,14 @@ On transmit, each data output must lie within +/-50 ps of its forwarded
 clock at the pins, on the same edge. With the forwarded clocks' 30 ps setup
 and 8 ps hold uncertainty, the data may lead the clock by at most 42 ps and
 lag it by at most 20 ps before OCV. The middle of that window is 11 ps ahead
-of the clock, hence the aim of about 10 ps. OCV of 5% on the paths that the
-data and the clock do not share (about 270 ps each at SS) takes about 13 ps
-from each side, so the 161 outputs of a module must lie within about 35 ps
-of each other.
+of the clock, hence the aim of about 10 ps. The 5% derates on the paths
+that the data and the clock do not share take part of the window from each
+side. With the launch flops and the forwarded clock delay on shared leaves,
+about 135 ps of data path and 150 ps of clock path at SS stay unshared, and
+the trials of runs/tx_window.rst found that the derates, which also slow
+the slews, then take about 23 ps from each side. The 161 outputs of a
+module must therefore lie within about 16 ps of each other at SS, and the
+flow places the forwarded clock by measurement (section 7.6).
 
 The same-edge check is set by a multicycle of 0 for setup and -1 for hold
 on the transmit outputs. It rests on two facts that the testbench asserts
@@ -708,14 +717,15 @@ Item                                   Arrival (ps)      Measured
 =====================================  ================  ==========
 flops, spread about their mean         -35 to +35        -30 to +38
 macro clock pins, early branch         -40 to -20        -36 to +8
-skew, all ``core_clk`` sinks           75 of 80          74.5
-insertion, each clock                  350 at most       310.8
+skew, all ``core_clk`` sinks           75 of 80          74.8
+insertion, each clock                  350 at most       311.1
 =====================================  ================  ==========
 
-The measured column comes from the routed design at SS, before its ECO
-(runs/route_second.rst). The macro branch's mean runs 20.3 ps ahead of the
-flops' mean. The ``rx_fclk_a`` and ``rx_fclk_b`` trees measured 74.6 and
-59.4 ps of skew there.
+The measured skew and insertion come from the final design at SS
+(runs/route_third.rst), and the two spreads from the routed design of
+runs/route_second.rst, which has the same trees. The macro branch's mean
+runs 20.4 ps ahead of the flops' mean. The ``rx_fclk_a`` and ``rx_fclk_b``
+trees measured 74.9 and 60.4 ps of skew.
 
 With the branch 30 ps early, the launching flop's clock-to-output and wire
 must cover 33 ps at a macro input (55 ps derated hold plus 8 ps uncertainty,
@@ -751,14 +761,14 @@ workload. Each macro therefore has its own M7 straps (section 7.7). The
 results are listed below.
 
 =========================================  ===========================
-Result (routed design, before its ECO)     Value
+Result (final design)                      Value
 =========================================  ===========================
-block power, workload                      168.7 mW
+block power, workload                      168.8 mW
 worst drop, VDD                            10.5 mV (1.50%)
 worst drop, VSS                            10.5 mV (1.50%)
 =========================================  ===========================
 
-The figures come from runs/route_second.rst. The first grid, with M8 and M9
+The figures come from runs/route_third.rst. The first grid, with M8 and M9
 at 21.6 um and no M7 over the macros, dropped 5.84% (runs/ir_grid.rst).
 
 9.7 Threshold voltage mix
@@ -767,5 +777,5 @@ at 21.6 um and no M7 over the macros, dropped 5.84% (runs/ir_grid.rst).
 LVT is the primary flavour. SLVT is used only where timing repair needs it,
 at most 32% of cells, which is about 14,000 of the estimated 44,000. The
 project's own script measures the share on the placed design, and the
-measured share is 2.5% of the logic cells of the routed design (1,465 of
-57,762, runs/route_second.rst).
+measured share is 2.5% of the logic cells of the final design (1,483 of
+58,437, runs/route_third.rst).

@@ -34,6 +34,10 @@ route_first            ba9f5d5d2866  GDS, sign-off   -35.2    -868.7    -12.2   
                                      (ECO stopped)
 route_second           ba9f5d5d2866  route, ECO      -31.6    -1105.9   -12.5   0         0      9252    57,762
                                      (DRT-1231)
+route_third            ba9f5d5d2866  GDS, whole      -23.1    -182.7    -1.4    0         0      9181    58,437
+                                     sign-off
+tx_window              ba9f5d5d2866  repair          \-       \-        \-      \-        \-     \-      \-
+                                     (trials)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -72,12 +76,21 @@ a review or a failing test, and CI runs coverage.
 - ``route_second.rst``: ``make signoff`` from a clean checkout with the new
   grid, trees and repair, the ECO route's DRT-1231, and sign-off of the
   routed database.
+- ``route_third.rst``: the first whole ``make signoff`` from a clean
+  checkout, with the ECO's full reroute, the sign-off verdict, the own
+  checks and the floorplan check's fix.
+- ``tx_window.rst``: the transmit window's causes, and the shared launch
+  leaves and trims that the flow now has, tried at the repair stage.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
-``make picture``, and ``final.png`` from the ``route_second`` run by ``make
-picture-final``, on the final database built from the routed one. From
-``tree_planned`` on, slack comes from extracted or estimated parasitics with
-propagated clocks. The ``route_first`` and ``route_second`` rows give the
-routed database's setup at SS and hold at FF, before any ECO, their cells
-are the logic cells of the final netlist, and their area that of the
-standard cells before fill.
+``make picture``, and ``final.png`` from the final database of the
+``route_third`` run by ``make picture-final``. From ``tree_planned`` on,
+slack comes from extracted or estimated parasitics with propagated clocks.
+The ``route_first`` and ``route_second`` rows give the routed database's
+setup at SS and hold at FF, before any ECO, and the ``route_third`` row
+the register setup at SS and hold at FF that sign-off read on the final
+database after the ECO (its transmit window, -31.2 ps, is in the record). Their cells are the
+logic cells of the final netlist, and their area that of the standard cells
+before fill. ``runs/signoff.csv`` holds the figures of the ``route_third``
+sign-off run, written by ``signoff run --record`` (``SIGNOFF_RECORD=1 make
+signoff``).

@@ -13,51 +13,56 @@ driven by make.
 The final layout above (supply nets hidden) is the L-shaped core with the PHY's notch at the
 south-east corner: transmit banks at the west, receive banks in one row
 across the north half, mesh ports on the north edge and both PHY modules on
-the south edge west of the notch. It is the routed database of the second
-full pass, made final without its ECO.
+the south edge west of the notch. It is the final database of the third
+full pass, after its ECO.
 
 ## Status
 
-**Not signed off.** `make signoff` was started on a clean clone and ran
-from synthesis through detailed routing, which now ends with no violation.
-Its ECO stage then stopped on DRT-1231 (register pins without an access
-point), so that run produced no final database or verdict
-(runs/route_second.rst). The routed database, made final without the ECO,
-was judged by `signoff run --only grid,routing,power,ir,lvs,clocks,slack`:
-routing, LVS, IR drop and the clock checks are clean there, and slack fails
-on setup, hold and the transmit window. Each miss is listed in
-`signoff/pending` with its figure. RTL is frozen at commit `bd0593a` (RTL
-hash ba9f5d5d2866). The flow figures below come from the flow of commit
-`802bffb` on that RTL (runs/route_second.rst), the bench figures from the
-bench of this commit. Later commits make the ECO route every signal net
-again and tidy the flow scripts (sections 4 and 8 of that record), so the
-next `make` rebuilds every stage. The bench catches 27 of the 30 drawn
-mutants (bar 26) and passes the control draw (runs/mutants.rst). `make ci`
-passed (8 of 8) in 27 minutes on a clean clone of commit `ae99245`, while
-an ECO trial ran on the same machine.
+**Not signed off.** `make signoff` ran whole from a clean clone of commit
+`58a7f5d` for the first time (runs/route_third.rst): synthesis to GDS with
+the ECO, the hand-off views, `signoff run` whole and the project's own
+checks. The verdict was `SIGNOFF FAIL`, on two checks: `record`, only
+because its pending row went stale when the run wrote `runs/signoff.csv`
+(the row is removed), and `slack`, whose misses are all in
+`signoff/pending`. The other 26 checks passed, among them routing, DRC,
+LVS, IR drop, clocks, equivalence, gate-level simulation, coverage and
+mutants (27 of 30 caught, 19 of 20 in control logic, and 100% of lines
+and 98.7% of branches covered). Setup misses by 23.1 ps at SS on 25
+register file inputs and hold by 1.4 ps at FF on 6 receive FIFO writes,
+because the ECO's full reroute moved the timing that its repair had met,
+and the transmit window misses by 31.2 ps at SS. The floorplan check, the run's last step, failed on the
+final database through faults of its own, since fixed and seen to fail on
+a planted bad database. RTL is frozen at commit `bd0593a` (RTL hash
+ba9f5d5d2866). The flow figures below come from that run, at commit
+`58a7f5d`, and the bench figures from the bench of this commit. Later
+commits change the transmit launch tree and add lane trims
+(runs/tx_window.rst), tried only up to the repair stage, so the next `make`
+runs again from the tree stage. `make ci` passed (8 of 8) on a clean clone
+of commit `53d68ac` in 22 minutes, with the pass's own checks running
+beside it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Transmit rate | 2.5 link cycles per store or less | 2.500 | bench `+test=workload` |
 | Receive rate | 2.5 link cycles per store or less | 2.499 | bench `+test=workload` |
 | Release latency | 11.353 ns or less | 10.41 ns (worst of 400) | bench `+test=latency` |
-| Setup, all modes, SS | met | core_clk -31.6 ps (121 endpoints, register file inputs) before the ECO; transmit window -31.6 ps | sign-off `slack`, route_second |
-| Hold, all modes, SS and FF | met | func and shift FF -12.5 ps (376 endpoints, receive FIFO writes) before the ECO | sign-off `slack`, route_second |
-| Transmit outputs against forwarded clock | +/-50 ps | +24.5 ps worst at SS, -16.7 ps at FF | doc/lane_offsets.rst |
-| Receive per-lane offset | +/-150 ps | -119.7 ps worst at SS, -74.6 ps at FF | doc/lane_offsets.rst |
-| Clock insertion | 350 ps | core_clk 310.8 ps at SS; others under 200 ps | `make own-checks`, route_second |
-| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 74.5 ps, rx_fclk_a 74.6 ps, rx_fclk_b 59.4 ps at SS | same |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | met | sign-off `clocks`, route_second |
-| Utilization over the L-shaped core | 53% at start | 53.0% at floorplan, 63.8% routed | runs/tree_planned.rst, route_second |
-| Placed cells | about 50,000 | 57,762 logic cells routed (55,334 after the tree and repair, 42,186 at synthesis) | `make own-checks`, route_second |
+| Setup, all modes, SS | met | core_clk -23.1 ps (25 register file inputs) after the ECO; transmit window -31.2 ps | sign-off `slack`, route_third |
+| Hold, all modes, SS and FF | met | func and shift FF -1.4 ps (6 receive FIFO writes) after the ECO | sign-off `slack`, route_third |
+| Transmit outputs against forwarded clock | +/-50 ps | +24.3 ps worst at SS, -17.2 ps at FF | doc/lane_offsets.rst, route_third |
+| Receive per-lane offset | +/-150 ps | -119.8 ps worst at SS, -74.6 ps at FF | doc/lane_offsets.rst, route_third |
+| Clock insertion | 350 ps | core_clk 311.1 ps at SS; others under 200 ps | `make own-checks`, route_third |
+| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 74.8 ps, rx_fclk_a 74.9 ps, rx_fclk_b 60.4 ps at SS | same |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 54.9 ps | sign-off `clocks`, route_third |
+| Utilization over the L-shaped core | 53% at start | 53.0% at floorplan, 64.0% final | runs/tree_planned.rst, route_third |
+| Placed cells | about 50,000 | 58,437 logic cells in the final netlist (42,186 at synthesis) | `make own-checks`, route_third |
 | SLVT share | 32% or less | 2.5% | same |
-| Global route overflow | none | 0 | route_second |
-| DRC after detailed route | none | 0 (seven iterations); sign-off `routing` clean | route_second |
-| LVS | clean | no short or open | sign-off `lvs`, route_second |
-| Static IR drop | 3% per rail | VDD 1.50%, VSS 1.50% | sign-off `ir`, route_second |
-| Scan | 16 chains, shift through every chain | 16 chains, 12,743 elements, pass on the final netlist | `make scan-shift`, route_second |
-| No unknown control output after reset | pass | pass on RTL and on the final netlist | `make x-reset`, route_second |
-| Sign-off | SIGNOFF PASS | not reached: `make signoff` stopped at the ECO | `make signoff`, route_second |
+| Global route overflow | none | 0 | route_third |
+| DRC after detailed route | none | 0 after the route and after the ECO's route; sign-off `routing` and `drc` pass | route_third |
+| LVS | clean | pass | sign-off `lvs`, route_third |
+| Static IR drop | 3% per rail | VDD 1.50%, VSS 1.50% | sign-off `ir`, route_third |
+| Scan | 16 chains, shift through every chain | 16 chains, 12,743 elements, pass on the final netlist | `make scan-shift`, route_third |
+| No unknown control output after reset | pass | pass on RTL and on the final netlist | `make x-reset`, route_third |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, `slack` open, `record` on a stale row | `make signoff`, route_third |
 
 ## Closed and open
 
@@ -69,18 +74,24 @@ Murphi models, constraints for the func and shift modes, the flow from
 synthesis to GDS with scan chains and the planned clock trees, the
 hand-off views (`make views`), the crossing entries of the sign-off
 configuration, and the project's own checks (lane offsets, clock insertion
-and skew, SLVT share, scan shift, X after reset, floorplan). Routing now
-ends clean, and the power grid, clock skew and clock pin slew meet their
-targets on the routed design.
+and skew, SLVT share, scan shift, X after reset, floorplan). One whole
+`make signoff` has run from a clean checkout, with the ECO's route clean,
+and `runs/signoff.csv` holds its figures. Routing, DRC, LVS, the power
+grid, clock skew and clock pin slew meet their targets on the final
+design.
 
-Open, each with its figure in `signoff/pending`: the ECO stage's route,
-and with it a whole `make signoff` from a clean checkout; setup on the
-register file inputs and hold on the receive FIFO writes, which the ECO
-repairs in its own session; the transmit window at SS, where the data lags
-its forwarded clock; and `runs/signoff.csv`. The ECO now routes every
-signal net again from its guides, which has not yet run to its end. The
-locked limit `cells = 100000` is twice the specification's planned size and
-is listed in `signoff/pending` as well.
+Open, each with its figure in `signoff/pending`:
+
+- Setup at SS on the register file inputs and hold at FF on the receive
+  FIFO writes, after the ECO's reroute. A second repair round on the
+  rerouted database is the next step.
+- The transmit window at SS. The shared launch leaves and trims of
+  runs/tx_window.rst left about 2 ps either side at the repair stage and
+  have not yet been routed.
+- The locked limit `cells = 100000`, which is twice the specification's
+  planned size.
+
+A whole `make signoff` on the current flow has not run yet.
 
 ## Use
 
