@@ -10,11 +10,11 @@ driven by make.
 
 ![Final layout](runs/final.png)
 
-The final layout above (supply nets hidden) is the L-shaped core with the PHY's notch at the
-south-east corner: transmit banks at the west, receive banks in one row
-across the north half, mesh ports on the north edge and both PHY modules on
-the south edge west of the notch. It is the final database of the third
-full pass, after its ECO.
+The final layout above (supply nets hidden) is the L-shaped core with the
+PHY's notch at the south-east corner: transmit banks at the west, receive
+banks in one row across the north half, mesh ports on the north edge and
+both PHY modules on the south edge west of the notch. It is the final
+database of the third full pass, after its ECO.
 
 ## Status
 
@@ -30,16 +30,16 @@ mutants (27 of 30 caught, 19 of 20 in control logic, and 100% of lines
 and 98.7% of branches covered). Setup misses by 23.1 ps at SS on 25
 register file inputs and hold by 1.4 ps at FF on 6 receive FIFO writes,
 because the ECO's full reroute moved the timing that its repair had met,
-and the transmit window misses by 31.2 ps at SS. The floorplan check, the run's last step, failed on the
-final database through faults of its own, since fixed and seen to fail on
-a planted bad database. RTL is frozen at commit `bd0593a` (RTL hash
+and the transmit window misses by 31.2 ps at SS. The floorplan check, the
+run's last step, failed on the final database through faults of its own,
+since fixed and seen to fail on a planted bad database. RTL is frozen at commit `bd0593a` (RTL hash
 ba9f5d5d2866). The flow figures below come from that run, at commit
 `58a7f5d`, and the bench figures from the bench of this commit. Later
 commits change the transmit launch tree and add lane trims
 (runs/tx_window.rst), tried only up to the repair stage, so the next `make`
 runs again from the tree stage. `make ci` passed (8 of 8) on a clean clone
-of commit `53d68ac` in 22 minutes, with the pass's own checks running
-beside it.
+of commit `22aa80e` in 20 minutes, which has every flow, check and bench
+file of this commit (later commits change only the README).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
