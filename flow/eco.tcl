@@ -18,6 +18,12 @@ set route_iterations    10
 # about 5,300 buffers and reroute 10,000 nets, so the ECO keeps 4 ps.
 set eco_hold_margin     4
 
+# Setup is repaired on the routed wires, but every signal net is then routed
+# again from the guides, which moved the worst setup at SS from +0.6 to
+# -23.1 ps in the third pass. A 25 ps margin covers that move: on the same
+# routed database it took 98 resizes (73 threshold swaps) to reach +25.1 ps.
+set eco_setup_margin    25
+
 set ::clock_tree_built 1
 open_stage route
 set block [ord::get_db_block]
@@ -100,9 +106,9 @@ if {![grt::have_routes]} {
 # Setup is repaired by sizing and Vt swap alone. Rebuffering builds its tree
 # from the guides stored with the database, which need not join every pin of
 # a routed net, and stops with RSZ-0074 where they do not.
-if {[dict get $before setup_ss] < 0 || [dict get $before setup_ff] < 0} {
+if {[dict get $before setup_ss] < $eco_setup_margin || [dict get $before setup_ff] < $eco_setup_margin} {
     repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-        -max_passes $repair_passes
+        -setup_margin $eco_setup_margin -max_passes $repair_passes
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -68,9 +68,12 @@ The ECO's own report on the extracted result, both corners in one session:
 
 The repair's +0.6 ps was read on the old wires. Routing every net again
 gave the critical nets of ``u_steer`` other wires, and the setup came back
-to -23.1 ps at SS. Hold at FF fell from -12.5 to -1.4 ps. The fix is a
-second repair round on the rerouted database, routing only the nets that it
-changes, or a setup margin in the first round that covers the reroute.
+to -23.1 ps at SS. Hold at FF fell from -12.5 to -1.4 ps.
+
+The ECO now repairs setup with a 25 ps margin, which covers that move. Its
+repair alone, run on this pass's routed database, reached +25.1 ps at SS
+with 98 cells resized (25 larger, 73 threshold swaps), against 34 for no
+margin. Its route and the timing after it have not been run yet.
 
 3. Sign-off
 ===========
@@ -162,7 +165,8 @@ So ``make signoff`` ended with 5 steps passed and 2 failed: sign-off
 =======
 
 - Setup at SS (-23.1 ps, 25 endpoints) and hold at FF (-1.4 ps, 6
-  endpoints) after the ECO's reroute (section 2).
+  endpoints) after the ECO's reroute (section 2). The ECO's setup margin
+  is the fix for the first, not yet routed.
 - The transmit window at SS (-31.2 ps), for which the flow has changed
   since this run (``tx_window.rst``).
 - A whole ``make signoff`` on the flow of ``tx_window.rst``, with the
