@@ -12,17 +12,15 @@ set eco_route_attempts  3
 set route_threads       14
 set route_iterations    10
 
-# The routed parasitics are extracted with the rules that sign-off uses, and
-# the first pass read the same worst hold at FF here as sign-off did
-# (-12.2 ps). A 10 ps margin made hold repair on the routed database insert
-# about 5,300 buffers and reroute 10,000 nets, so the ECO keeps 4 ps.
-set eco_hold_margin     4
-
-# Setup is repaired on the routed wires, but every signal net is then routed
-# again from the guides, which moved the worst setup at SS from +0.6 to
-# -23.1 ps in the third pass. A 25 ps margin covers that move: on the same
-# routed database it took 98 resizes (73 threshold swaps) to reach +25.1 ps.
+# Setup and hold are repaired on the routed wires, but every signal net is
+# then routed again from the guides. In the third pass that moved the worst
+# setup at SS from +0.6 to -23.1 ps and the worst hold at FF from +4 to
+# -1.4 ps. The margins cover those moves: on the same routed database setup
+# repair took 98 resizes (73 threshold swaps) to reach +25.1 ps, and hold
+# repair then 42 buffers to reach +7.0 ps. In the first pass a 10 ps hold
+# margin, without the setup margin, had inserted about 5,300 buffers.
 set eco_setup_margin    25
+set eco_hold_margin     7
 
 set ::clock_tree_built 1
 open_stage route

@@ -70,10 +70,12 @@ The repair's +0.6 ps was read on the old wires. Routing every net again
 gave the critical nets of ``u_steer`` other wires, and the setup came back
 to -23.1 ps at SS. Hold at FF fell from -12.5 to -1.4 ps.
 
-The ECO now repairs setup with a 25 ps margin, which covers that move. Its
-repair alone, run on this pass's routed database, reached +25.1 ps at SS
-with 98 cells resized (25 larger, 73 threshold swaps), against 34 for no
-margin. Its route and the timing after it have not been run yet.
+The ECO now repairs setup with a 25 ps margin and hold with 7 ps, which
+cover those moves. Its repair alone, run on this pass's routed database,
+reached +25.1 ps at SS with 98 cells resized (25 larger, 73 threshold
+swaps), against 34 with no margin, and hold then reached +7.0 ps at FF
+with 42 buffers, against 180 at 4 ps. Its route and the timing after it
+have not been run yet.
 
 3. Sign-off
 ===========
@@ -165,8 +167,8 @@ So ``make signoff`` ended with 5 steps passed and 2 failed: sign-off
 =======
 
 - Setup at SS (-23.1 ps, 25 endpoints) and hold at FF (-1.4 ps, 6
-  endpoints) after the ECO's reroute (section 2). The ECO's setup margin
-  is the fix for the first, not yet routed.
+  endpoints) after the ECO's reroute (section 2). The ECO's new margins
+  are the fix, not yet routed.
 - The transmit window at SS (-31.2 ps), for which the flow has changed
   since this run (``tx_window.rst``).
 - A whole ``make signoff`` on the flow of ``tx_window.rst``, with the

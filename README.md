@@ -37,8 +37,8 @@ ba9f5d5d2866). The flow figures below come from that run, at commit
 `58a7f5d`, and the bench figures from the bench of this commit. Later
 commits change the transmit launch tree and add lane trims
 (runs/tx_window.rst), tried only up to the repair stage, so the next `make`
-runs again from the tree stage, and the ECO now keeps a 25 ps setup
-margin. `make ci` passed (8 of 8) on a clean clone
+runs again from the tree stage, and the ECO now keeps margins of 25 ps
+on setup and 7 ps on hold. `make ci` passed (8 of 8) on a clean clone
 of commit `22aa80e` in 20 minutes, which has every flow, check and bench
 file of this commit (later commits change only the README).
 
@@ -84,9 +84,9 @@ design.
 Open, each with its figure in `signoff/pending`:
 
 - Setup at SS on the register file inputs and hold at FF on the receive
-  FIFO writes, after the ECO's reroute. The ECO now repairs setup with a
-  25 ps margin that covers the reroute's move (+25.1 ps before its route),
-  not yet routed.
+  FIFO writes, after the ECO's reroute. The ECO now repairs with margins
+  that cover the reroute's move (25 ps setup, 7 ps hold, reached before its
+  route), not yet routed.
 - The transmit window at SS. The shared launch leaves and trims of
   runs/tx_window.rst left about 2 ps either side at the repair stage and
   have not yet been routed.
