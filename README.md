@@ -39,7 +39,7 @@ commits change the transmit launch tree and add lane trims
 (runs/tx_window.rst), tried only up to the repair stage, so the next `make`
 runs again from the tree stage, and the ECO now keeps margins of 25 ps
 on setup and 7 ps on hold. `make ci` passed (8 of 8) on a clean clone
-of commit `2f8f001` in 25 minutes, which differs from this commit only in
+of commit `2f8f001` in 21 minutes, which differs from this commit only in
 the ECO's hold margin and in documents, neither of which CI runs.
 
 | Target | Specification | Measured | Run |
