@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Outline from the synthesized area
+# Synthesized area and outline
 # ------------------------------------------------------------------------------
 set macro_insts {}
 set cell_area   0.0
@@ -33,27 +33,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The core is the die less one margin on every edge, and the notch takes a
-# third of the width and 40% of the height from the south-east corner. The
-# height is found by bisection so that cells and macros fill the L-shaped core
-# to the target utilization.
-set l_target [expr {($cell_area + $macro_area) / $target_util}]
-set low  10.0
-set high 1000.0
-for {set step 0} {$step < 60} {incr step} {
-    set die_h  [expr {($low + $high) / 2.0}]
-    set die_w  [expr {$aspect * $die_h}]
-    set l_area [expr {($die_w - 2 * $core_margin) * ($die_h - 2 * $core_margin)
-                      - $notch_width * $die_w * $notch_height * $die_h}]
-    if {$l_area < $l_target} { set low $die_h } else { set high $die_h }
+# The core is the die less one margin on every edge. The notch takes a third
+# of the width and 40% of the height from the south-east corner. Heights are
+# multiples of 2.16 um, which holds whole rows (0.27) and M4 tracks (0.048),
+# so that macro pins land on tracks, and widths are multiples of eight sites.
+set die_w   $die_width
+set die_h   $die_height
+set notch_w $notch_x_size
+set notch_h $notch_y_size
+foreach {size step} [list $die_h 2.16 $notch_h 2.16 $die_w 0.432 $notch_w 0.432] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "outline: $size um is not a multiple of $step um"
+    }
 }
-
-# Heights snap to 2.16 um, which holds whole rows (0.27) and M4 tracks (0.048),
-# so that macro pins land on tracks. Widths snap to eight sites.
-set die_h   [expr {round($high / 2.16) * 2.16}]
-set die_w   [expr {round($aspect * $die_h / 0.432) * 0.432}]
-set notch_w [expr {round($notch_width * $die_w / 0.432) * 0.432}]
-set notch_h [expr {round($notch_height * $die_h / 2.16) * 2.16}]
 set notch_x [expr {$die_w - $notch_w}]
 set m       $core_margin
 

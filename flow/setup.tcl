@@ -76,8 +76,14 @@ set gate_min_bits   16
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
+# The outline was fixed at RTL freeze, where the synthesized cells and macros
+# filled its L-shaped core to the target utilization. It no longer follows
+# each synthesis, so that a netlist change cannot move the die.
+set die_width       200.88
+set die_height      133.92
+set notch_x_size    66.96
+set notch_y_size    54.00
 set target_util     0.53
-set aspect          1.5
 set notch_width     [expr {1.0 / 3.0}]
 set notch_height    0.40
 set core_margin     1.08

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 100000          # ceiling on synthesis growth: twice the planned 50,000 placed cells
 
 [limits]
 ir_drop_pct = 3
@@ -145,3 +145,8 @@ max = 2.5
 [[goal]]
 figure = "bench_release_latency_ns"
 max = 11.353
+
+# Outline fixed at RTL freeze: 200.88 x 133.92 um, the L-shaped core at 53%
+[[goal]]
+figure = "die_area_um2"
+max = 26902
