@@ -175,7 +175,54 @@ picoseconds of a ``core_clk`` edge while a flit sits in the FIFO output
 register. Its result is a wrong store without any error count, so it is
 covered by a bench run like the high cases.
 
-3. Checked and found sound
+3. Receive write path
+=====================
+
+The receive write path was changed after the routed designs missed setup at
+SS on the register file write pins (runs/route_third.rst). The change adds
+bank write registers and registered queue grants (design specification 4.1,
+9.3). Each of its two parts was reviewed in the same way as the
+architecture, by a reviewer given only the requirements and the changed
+specification. The findings are listed below.
+
+=====  ============================================  ========  ============================================  ====================================
+No.    Failing case                                  Severity  Fix                                           Covered by
+=====  ============================================  ========  ============================================  ====================================
+R18    The last flit of a store is loaded into its   high      Steering is empty only when the acceptance    tracker model properties "clear
+       bank write register in the cycle in which a             registers, the conflict queue and all five    starts with a bank write register
+       restart stops acceptance. Queue and                     bank write registers are empty, so the clear  full" and "store seen complete only
+       acceptance registers are then empty, so a               starts one edge after the last arrival bit    after its last bank write" (each
+       steering-empty test that ignores the                    (design specification 4.1).                   fails on its self-test copy); the
+       registers starts the clear in the edge that                                                           tracker's no-write-during-clear
+       sets the arrival bit. Either the bit                                                                  assertion in every bench run
+       survives the clear and a later store with                                                             (``far_restart``,
+       the same tag is released with the old DATA3,                                                          ``link_errors_a``,
+       or the store is dropped with all five flits                                                           ``link_errors_b``)
+       in.
+R19    The registers take the spare core cycle. With medium    None in the pipeline. The limit counts        bench ``latency`` (11.349 ns, the
+       e1 just after a core edge the release takes             cycles from the capture edge for a store      worst of 400 stores)
+       1.000 + 11 x 0.941 = 11.353 ns, the limit               without contention (interface specification
+       itself, and no cycle is left for later                  4.8), and the pipeline meets it exactly. The
+       repair. Read from the pins instead of the               delays from the pins to the capture flops
+       capture edge, the pin delays would exceed it.           and from the egress register to the pins
+                                                               belong to the port budgets (design
+                                                               specification 9.4). The specification states
+                                                               that no cycle is spare (9.3).
+R20    Registers fenced beside their banks leave     medium    No fence. The timing-driven placer puts the   trial placement (runs/
+       the select logic and the 130 um wire in one             registers between the steering logic and the  rx_write_path.rst); sign-off hold
+       cycle, which gains only about 60 ps, and make           banks, so the long wire runs in the           at FF on the routed design
+       about 720 short flop-to-macro paths that                register's own cycle and adds hold delay.
+       miss the macros' 50 ps hold at FF by about              Hold on the macro inputs is repaired with
+       32 to 35 ps each.                                       the rest at the tree stage.
+R21    Under the stream rule of 4.1 a flit of        low       None in the design: the queue keeps its four  receive path unit bench
+       module A never waits, so only one queue slot            slots as specified. The unit bench sends      ``queue_priority`` (two queued
+       is ever full in the top-level bench. The                same-group flits back to back on one module,  flits held at once, with the grant
+       rank order of the registered grants and two             which the cutter never does, and so holds     assertions on)
+       waiting flits are not reached there, and the            two queued flits at once.
+       grant assertion checks only single entries.
+=====  ============================================  ========  ============================================  ====================================
+
+4. Checked and found sound
 ==========================
 
 The reviewers also worked the following parts through and found no fault:
@@ -191,3 +238,15 @@ The reviewers also worked the following parts through and found no fault:
   ring port budgets,
 - the SRAM read and write paths with the 10% derate,
 - ``core_clk`` insertion and skew, static IR drop and the SLVT share.
+
+The reviews of the receive write path also found these sound:
+
+- throughput, since the bank write registers never stall and the steering
+  stage writes two flits per core cycle against the 1.88 needed,
+- release order, the non-tearing release and the one-cycle completion check,
+- a core reset in mid-traffic, which clears the write register valids with
+  the tracker's masks, and the first cycle after it,
+- the registered grants at reset release, and slots whose group registers
+  hold old values while they are not valid,
+- the new path into the grant registers, about ten gate levels local to the
+  centre core.

@@ -10,7 +10,8 @@ specification (section 4) before its RTL is written. ``model/link.m`` holds
 the messages between the two ends of a link. ``model/tracker.m`` holds the
 receive steering, tracker and release pipeline of one end, cycle by cycle.
 Both are checked with rumur, and ``model/run.sh`` builds and runs every
-check (``make model``).
+check (``make model``) in ``build/model``, or in the folder named by
+``MODEL_BUILD``.
 
 The rule changes proposed in section 5 are in the committed link model,
 each behind a constant, so that the specification as written can still be
@@ -88,11 +89,13 @@ link reset is owed, because the absolute 0 of that reset matters.
 ------------
 
 Each model step is one ``core_clk`` cycle. In a cycle each module may
-present one flit at decode. The steering stage writes at most two flits into
-the five bank groups (HEADER, DATA0 to DATA3), at most one per group. Flits
-waiting in the 4-entry conflict queue are written first, then the new flits
-in either order. A flit that finds its group taken waits in the queue, and
-its arrival bit is set only when it is written.
+present one flit at decode. The steering stage selects at most two flits for
+the five bank groups (HEADER, DATA0 to DATA3), at most one per group, and
+loads them into the bank write register of their group (valid and store).
+Flits waiting in the 4-entry conflict queue are selected first, then the new
+flits in either order. A flit that finds its group taken waits in the queue.
+In the next cycle each full write register writes its bank and sets the
+flit's arrival bit, and is emptied unless steering loads it again.
 
 The completion check reads the arrival mask as registered at the end of the
 previous cycle. It commits the head entry when all five bits are set and
@@ -104,9 +107,15 @@ skid register after that. ``mesh_out_ready`` is a free input in every cycle.
 The far end is a cutter that hands flits to the modules in turn, within a
 credit window of half the tags, and learns each release as soon as the mesh
 takes the store, which is the earliest that a tag can be reused. A restart
-request empties the crossing FIFOs, lets the steering stage finish, releases
-the complete prefix, waits for the egress to empty, clears the arrival masks
-and replays from the release count.
+request empties the crossing FIFOs, lets the conflict queue and the write
+registers empty, releases the complete prefix, waits for the egress to
+empty, clears the arrival masks and replays from the release count.
+
+Bank entries are made undefined once their store is read, and all of them
+at the clear, because their old contents are never read again in a correct
+design. A read of a bank entry that was not written since then stops the
+run. The DRAIN cycle count is set to zero at the clear as well, since it is
+used only in DRAIN.
 
 3.2 Sizes
 ---------
@@ -120,6 +129,7 @@ tags                    8          128
 credit window           4          64
 flits per store         5          5
 conflict queue          4          4
+bank write registers    5          5
 holding registers       2          2
 flits per crossing      4          8
 FIFO
@@ -162,6 +172,11 @@ conflict queue                                   tracker  never more than 4 entr
 holding registers (R7)                           tracker  a committed store always finds a register
 DRAIN ends                                       tracker  within 12 cycles of ``mesh_out_ready`` high
 release read                                     tracker  never meets a write to the same tag
+arrival after the bank write                     tracker  no store is seen complete while a flit of it is
+                                                          in a write register, and every flit of a
+                                                          committed store is in its bank
+clear after the write registers                  tracker  the arrival masks are never cleared while a
+                                                          write register is full
 ===============================================  =======  =================================================
 
 Progress is checked as freedom from deadlock. In the link model a control
@@ -313,6 +328,8 @@ below.
   written first is free and both orders are checked.
 - The completion check counts committed stores not yet taken from the
   start of the cycle, which is the value that a registered ready gives.
+- The tracker window of a flit is checked when it leaves its write register
+  for the bank, because that is where its tag is used.
 - A control flit equal to the last one still in flight on its module is not
   sent, and neither is one that would not change the receiving end. The
   receiver would apply the same values again.
@@ -328,19 +345,25 @@ Check                    States       Time    Result
 =======================  ===========  ======  =====================================
 link-bring-up            1,947,116    20 s    pass, no fault
 link-lost-flit           3,918,405    43 s    pass
-link-restart             7,649,893    85 s    pass
-link-module-down         74,104       0 s     pass
+link-restart             7,649,893    93 s    pass
+link-module-down         74,104       1 s     pass
 link-stop-rejoin         27,306       1 s     pass
-link-core-reset          11,974,176   132 s   pass
-tracker                  925,607      112 s   pass
+link-core-reset          11,974,176   150 s   pass
+tracker                  321,504      53 s    pass
 link-bring-up-restart    36,184,100   336 s   pass (``--long`` only)
 =======================  ===========  ======  =====================================
 
-The link checks take 281 s together and the tracker 112 s. With the builds,
-``model/run.sh`` takes about 8 minutes. The bring-up with a ring restart
-takes longer than five minutes, so it runs only with ``--long``. The state
-counts are exact, while the figures of a run that stops on an error depend
-on the thread schedule.
+The link checks take 308 s together and the tracker 53 s. With the builds,
+``model/run.sh`` takes about 7 minutes. The times depend on the load of the
+machine, and the same link checks took 281 s in an earlier run. The
+bring-up with a ring restart takes longer than five minutes, so it runs
+only with ``--long``. The state counts are exact, while the figures of a
+run that stops on an error depend on the thread schedule.
+
+With the write registers added and the stale bank entries and DRAIN count
+kept, the tracker check had not finished after 600 s (3.65 million states).
+Those fields are therefore made undefined as described in 3.1. Before the
+write registers the tracker took 925,607 states and 112 s.
 
 ``model/run.sh --self-test`` checks the models as the specification is
 written, and passes only if each of these copies fails as shown below.
@@ -354,12 +377,25 @@ link-handshake-as-       as above, bring-up with     flit written twice into one
 written                  one ring restart
 tracker-one-register     commit counts only the      committed store finds no holding register
                          holding registers (R7)
+tracker-early-arrival    arrival bit set at          store seen complete only after its last
+                         steering, a cycle before    bank write
+                         the bank write
+tracker-idle-no-         write registers left out    clear starts with a bank write register
+registers                of the idle test of DRAIN   full
 =======================  ==========================  ==========================================
+
+Both copies for the write registers were also run once with the check
+named above removed. Early arrival then stops at the commit, because the
+store's last flit is not yet in its bank. The idle test without the
+registers clears the masks while a queued HEADER waits in its register, and
+the replayed HEADER then finds the arrival bit that the register set after
+the clear (flit written over an arrived flit).
 
 In the tracker the conflict queue never held more than one flit, and no
 flit waited more than one cycle, which is within the two entries found in
-the design review. This was found once by adding an invariant for each
-bound and is not part of the suite.
+the design review. This was found by adding an invariant for each bound,
+again with the write registers in place (321,504 states), and is not part
+of the suite.
 
 The following were not run or are not covered:
 

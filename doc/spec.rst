@@ -147,11 +147,12 @@ c3      core_clk   read stage of the receive FIFO, entry visible
 c4      core_clk   FIFO output register
 c5      core_clk   CRC check, sequence check and decode register
 c6      core_clk   acceptance register in link control (joined, link state)
-c7      core_clk   bank write, the flit's arrival bit and the registered head
+c7      core_clk   bank write register of each bank group (valid, tag, data)
+c8      core_clk   bank write, the flit's arrival bit and the registered head
                    mask in the same edge
-c8      core_clk   completion check and commit, bank read address sampled
-c9      core_clk   SRAM output registers
-c10     core_clk   egress register, ``mesh_out_valid`` rises
+c9      core_clk   completion check and commit, bank read address sampled
+c10     core_clk   SRAM output registers
+c11     core_clk   egress register, ``mesh_out_valid`` rises
 ======  =========  ================================================================
 
 The arrival bit is set only when the flit is written into its bank, and not
@@ -164,9 +165,27 @@ and the queue holds at most two of its four entries.
 The read stage at c3 keeps a flit from leaving the FIFO in the cycles in
 which a PHY reset is reaching ``core_clk``. The acceptance register at c6
 is needed because acceptance depends on the restart decision of the same
-cycle, and the steering stage drives the macro pins directly from it.
+cycle, and the steering stage selects each group's write from it.
 
-A store is committed at c8 only while fewer than two committed stores wait
+The write into the banks is split over two cycles. In the first, each bank
+group's write select (an AND-OR of six 128-bit sources, four queue slots and
+two new flits) loads the group's bank write register. In the second, the
+register drives the macro pins, up to 130 um away. With select and wire in
+one cycle, these paths missed setup at SS by 31 ps after routing. The
+steering stage also keeps its queue grants in registers, computed one cycle
+ahead from the queue's next state, so each select starts at a register, or
+one gate after the acceptance register for a new flit, instead of behind the
+rank priority over the queue slots. The grants equal that priority in every
+cycle, which an assertion checks in every bench run.
+
+The tracker sets a flit's arrival bit from the bank write register, in the
+edge that writes the bank, so a store is never committed while one of its
+flits is still in a register. The steering stage is empty, for the drain of
+a link restart (interface specification 4.5), only when the acceptance
+registers, the conflict queue and the five bank write registers are all
+empty, so the tracker's clear never starts with a write pending.
+
+A store is committed at c9 only while fewer than two committed stores wait
 for the mesh (egress and skid registers). The loop from commit to the mesh
 transfer and back to the check is about four cycles, so the two registers
 carry 0.5 stores per core cycle. The rate needed is one store per 2.5 ns,
@@ -626,14 +645,19 @@ Step                                               Cycles       Worst (ns)
 =================================================  ===========  ==========
 e0 to e1, FIFO write                               1 rx_fclk    1.000
 e1 to c1, synchronizer phase                       0 to 1 core  0.941
-c1 to c10, synchronizer to egress register         9 core       8.470
-total                                                           10.41
+c1 to c11, synchronizer to egress register         10 core      9.410
+total                                                           11.351
 limit, 11 core cycles plus 1 rx_fclk cycle                      11.353
 =================================================  ===========  ==========
 
-The budget leaves one core cycle spare for timing repair. The testbench's
+The bank write registers take the core cycle that the budget kept spare for
+timing repair. The worst case is then the limit itself, 1 ``rx_fclk`` cycle
+plus 11 core cycles counted from e0 to the edge that loads the egress
+register, with no cycle left spare. A flit that waits in the conflict queue
+adds one more cycle, which the limit allows because it counts only
+uncontended stores. The testbench's
 uncontended latency run prints ``FIGURE release_latency_ns``, limited to
-11.353. The bench measured 10.41 ns, the worst of 400 stores (run
+11.353. The bench measured 11.349 ns, the worst of 400 stores (run
 ``+test=latency``).
 
 9.4 Port and lane budgets

@@ -8,7 +8,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/model
+out=${MODEL_BUILD:-$root/build/model}
 threads=4
 limit=300
 
@@ -100,6 +100,12 @@ if [ "${1:-}" = --self-test ]; then
         JOINED_RESTART=false SERIAL_RESTART=false
   add tracker-one-register tracker.m "committed store finds no holding register" \
         COUNT_READ=false
+
+  # Tracker with the bank write registers bypassed
+  add tracker-early-arrival tracker.m "store seen complete only after its last bank write" \
+        REGISTERED_ARRIVAL=false
+  add tracker-idle-no-registers tracker.m "clear starts with a bank write register full" \
+        IDLE_REGISTERS=false
 
 elif [ "${1:-}" = --long ]; then
 

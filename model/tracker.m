@@ -7,20 +7,26 @@
 -- ============================================================================
 
 const
-  TAGS        : 8;
-  WINDOW      : 4;    -- stores the far end may have beyond the release count
-  COUNTS      : 16;
-  BEATS       : 5;    -- HEADER and DATA0 to DATA3, one bank group each
-  LANE        : 4;    -- flits waiting in one module's crossing FIFO
-  CONFLICTS   : 4;    -- conflict queue entries
-  HOLDING     : 2;    -- egress and skid registers
-  RESTARTS    : 2;
-  QUEUE_WAIT  : 3;    -- cycles a flit may wait in the conflict queue
-  DRAIN_WAIT  : 12;   -- ready cycles a DRAIN may take
+  TAGS               : 8;
+  WINDOW             : 4;    -- stores the far end may have beyond the release count
+  COUNTS             : 16;
+  BEATS              : 5;    -- HEADER and DATA0 to DATA3, one bank group each
+  LANE               : 4;    -- flits waiting in one module's crossing FIFO
+  CONFLICTS          : 4;    -- conflict queue entries
+  HOLDING            : 2;    -- egress and skid registers
+  RESTARTS           : 2;
+  QUEUE_WAIT         : 3;    -- cycles a flit may wait in the conflict queue
+  DRAIN_WAIT         : 12;   -- ready cycles a DRAIN may take
 
 -- false leaves the store in the bank read stage out of the count that the
 -- completion check compares with the holding registers
-  COUNT_READ  : true;
+  COUNT_READ         : true;
+
+-- false sets the arrival bit at steering, a cycle before the bank write
+  REGISTERED_ARRIVAL : true;
+
+-- false leaves the bank write registers out of the idle test of DRAIN
+  IDLE_REGISTERS     : true;
 
 -- ============================================================================
 -- Types
@@ -54,26 +60,32 @@ type
     data  : array [Beat] of Count;
   end;
 
+  BankWrite : record
+    valid : boolean;
+    store : Count;
+  end;
+
 -- ============================================================================
 -- State
 -- ============================================================================
 
 var
-  state       : LinkState;
-  next        : Stream;                          -- next flit the far end cuts
-  lane        : array [Module] of Lane;
-  queue       : array [0..CONFLICTS-1] of Waiting;
-  queueCount  : 0..CONFLICTS;
-  arrived     : array [Tag] of array [Beat] of boolean;
-  bank        : array [Beat] of array [Tag] of Count;
-  head        : Count;                           -- committed stores
-  reading     : boolean;                         -- bank read stage
-  readStore   : Count;
-  holding     : array [0..HOLDING-1] of Release;
-  holdCount   : 0..HOLDING;
-  released    : Count;                           -- taken by the mesh
-  restarts    : 0..RESTARTS;
-  drainWait   : 0..DRAIN_WAIT;
+  state         : LinkState;
+  next          : Stream;                         -- next flit the far end cuts
+  lane          : array [Module] of Lane;
+  queue         : array [0..CONFLICTS-1] of Waiting;
+  queueCount    : 0..CONFLICTS;
+  writeRegister : array [Beat] of BankWrite;      -- one per bank group
+  arrived       : array [Tag] of array [Beat] of boolean;
+  bank          : array [Beat] of array [Tag] of Count;
+  head          : Count;                          -- committed stores
+  reading       : boolean;                        -- bank read stage
+  readStore     : Count;
+  holding       : array [0..HOLDING-1] of Release;
+  holdCount     : 0..HOLDING;
+  released      : Count;                          -- taken by the mesh
+  restarts      : 0..RESTARTS;
+  drainWait     : 0..DRAIN_WAIT;
 
 -- ============================================================================
 -- Helpers
@@ -101,6 +113,18 @@ end;
 function headComplete(): boolean;
 begin
   return forall b: Beat do arrived[head % TAGS][b] end;
+end;
+
+function headInBank(): boolean;
+begin
+  return forall b: Beat do
+    !isundefined(bank[b][head % TAGS]) & bank[b][head % TAGS] = head
+  end;
+end;
+
+function registersEmpty(): boolean;
+begin
+  return forall b: Beat do !writeRegister[b].valid end;
 end;
 
 procedure laneAppend(m: Module; f: Flit);
@@ -156,6 +180,7 @@ ruleset cut: 0..2; takeA: boolean; takeB: boolean; first: Module;
     pendingCount: 0..CONFLICTS+2;
     commit      : boolean;
     headDone    : boolean;
+    headWritten : boolean;
     waiting     : 0..HOLDING+1;
     loaded      : Release;
     load        : boolean;
@@ -164,6 +189,7 @@ ruleset cut: 0..2; takeA: boolean; takeB: boolean; first: Module;
   begin
     -- Registered values seen by the completion check
     headDone := headComplete();
+    headWritten := headInBank();
     if COUNT_READ then
       waiting := outstanding();
     else
@@ -191,7 +217,25 @@ ruleset cut: 0..2; takeA: boolean; takeB: boolean; first: Module;
       endif;
     end;
 
-    -- Steering: queued flits first, then the new ones
+    -- Bank write and arrival bit from the write registers, in the same edge
+    for b: Beat do
+      if writeRegister[b].valid then
+        alias s: writeRegister[b].store; t: writeRegister[b].store % TAGS do
+          assert distance(s, head) < TAGS
+                 "flit for a tag that is still owned by an older store";
+          bank[b][t] := s;
+          writtenTag[t] := true;
+          if REGISTERED_ARRIVAL then
+            assert !arrived[t][b] "flit written over an arrived flit";
+            arrived[t][b] := true;
+          endif;
+        end;
+      endif;
+      undefine writeRegister[b];
+      writeRegister[b].valid := false;
+    end;
+
+    -- Steering into the write registers, queued flits first
     undefine pending;
     undefine pendingAge;
     pendingCount := 0;
@@ -217,15 +261,14 @@ ruleset cut: 0..2; takeA: boolean; takeB: boolean; first: Module;
       if i < pendingCount then
         alias f: pending[i]; t: pending[i].store % TAGS do
           if writes < 2 & !written[f.beat] then
-            -- Bank write and arrival bit in the same edge
-            assert distance(f.store, head) < TAGS
-                   "flit for a tag that is still owned by an older store";
-            assert !arrived[t][f.beat] "flit written over an arrived flit";
             written[f.beat] := true;
-            writtenTag[t] := true;
             writes := writes + 1;
-            bank[f.beat][t] := f.store;
-            arrived[t][f.beat] := true;
+            writeRegister[f.beat].valid := true;
+            writeRegister[f.beat].store := f.store;
+            if !REGISTERED_ARRIVAL then
+              assert !arrived[t][f.beat] "flit written over an arrived flit";
+              arrived[t][f.beat] := true;
+            endif;
           else
             queueAppend(f, pendingAge[i]);
           endif;
@@ -258,6 +301,7 @@ ruleset cut: 0..2; takeA: boolean; takeB: boolean; first: Module;
       loaded.store := readStore;
       for b: Beat do
         loaded.data[b] := bank[b][readStore % TAGS];
+        undefine bank[b][readStore % TAGS];
       end;
       load := true;
     endif;
@@ -267,6 +311,7 @@ ruleset cut: 0..2; takeA: boolean; takeB: boolean; first: Module;
     -- this cycle's transfer, as the registered ready would give it.
     commit := state != HANDSHAKE & headDone & waiting < HOLDING;
     if commit then
+      assert headWritten "committed store has a flit that is not in its bank";
       reading := true;
       readStore := head;
       for b: Beat do
@@ -304,12 +349,16 @@ ruleset cut: 0..2; takeA: boolean; takeB: boolean; first: Module;
         lane[m].count := 0;
       end;
     elsif state = DRAIN then
-      if queueCount = 0 & !headComplete() & outstanding() = 0 & !commit then
+      if queueCount = 0 & (registersEmpty() | !IDLE_REGISTERS)
+         & !headComplete() & outstanding() = 0 & !commit then
+        assert registersEmpty() "clear starts with a bank write register full";
         for t: Tag do
           for b: Beat do
             arrived[t][b] := false;
           end;
         end;
+        undefine bank;
+        drainWait := 0;
         state := HANDSHAKE;
       elsif ready then
         assert drainWait < DRAIN_WAIT "DRAIN does not end while the mesh is ready";
@@ -338,6 +387,10 @@ begin
   end;
   undefine queue;
   queueCount := 0;
+  for b: Beat do
+    undefine writeRegister[b];
+    writeRegister[b].valid := false;
+  end;
   for t: Tag do
     for b: Beat do
       arrived[t][b] := false;
@@ -360,6 +413,12 @@ end;
 
 invariant "committed stores fit the holding registers"
   distance(head, released) = outstanding();
+
+invariant "store seen complete only after its last bank write"
+  headComplete() ->
+    forall b: Beat do
+      !(writeRegister[b].valid & writeRegister[b].store = head)
+    end;
 
 invariant "far end keeps within its credit"
   distance(streamStore(next), released) <= WINDOW;

@@ -41,44 +41,89 @@ module rx_steer (
 
   // Queued flits take their group before new flits, so a queued flit waits
   // only behind older queue slots and is never starved by the input streams.
+  function [SLOTS*GROUPS-1:0] rank_grants;
+    input [SLOTS-1:0]        valid;
+    input [SLOTS*GROUPS-1:0] groups;
+    reg   [GROUPS-1:0]       taken;
+    integer                  rank;
+    begin
+      taken = {GROUPS{1'b0}};
+      for (rank = 0; rank < SLOTS; rank = rank + 1) begin
+        rank_grants[rank*GROUPS +: GROUPS] = {GROUPS{valid[rank]}} & groups[rank*GROUPS +: GROUPS] & ~taken;
+        taken                              = taken | rank_grants[rank*GROUPS +: GROUPS];
+      end
+    end
+  endfunction
+
+  function [GROUPS-1:0] any_rank;
+    input [SLOTS*GROUPS-1:0] grants;
+    integer                  rank;
+    begin
+      any_rank = {GROUPS{1'b0}};
+      for (rank = 0; rank < SLOTS; rank = rank + 1) begin
+        any_rank = any_rank | grants[rank*GROUPS +: GROUPS];
+      end
+    end
+  endfunction
+
+  // The queue grants are registered. They are computed from the queue's next
+  // state, so that each write select starts at a register instead of behind
+  // the rank priority, and the grants match the queue in every cycle.
   reg  [SLOTS*GROUPS-1:0]  grant_slot;
   reg  [GROUPS-1:0]        claimed;
-  reg  [GROUPS-1:0]        grant_a;
-  reg  [GROUPS-1:0]        grant_b;
+  wire [GROUPS-1:0]        grant_a = request_a & ~claimed;
+  wire [GROUPS-1:0]        grant_b = request_b & ~claimed & ~request_a;
   reg  [SLOTS-1:0]         slot_written;
-
-  integer rank;
+  integer                  rank;
 
   always @* begin
-    claimed = {GROUPS{1'b0}};
     for (rank = 0; rank < SLOTS; rank = rank + 1) begin
-      grant_slot[rank*GROUPS +: GROUPS] = {GROUPS{slot_valid[rank]}} & slot_group[rank*GROUPS +: GROUPS] & ~claimed;
-      claimed                           = claimed | grant_slot[rank*GROUPS +: GROUPS];
-      slot_written[rank]                = |grant_slot[rank*GROUPS +: GROUPS];
+      slot_written[rank] = |grant_slot[rank*GROUPS +: GROUPS];
     end
-    grant_a = request_a & ~claimed;
-    grant_b = request_b & ~claimed & ~request_a;
   end
 
   // --------------------------------------------------------------------------
-  // Bank group write ports
+  // Bank group write select
   // --------------------------------------------------------------------------
 
-  integer group;
-  integer source;
+  reg  [4:0]   grant_valid;
+  reg  [34:0]  grant_tag;
+  reg  [639:0] grant_data;
+  integer      group;
+  integer      source;
 
   always @* begin
-    write_tag  = 35'd0;
-    write_data = 640'd0;
+    grant_tag  = 35'd0;
+    grant_data = 640'd0;
     for (group = 0; group < GROUPS; group = group + 1) begin
-      write_valid[group] = claimed[group] | request_a[group] | request_b[group];
+      grant_valid[group] = claimed[group] | request_a[group] | request_b[group];
       for (source = 0; source < SLOTS; source = source + 1) begin
-        write_tag[group*7 +: 7]      = write_tag[group*7 +: 7] | ({7{grant_slot[source*GROUPS+group]}} & slot_tag[source*7 +: 7]);
-        write_data[group*128 +: 128] = write_data[group*128 +: 128] | ({128{grant_slot[source*GROUPS+group]}} & slot_payload[source*128 +: 128]);
+        grant_tag[group*7 +: 7]      = grant_tag[group*7 +: 7] | ({7{grant_slot[source*GROUPS+group]}} & slot_tag[source*7 +: 7]);
+        grant_data[group*128 +: 128] = grant_data[group*128 +: 128] | ({128{grant_slot[source*GROUPS+group]}} & slot_payload[source*128 +: 128]);
       end
-      write_tag[group*7 +: 7]      = write_tag[group*7 +: 7] | ({7{grant_a[group]}} & store_tag_a) | ({7{grant_b[group]}} & store_tag_b);
-      write_data[group*128 +: 128] = write_data[group*128 +: 128] | ({128{grant_a[group]}} & store_payload_a) | ({128{grant_b[group]}} & store_payload_b);
+      grant_tag[group*7 +: 7]      = grant_tag[group*7 +: 7] | ({7{grant_a[group]}} & store_tag_a) | ({7{grant_b[group]}} & store_tag_b);
+      grant_data[group*128 +: 128] = grant_data[group*128 +: 128] | ({128{grant_a[group]}} & store_payload_a) | ({128{grant_b[group]}} & store_payload_b);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank group write registers
+  // --------------------------------------------------------------------------
+
+  // The bank write and the tracker's arrival bit both come from these
+  // registers, so a flit is never seen as arrived before it is in its bank.
+  // The wire to the macro pins runs in their own cycle.
+  always @(posedge core_clk or negedge core_rst_n_sync) begin
+    if (!core_rst_n_sync) begin
+      write_valid <= 5'b00000;
+    end else begin
+      write_valid <= grant_valid;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    write_tag  <= grant_tag;
+    write_data <= grant_data;
   end
 
   // --------------------------------------------------------------------------
@@ -116,11 +161,39 @@ module rx_steer (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Queue next state
+  // --------------------------------------------------------------------------
+
+  reg  [SLOTS*GROUPS-1:0]  slot_group_next;
+  reg  [SLOTS*7-1:0]       slot_tag_next;
+  reg  [SLOTS*128-1:0]     slot_payload_next;
+  integer                  slot;
+
+  wire [SLOTS-1:0]         slot_valid_next = (slot_valid & ~slot_written) | fill_a | fill_b;
+  wire [SLOTS*GROUPS-1:0]  grant_slot_next = rank_grants(slot_valid_next, slot_group_next);
+
+  always @* begin
+    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+      slot_group_next[slot*GROUPS +: GROUPS] = ({GROUPS{fill_a[slot]}} & request_a) | ({GROUPS{fill_b[slot]}} & request_b) | ({GROUPS{slot_hold[slot]}} & slot_group[slot*GROUPS +: GROUPS]);
+      slot_tag_next[slot*7 +: 7]             = ({7{fill_a[slot]}} & store_tag_a) | ({7{fill_b[slot]}} & store_tag_b) | ({7{slot_hold[slot]}} & slot_tag[slot*7 +: 7]);
+      slot_payload_next[slot*128 +: 128]     = ({128{fill_a[slot]}} & store_payload_a) | ({128{fill_b[slot]}} & store_payload_b) | ({128{slot_hold[slot]}} & slot_payload[slot*128 +: 128]);
+    end
+  end
+
   always @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
       slot_valid <= {SLOTS{1'b0}};
+      grant_slot <= {SLOTS*GROUPS{1'b0}};
+      claimed    <= {GROUPS{1'b0}};
     end else begin
-      slot_valid <= (slot_valid & ~slot_written) | fill_a | fill_b;
+      slot_valid <= slot_valid_next;
+      grant_slot <= grant_slot_next;
+      claimed    <= any_rank(grant_slot_next);
+
+      // registered grants against the queue
+      assert (grant_slot == rank_grants(slot_valid, slot_group));
+      assert (claimed == any_rank(grant_slot));
 
       // queue overflow
       assert (!wait_a || found_a);
@@ -135,16 +208,12 @@ module rx_steer (
     end
   end
 
-  integer slot;
-
   always @(posedge core_clk) begin
-    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      slot_group[slot*GROUPS +: GROUPS] <= ({GROUPS{fill_a[slot]}} & request_a) | ({GROUPS{fill_b[slot]}} & request_b) | ({GROUPS{slot_hold[slot]}} & slot_group[slot*GROUPS +: GROUPS]);
-      slot_tag[slot*7 +: 7]             <= ({7{fill_a[slot]}} & store_tag_a) | ({7{fill_b[slot]}} & store_tag_b) | ({7{slot_hold[slot]}} & slot_tag[slot*7 +: 7]);
-      slot_payload[slot*128 +: 128]     <= ({128{fill_a[slot]}} & store_payload_a) | ({128{fill_b[slot]}} & store_payload_b) | ({128{slot_hold[slot]}} & slot_payload[slot*128 +: 128]);
-    end
+    slot_group   <= slot_group_next;
+    slot_tag     <= slot_tag_next;
+    slot_payload <= slot_payload_next;
   end
 
-  assign steer_empty = !store_valid_a && !store_valid_b && (slot_valid == {SLOTS{1'b0}});
+  assign steer_empty = !store_valid_a && !store_valid_b && (slot_valid == {SLOTS{1'b0}}) && (write_valid == 5'b00000);
 
 endmodule
