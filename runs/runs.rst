@@ -38,19 +38,25 @@ route_third            ba9f5d5d2866  GDS, whole      -23.1    -182.7    -1.4    
                                      sign-off
 tx_window              ba9f5d5d2866  repair          \-       \-        \-      \-        \-     \-      \-
                                      (trials)
+rx_write_path          15312ccad0c9  placement       +1.1     0         -14.2   \-        \-     8652    47,186
+                                     (trials)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
 transmit outputs, whose forwarded clock has no matched delay before the tree
 is built. Without them, core_clk has -0.4, -86.6, -0.2, +0.2 and +0.1 ps in
 those runs, and every other clock meets setup. The last row is the same
-flow rebuilt on a newer RTL, with the figures of ``build/flow/reports``. Overflow is that of
+flow rebuilt on a newer RTL, with the figures of ``build/flow/reports``. The
+``rx_write_path`` row gives core_clk alone, for the same reason (the
+transmit outputs read -166.9 ps before the tree there). Overflow is that of
 a global route of the placed database, and no detailed route or DRC has run.
 
-RTL freeze stands at commit ``bd0593a`` (RTL hash ba9f5d5d2866), the RTL of
-every run from ``place_955b (rebuilt)`` on. The first full pass asked for no
-RTL change. From the freeze on, an RTL change needs a reason from a report,
-a review or a failing test, and CI runs coverage.
+RTL freeze stood at commit ``bd0593a`` (RTL hash ba9f5d5d2866), the RTL of
+every run from ``place_955b (rebuilt)`` to ``route_third``. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+and CI runs coverage. The first change after it is the receive write path
+of commit ``145f287`` (RTL hash 15312ccad0c9), whose reason is the setup
+miss of ``route_third`` (``rx_write_path.rst``).
 
 2. Records
 ==========
@@ -81,6 +87,9 @@ a review or a failing test, and CI runs coverage.
   checks and the floorplan check's fix.
 - ``tx_window.rst``: the transmit window's causes, and the shared launch
   leaves and trims that the flow now has, tried at the repair stage.
+- ``rx_write_path.rst``: the receive write path's setup miss, three RTL
+  variants at placement, and the bank write registers with registered
+  queue grants that the RTL now has.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
