@@ -531,7 +531,12 @@ the flow; the ``d2d_port`` row is from a separate synthesis of that unit with
 generic cells. The synthesized count is 1.4 times the estimate, mostly in
 the FIFOs and the receive steering, and the planned size is corrected to it:
 42,186 cells at synthesis and 46,244 placed before the clock tree, which
-brings the block to about 50,000 cells with the trees and hold repair.
+brings the block to about 50,000 cells with the trees and hold repair. The
+planned size stays about 50,000 placed cells. The bank write registers of
+4.1 (RTL 15312ccad0c9) add 685 flops, which gives 43,621 cells at synthesis
+and 47,186 placed before the tree (runs/rx_write_path.rst). The sign-off
+configuration's limit of 100,000 cells is a ceiling on synthesis growth and
+does not restate the planned size.
 
 =================================================  ======  ======  ==========  ==========
 Unit                                               Flops   Cells   Flops       Cells
