@@ -75,6 +75,11 @@ module far_die
   bit     corrupt_next_data = 0;
   int     faults_applied    = 0;
 
+  // Flits captured at these rising edges of a module's forwarded clock get
+  // a CRC error at the pins, whatever the link state
+  real    pin_crc_edges [2][$];
+  int     pin_crc_applied   = 0;
+
   // hold of P and joined mask window, in core_clk cycles
   localparam int PEER_HOLD_CYCLES   = 256;
   localparam int MASK_IGNORE_CYCLES = 1024;
@@ -149,6 +154,9 @@ module far_die
 
   // capture time of the last flit of each store, by serial
   real capture_ns [int];
+
+  // time of each module's last join on the receive side
+  real joined_ns [2] = '{-1.0, -1.0};
 
   typedef struct {
     logic         valid;
@@ -229,14 +237,14 @@ module far_die
   // away from the capturing rising edge.
   always @(negedge out_fclk_a) begin
     wire_flit_t flit;
-    flit = pop_out(0);
+    flit = pin_fault(0, pop_out(0));
     out_a_valid <= flit.valid;
     out_a_data  <= flit.data;
   end
 
   always @(negedge out_fclk_b) begin
     wire_flit_t flit;
-    flit = pop_out(1);
+    flit = pin_fault(1, pop_out(1));
     out_b_valid <= flit.valid;
     out_b_data  <= flit.data;
   end
@@ -274,6 +282,21 @@ module far_die
       if (!capture_ns.exists(flit.serial) || capture_ns[flit.serial] < capture)
         capture_ns[flit.serial] = capture;
     end
+    return flit;
+  endfunction
+
+  function automatic wire_flit_t pin_fault(input int module_index, input wire_flit_t flit);
+    real capture;
+    capture = $realtime + period_ns / 2.0;
+    foreach (pin_crc_edges[module_index][i])
+      if (capture > pin_crc_edges[module_index][i] - 0.01 && capture < pin_crc_edges[module_index][i] + 0.01) begin
+        if (flit.valid) begin
+          flit.data[150] = ~flit.data[150];
+          pin_crc_applied++;
+        end
+        pin_crc_edges[module_index].delete(i);
+        break;
+      end
     return flit;
   endfunction
 
@@ -681,6 +704,8 @@ module far_die
     // restart number 1 cannot restart this end under rule 2.
     if (echo_valid && echo == restart_number && number == peer_number) begin
       if ((state == STATE_HANDSHAKE || state == STATE_UP) && number != 0) begin
+        if (!rx_joined[module_index])
+          joined_ns[module_index] = $realtime;
         rx_joined[module_index] = 1;
         offer_release(count);
         set_far_mask(mask);

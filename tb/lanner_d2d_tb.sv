@@ -420,6 +420,22 @@ module lanner_d2d_tb;
   int  tx_header_count [2] = '{0, 0};
   bit  measure_tx = 0;
 
+  // Flit stream of each module at the pins
+  localparam int STREAM_QUIET   = 0;
+  localparam int STREAM_SENDING = 1;
+  localparam int STREAM_STOPPED = 2;
+
+  int  tx_stream [2]   = '{STREAM_QUIET, STREAM_QUIET};
+  int  tx_next_seq [2] = '{0, 0};
+
+  // Disable and rejoin record: the STOP, the first flit after it, and the
+  // first IDLE or store flit after that INIT
+  real tx_stop_ns [2]      = '{-1.0, -1.0};
+  int  tx_stop_seq [2]     = '{0, 0};
+  real tx_rejoin_ns [2]    = '{-1.0, -1.0};
+  real tx_reuse_ns [2]     = '{-1.0, -1.0};
+  int  tx_quiet_cycles [2] = '{0, 0};
+
   always @(posedge tx_clk)
     tx_cycle++;
 
@@ -461,6 +477,8 @@ module lanner_d2d_tb;
         fail($sformatf("tx valid of module %0d high while %s is low", m,
                        !core_rst_n ? "core_rst_n" : m == 0 ? "phy_a_rst_n" : "phy_b_rst_n"));
       tx_in_reset[m] = 1;
+      tx_stream[m] = STREAM_QUIET;
+      tx_next_seq[m] = 0;
       return;
     end
     if (tx_in_reset[m]) begin
@@ -486,12 +504,51 @@ module lanner_d2d_tb;
         fail($sformatf("module %0d: no INIT within 12 tx_clk cycles of its reset release", m));
       end
     end
+    tx_stream_check(m, valid, flit);
     if (valid)
       tx_flit(m, flit);
     if (valid && flit_kind(flit) == KIND_HEADER) begin
       tx_header_count[m]++;
       if (measure_tx)
         tx_headers.push_back(tx_cycle);
+    end
+  endfunction
+
+  // Once a module sends, it carries a flit in every link cycle until its
+  // STOP, and then holds valid low while it is disabled. The sequence number
+  // runs on across a STOP, and the first flit after it is an INIT.
+  function automatic void tx_stream_check(input int m, input logic valid, input logic [159:0] flit);
+    logic [2:0] kind;
+    if (!valid) begin
+      if (tx_stream[m] == STREAM_SENDING)
+        fail($sformatf("module %0d: valid low in a link cycle without a STOP before it", m));
+      if (tx_stream[m] == STREAM_STOPPED)
+        tx_quiet_cycles[m]++;
+      return;
+    end
+    kind = flit_kind(flit);
+    if (int'(flit_seq(flit)) != tx_next_seq[m])
+      fail($sformatf("module %0d: %s with sequence %0d, expected %0d", m, kind_name(kind),
+                     flit_seq(flit), tx_next_seq[m]));
+    tx_next_seq[m] = (int'(flit_seq(flit)) + 1) % 64;
+    if (tx_stream[m] == STREAM_STOPPED) begin
+      if (!control[m])
+        fail($sformatf("module %0d: %s sent after its STOP while disabled", m, kind_name(kind)));
+      if (kind != KIND_INIT)
+        fail($sformatf("module %0d: first flit after its STOP is %s, expected INIT", m, kind_name(kind)));
+      tx_rejoin_ns[m] = $realtime;
+    end
+    if (kind == KIND_STOP) begin
+      tx_stream[m] = STREAM_STOPPED;
+      tx_stop_ns[m] = $realtime;
+      tx_stop_seq[m] = int'(flit_seq(flit));
+      tx_quiet_cycles[m] = 0;
+      tx_rejoin_ns[m] = -1.0;
+      tx_reuse_ns[m] = -1.0;
+    end else begin
+      tx_stream[m] = STREAM_SENDING;
+      if (kind != KIND_INIT && tx_rejoin_ns[m] >= 0.0 && tx_reuse_ns[m] < 0.0)
+        tx_reuse_ns[m] = $realtime;
     end
   endfunction
 
@@ -1102,6 +1159,41 @@ module lanner_d2d_tb;
     wait_progress("far die silent after core_rst_n", 50);
   endtask
 
+  // Receive flits are dropped for the first two rx_fclk cycles after a PHY
+  // reset and taken from the third. The far die sends a CRC error into the
+  // second and the third, so exactly one of them is counted. The release
+  // falls half a cycle away from the module's rx_fclk edges.
+  task automatic rx_release_edges(input int m);
+    counters_t baseline;
+    counters_t after;
+    real       first_edge_ns;
+    int        applied;
+
+    traffic(100, 100);
+    wait_link_up($sformatf("before the release edges of module %0d", m));
+    read_counters(baseline);
+    first_edge_ns = far.next_out_edge(m, $realtime + 50.0);
+    applied = far.pin_crc_applied;
+    far.pin_crc_edges[m].push_back(first_edge_ns + link_period_ns);
+    far.pin_crc_edges[m].push_back(first_edge_ns + 2.0 * link_period_ns);
+    #(first_edge_ns - 0.5 * link_period_ns - PHY_RESET_NS - 4.0 - $realtime);
+    set_reset(m == 0 ? RESET_PHY_A : RESET_PHY_B, 1);
+    #(PHY_RESET_NS + 4.0);
+    set_reset(m == 0 ? RESET_PHY_A : RESET_PHY_B, 0);
+    #(first_edge_ns + 2.0 * link_period_ns + 0.1 - $realtime);
+    if (far.pin_crc_applied != applied + 2)
+      fail($sformatf("release edges of module %0d: %0d of 2 CRC errors sent, the far die was not sending",
+                     m, far.pin_crc_applied - applied));
+    read_counters(after, $realtime);
+    $display("release edges of module %0d: CRC errors in rx_fclk cycles 2 and 3 after phy_%s_rst_n rose, CRC_ERRORS %0d to %0d",
+             m, m == 0 ? "a" : "b", baseline.crc_errors, after.crc_errors);
+    if (after.crc_errors != baseline.crc_errors + 1)
+      fail($sformatf("release edges of module %0d: CRC_ERRORS rose by %0d for CRC errors in rx_fclk cycles 2 and 3 after the PHY reset, expected 1 (cycle 2 dropped, cycle 3 taken)",
+                     m, after.crc_errors - baseline.crc_errors));
+    wait_link_up($sformatf("release edges of module %0d", m));
+    wait_progress($sformatf("release edges of module %0d", m), 20);
+  endtask
+
   task automatic test_reset_each();
     counters_t   counters;
     logic [15:0] value;
@@ -1134,6 +1226,9 @@ module lanner_d2d_tb;
         fail($sformatf("after %s: %s, expected one restart or more and no errors",
                        reset_name(which), counters_text(counters)));
     end
+
+    for (int m = 0; m < 2; m++)
+      rx_release_edges(m);
 
     // ring_rst_n with module B disabled; CONTROL returns to both enabled
     ring_write(REG_CONTROL, 16'h0001, value);
@@ -1299,19 +1394,8 @@ module lanner_d2d_tb;
     read_counters(baseline);
 
     // disable and re-enable each module at full rate
-    for (int m = 0; m < 2; m++) begin
-      int stops;
-      stops = far.flits_received[KIND_STOP];
-      ring_write(REG_CONTROL, 16'(2'b11 ^ (1 << m)), value);
-      wait_link_up($sformatf("module %0d disabled", m));
-      if (far.flits_received[KIND_STOP] != stops + 1)
-        fail($sformatf("module %0d disabled: %0d STOP flits, expected one", m,
-                       far.flits_received[KIND_STOP] - stops));
-      wait_progress("module disabled", 50);
-      ring_write(REG_CONTROL, 16'h0003, value);
-      wait_link_up($sformatf("module %0d enabled", m));
-      wait_progress("module enabled", 50);
-    end
+    for (int m = 0; m < 2; m++)
+      stop_and_rejoin(m);
 
     // disable and enable again in back-to-back packets
     for (int m = 0; m < 2; m++) begin
@@ -1403,6 +1487,76 @@ module lanner_d2d_tb;
     end
 
     drain("module_enable");
+  endtask
+
+  // Graceful disable of one module in traffic at full rate, then its rejoin.
+  // Neither end may restart or count an error, and the other module carries
+  // every store meanwhile.
+  task automatic stop_and_rejoin(input int m);
+    logic [15:0] value;
+    counters_t   baseline;
+    counters_t   after;
+    int          stops;
+    int          far_restarts;
+    int          far_errors;
+    int          released_before;
+    int          released_alone;
+    real         enable_ns;
+    real         deadline;
+
+    traffic(100, 100);
+    wait_link_up($sformatf("before module %0d stop", m));
+    wait_progress($sformatf("before module %0d stop", m), 50);
+    read_counters(baseline);
+    stops        = far.flits_received[KIND_STOP];
+    far_restarts = far.total_restarts;
+    far_errors   = far.peer_errors;
+    tx_stop_ns[m] = -1.0;
+
+    // STOP at the pins, taken by the far receiver
+    ring_write(REG_CONTROL, 16'(2'b11 ^ (1 << m)), value);
+    deadline = $realtime + 1000.0;
+    while (tx_stop_ns[m] < 0.0 || far.rx_joined[m]) begin
+      if ($realtime > deadline)
+        fail($sformatf("module %0d stop: %s 1 us after the disable, far die joined %b",
+                       m, tx_stop_ns[m] < 0.0 ? "no STOP at the pins" : "STOP sent", far.rx_joined));
+      #1;
+    end
+    wait_link_up($sformatf("module %0d disabled", m));
+    if (far.flits_received[KIND_STOP] != stops + 1)
+      fail($sformatf("module %0d disabled: %0d STOP flits, expected one", m,
+                     far.flits_received[KIND_STOP] - stops));
+
+    // the other module alone
+    released_before = far.total_released;
+    wait_progress($sformatf("module %0d disabled", m), 100);
+    released_alone = far.total_released - released_before;
+    if (tx_stream[m] != STREAM_STOPPED || far.rx_joined[m])
+      fail($sformatf("module %0d disabled: flits on it at the pins or far die joined %b", m, far.rx_joined));
+
+    // rejoin: an INIT first, joined by the far die, then IDLE or store flits
+    // once the joined mask window of the STOP has passed
+    enable_ns = $realtime;
+    ring_write(REG_CONTROL, 16'h0003, value);
+    wait_link_up($sformatf("module %0d enabled", m));
+    if (tx_rejoin_ns[m] < 0.0 || tx_reuse_ns[m] < 0.0)
+      fail($sformatf("module %0d enabled: link up without an INIT and an IDLE or store flit on it after the STOP", m));
+    if (far.joined_ns[m] < tx_rejoin_ns[m])
+      fail($sformatf("module %0d enabled: far die joined it at %0.1f ns, before the INIT after the STOP at %0.1f ns",
+                     m, far.joined_ns[m], tx_rejoin_ns[m]));
+    wait_progress($sformatf("module %0d enabled", m), 100);
+
+    read_counters(after);
+    $display("stop and rejoin, module %0d: STOP (sequence %0d) at %0.1f ns, valid low for %0d link cycles, INIT %0.1f ns after the enable was written, joined by the far die %0.1f ns later, IDLE or store flits %0.1f ns after the STOP; %0d stores on the other module alone",
+             m, tx_stop_seq[m], tx_stop_ns[m], tx_quiet_cycles[m], tx_rejoin_ns[m] - enable_ns,
+             far.joined_ns[m] - tx_rejoin_ns[m], tx_reuse_ns[m] - tx_stop_ns[m], released_alone);
+    if (after.link_errors != baseline.link_errors || after.restarts != baseline.restarts
+        || after.crc_errors != baseline.crc_errors)
+      fail($sformatf("module %0d stop and rejoin: %s, expected no change from %s",
+                     m, counters_text(after), counters_text(baseline)));
+    if (far.total_restarts != far_restarts || far.peer_errors != far_errors)
+      fail($sformatf("module %0d stop and rejoin: the far die restarted %0d times and saw %0d errors",
+                     m, far.total_restarts - far_restarts, far.peer_errors - far_errors));
   endtask
 
   task automatic staging_full(input string pattern);

@@ -29,6 +29,13 @@ shopt -s nullglob
 cases=(tests/bench_selftest/cases/*.patch)
 [[ ${#cases[@]} -gt 0 ]] || { echo "FAIL: no planted faults in tests/bench_selftest/cases"; exit 1; }
 
+# RTL faults in tests/cases that name a bench run
+for case_file in tests/cases/*.patch; do
+  if head -1 "$case_file" | grep -q '^# bench: '; then
+    cases+=("$case_file")
+  fi
+done
+
 # ----------------------------------------------------------------------------
 # Build and run helpers
 # ----------------------------------------------------------------------------
@@ -44,7 +51,7 @@ build_pair() {
   fi
 }
 
-# build_bench DIR OUT: full testbench with the RTL, bench files from DIR
+# build_bench DIR OUT: full testbench with the RTL and bench files from DIR
 build_bench() {
   local dir=$1 out=$2
   local files
@@ -53,12 +60,12 @@ build_bench() {
   local bench
   bench=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"]))')
   for file in $files; do
-    [[ -f $file ]] || { echo "$file missing"; return 1; }
+    [[ -f $dir/$file ]] || { echo "$dir/$file missing"; return 1; }
   done
   # shellcheck disable=SC2086
   if ! verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps --Mdir "$out" \
        --top-module lanner_d2d_tb sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v \
-       tests/unit/cells/HB1xp67_ASAP7_75t_L.v $files $(for file in $bench; do echo "$dir/$file"; done) \
+       tests/unit/cells/HB1xp67_ASAP7_75t_L.v $(for file in $files $bench; do echo "$dir/$file"; done) \
        -o sim > "$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     return 1
@@ -113,12 +120,17 @@ printf '%-44s %s\n' "$broken" "$result"
 # ----------------------------------------------------------------------------
 
 # Each patch names its bench and run on its first line. The run must fail
-# with the patch applied to a copy of tb/.
+# with the patch applied to a copy of tb/ and rtl/, and with the text of an
+# '# expect:' line in its BENCH FAIL line where it has one. Bench faults
+# patch tb/ from the root (-p1), RTL faults in tests/cases patch rtl/ (-p0).
 for case_file in "${cases[@]}"; do
   name=$(basename "$case_file" .patch)
   header=$(head -1 "$case_file")
   kind=$(sed -n 's/^# \(pair\|bench\): .*/\1/p' <<< "$header")
   args=$(sed -n 's/^# \(pair\|bench\): //p' <<< "$header")
+  expect=$(sed -n 's/^# expect: //p' "$case_file" | head -1)
+  strip=-p1
+  [[ $case_file == tests/cases/* ]] && strip=-p0
   if [[ -z $kind || -z $args ]]; then
     echo "FAIL: $case_file has no '# pair:' or '# bench:' line"
     status=1
@@ -132,8 +144,9 @@ for case_file in "${cases[@]}"; do
   rm -rf "$copy"
   mkdir -p "$copy/tests"
   cp -r tb "$copy/tb"
+  cp -r rtl "$copy/rtl"
   cp -r tests/bench_selftest "$copy/tests/bench_selftest"
-  if ! patch -s -p1 -d "$copy" < "$case_file"; then
+  if ! patch -s $strip -d "$copy" < "$case_file"; then
     echo "FAIL: $case_file does not apply"
     status=1
     continue
@@ -146,7 +159,13 @@ for case_file in "${cases[@]}"; do
     result=$(verdict "$copy/out/sim" "$args +period_ns=0.941" "$copy/run.log")
   fi
   printf '%-44s %s\n' "$name" "$result"
-  [[ $result == BENCH\ FAIL* ]] || { echo "FAIL: $name was not caught"; status=1; }
+  if [[ $result != BENCH\ FAIL* ]]; then
+    echo "FAIL: $name was not caught"
+    status=1
+  elif [[ -n $expect && $result != *"$expect"* ]]; then
+    echo "FAIL: $name was caught by another check than the one that expects '$expect'"
+    status=1
+  fi
 done
 
 if [[ $status -eq 0 ]]; then

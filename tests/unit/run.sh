@@ -25,7 +25,7 @@ while [ $# -gt 0 ]; do
 done
 
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(lint macro_pins clock_delay_sta cdc_fifo_tb d2d_port_tb ring_node_tb sram_tb)
+  steps=(lint macro_pins clock_delay_sta cdc_fifo_tb d2d_port_tb ring_node_tb sram_tb reset_sync_tb reset_sync_fault)
 fi
 
 out=build/infra/unit/$simulator
@@ -160,6 +160,38 @@ run_bench() {
 }
 
 # ----------------------------------------------------------------------------
+# Planted fault
+# ----------------------------------------------------------------------------
+
+# A synchronizer that releases on the first edge must fail reset_sync_tb
+run_reset_sync_fault() {
+  local copy=$out/reset_sync_fault/rtl
+  local kept_out=$out
+  local kept_rtl=$rtl_dir
+  local kept_failures=$failures
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp "$rtl_dir"/*.v "$copy/"
+  if ! patch -s -o "$copy/reset_sync.v" "$rtl_dir/reset_sync.v" tests/cases/reset_sync_first_stage_stuck.patch; then
+    echo "  reset_sync_fault: FAILED, the patch does not apply"
+    failures=$((failures + 1))
+    return
+  fi
+  rtl_dir=$copy
+  out=$out/reset_sync_fault
+  run_bench reset_sync_tb > "$out/verdict.log"
+  rtl_dir=$kept_rtl
+  out=$kept_out
+  if [ $failures -eq $kept_failures ]; then
+    echo "  reset_sync_fault: FAILED, reset_sync_first_stage_stuck passes reset_sync_tb"
+    failures=$((failures + 1))
+  else
+    failures=$kept_failures
+    echo "  reset_sync_fault: caught, $(grep -m1 '^ERROR' "$out/reset_sync_fault/reset_sync_tb.log")"
+  fi
+}
+
+# ----------------------------------------------------------------------------
 # Forwarded clock delay at SS and FF
 # ----------------------------------------------------------------------------
 
@@ -188,6 +220,7 @@ for step in "${steps[@]}"; do
       timeout $time_limit python3 tests/unit/check_macro_pins.py || failures=$((failures + 1))
       ;;
     *_tb) echo "$step ($simulator, $rtl_dir)"; run_bench "$step" ;;
+    reset_sync_fault) echo "reset_sync_fault ($simulator, $rtl_dir)"; run_reset_sync_fault ;;
     *)    echo "FAIL: unknown step $step"; exit 2 ;;
   esac
 done
