@@ -74,8 +74,10 @@ The ECO now repairs setup with a 25 ps margin and hold with 7 ps, which
 cover those moves. Its repair alone, run on this pass's routed database,
 reached +25.1 ps at SS with 98 cells resized (25 larger, 73 threshold
 swaps), against 34 with no margin, and hold then reached +7.0 ps at FF
-with 42 buffers, against 180 at 4 ps. Its route and the timing after it
-have not been run yet.
+with what the repair's message counted as 42 buffers, against 180 at 4 ps.
+That message undercounts: the database after the repair holds 2,290 new
+hold buffers at 7 ps, and 675 at 4 ps (runs/eco_incremental.rst). Its
+route and the timing after it have not been run yet.
 
 3. Sign-off
 ===========
