@@ -2,205 +2,412 @@
 Lanner-D2D integration notes
 ==============================
 
-1. The bridge in the chip
-=========================
+1. Design
+=========
 
 Lanner-D2D is the die-to-die store bridge of the compute chiplet. The
 chiplet carries four instances, one per die-to-die port, and the far end of
 each link is also a Lanner-D2D. Each instance sits between a mesh stop on its
 north edge and a PHY with two modules on its south edge. The PHY's sideband
-and training controller fits in the notch at the south-east corner of the
-block.
+and training controller is placed in the notch at the south-east corner of
+the block.
 
-The block is delivered as one hard macro, ``lanner_d2d``, built flat. The
-port behaviour and the registers are specified in the Lanner-D2D interface
-specification, and the clocking, floorplan and budgets in the Lanner-D2D
-design specification.
+The block is delivered as one hard macro, ``lanner_d2d``, built flat with
+``TX_FIFO_DEPTH`` = 10 and ``RX_FIFO_DEPTH`` = 8. The hand-off views are
+built for these values, so the chip must keep them. The port behaviour and
+the registers are specified in the Lanner-D2D interface specification, and
+the clocking, floorplan and budgets in the Lanner-D2D design specification.
 
-2. Instantiation
-================
+The figures in these notes come from the final database of the third full
+pass (runs/route_third.rst), whose flow is that of commit ``58a7f5d``, and
+from the views built from that database (runs/views_check.rst). The block
+is not signed off, and section 13 lists what is open or estimated.
 
-The block is instantiated as ``lanner_d2d`` with ``TX_FIFO_DEPTH`` = 10 and
-``RX_FIFO_DEPTH`` = 8. The hand-off views are built for these values, so the
-chip keeps them. The ports are grouped below by interface. The full list with
-widths is in section 2.1 of the interface specification.
+2. Outline
+==========
 
-=====================  ==============================================  =======================  ===============================
-Interface              Ports                                           Edge                     Connects to
-=====================  ==============================================  =======================  ===============================
-Chip                   ``core_clk``, ``core_rst_n``                    north, centre            chip PLL, chip reset
-Mesh ingress           ``mesh_in_*``                                   north, west half         mesh stop, stores to send
-Mesh egress            ``mesh_out_*``                                  north, east half         mesh stop, stores received
-PHY module A           ``rx_fclk_a``, ``rx_a_*``, ``tx_fclk_a``,       south, west              PHY module A
-                       ``tx_a_*``
-PHY module B           ``rx_fclk_b``, ``rx_b_*``, ``tx_fclk_b``,       south, east of A         PHY module B
-                       ``tx_b_*``
-PHY transmit clock     ``tx_clk``                                      south, between modules   PHY transmit PLL
-PHY sideband           ``phy_a_rst_n``, ``phy_b_rst_n``                south, next to notch     PHY sideband controller
-Ring                   ``ring_clk``, ``ring_rst_n``,                   west                     configuration ring
-                       ``ring_node_id``, ``ring_in_*``,
-                       ``ring_out_*``
-Scan                   ``scan_en``, ``scan_mode``, ``scan_in``,        west                     chip test controller
-                       ``scan_out``
-=====================  ==============================================  =======================  ===============================
+The block is an L: its bounding box with the notch cut out of the
+south-east corner. Its coordinates are listed below in um, from the
+south-west corner of the die, as read from the final database.
 
-3. Clocks
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+bounding box               (0, 0) to (200.88, 133.92)
+notch                      (133.92, 0) to (200.88, 54.00), 66.96 x 54.00
+outline vertices           (0, 0), (133.92, 0), (133.92, 54.00),
+                           (200.88, 54.00), (200.88, 133.92), (0, 133.92)
+area of the L              23,286.0 um2
+rows                       1.08 um inside every edge of the L
+=========================  ==================================================
+
+The notch holds no rows, cells, signal wires, supply straps or pins of the
+block, and the LEF leaves it free on every layer, so the chip may place and
+route there on every layer. Over the L the LEF obstructs every layer from M1
+to M9, and the chip routes nothing across the block. The Liberty area is
+that of the bounding box (26,901.9 um2).
+
+3. Pins
+=======
+
+Signal pins lie on the north, south and west edges. The east edge and the
+two edges of the notch carry none. The pins by edge and layer are listed
+below.
+
+=======  =====  ==========================  =====
+Edge     Layer  Shape (um)                  Pins
+=======  =====  ==========================  =====
+north    M5     0.024 wide, 0.240 deep      1,250
+south    M5     0.024 wide, 0.240 deep      651
+west     M4     0.240 deep, 0.024 wide      74
+=======  =====  ==========================  =====
+
+The groups on each edge are listed below with the centre coordinate of
+their first and last pin, x on the north and south edges and y on the west
+edge. Every other position is in the LEF.
+
+=======  ====================================================  ===================
+Edge     Pins, in order                                        From, to (um)
+=======  ====================================================  ===================
+north    ``mesh_in_valid``, ``mesh_in_ready``                  0.060, 0.252
+north    ``mesh_in_addr``                                      0.396 to 7.548
+north    ``mesh_in_mask`` and ``mesh_in_data``, interleaved    7.740 to 99.372
+north    ``core_rst_n``, ``core_clk``                          99.948, 100.956
+north    ``mesh_out_valid``, ``mesh_out_ready``                101.532, 101.676
+north    ``mesh_out_addr``                                     101.820 to 109.020
+north    ``mesh_out_mask`` and ``mesh_out_data``, interleaved  109.164 to 200.796
+south    ``tx_a_data``, ``tx_a_valid``, ``tx_fclk_a``          0.108 to 32.364
+south    ``rx_a_data``, ``rx_a_valid``, ``rx_fclk_a``          32.556 to 64.812
+south    ``tx_clk``                                            65.436
+south    ``tx_b_data``, ``tx_b_valid``, ``tx_fclk_b``          66.012 to 98.268
+south    ``rx_b_data``, ``rx_b_valid``, ``rx_fclk_b``          98.460 to 130.764
+south    ``phy_a_rst_n``, ``phy_b_rst_n``                      131.340, 132.348
+west     ``scan_in``                                           34.140 to 37.980
+west     ``scan_en``, ``scan_mode``                            38.220, 38.508
+west     ``scan_out``                                          38.748 to 42.588
+west     ``ring_clk``, ``ring_rst_n``                          42.876, 43.116
+west     ``ring_node_id``                                      43.356 to 44.124
+west     ``ring_in_valid``, ``ring_in_data``                   44.412 to 48.492
+west     ``ring_out_valid``, ``ring_out_data``                 48.780 to 52.860
+=======  ====================================================  ===================
+
+In each PHY group the forwarded clock and the valid sit in the middle of the
+20 lanes (``tx_fclk_a`` at 16.140 and ``tx_a_valid`` at 16.332, for
+example), and lane ``i`` carries bits ``[8i+7:8i]``.
+
+4. Clocks
 =========
 
-The clocks and their sources are listed below. All of them are asynchronous
-to each other, and all of them must run during a reset (interface
-specification 5.2).
+The clocks are listed below. All of them are asynchronous to each other,
+except ``tx_fclk_a`` and ``tx_fclk_b``, which are copies of ``tx_clk`` made
+inside the block. All of them must run during a reset (interface
+specification, section 5.2). The insertion is the Liberty's clock tree path
+from the pin to the registers, latest at SS and earliest at FF, without
+derates or port driver.
 
-==================  =====================================  ==========  ===========================================
-Clock               Source                                 Frequency   Notes
-==================  =====================================  ==========  ===========================================
-``core_clk``        chip PLL, shared by the four bridges   1.0625 GHz  insertion in the block at most 350 ps
-``tx_clk``          the PHY's transmit PLL                 1.0 GHz     copied out as ``tx_fclk_a`` and
-                                                                       ``tx_fclk_b``
-``rx_fclk_a``       PHY module A, forwarded from far die   1.0 GHz     arrives with module A's receive lanes
-``rx_fclk_b``       PHY module B, forwarded from far die   1.0 GHz     arrives with module B's receive lanes
-``ring_clk``        chip                                   100 MHz     common to all nodes of the ring
-==================  =====================================  ==========  ===========================================
+==================  ====================================  ==========  ====================
+Clock               Source                                Frequency   Insertion (ps),
+                                                                      SS max, FF min
+==================  ====================================  ==========  ====================
+``core_clk``        chip PLL, shared by the four bridges  1.0625 GHz  261.9, 119.8
+``tx_clk``          the PHY's transmit PLL                1.0 GHz     105.0, 41.1
+``rx_fclk_a``       PHY module A, from the far die        1.0 GHz     176.0, 60.7
+``rx_fclk_b``       PHY module B, from the far die        1.0 GHz     158.4, 58.9
+``ring_clk``        chip                                  100 MHz     127.2, 77.9
+``tx_fclk_a``       output, from ``tx_clk``               1.0 GHz     section 5.1
+``tx_fclk_b``       output, from ``tx_clk``               1.0 GHz     section 5.1
+==================  ====================================  ==========  ====================
 
-In shift mode all clock pins are driven at 100 MHz by the test clock.
+With the block's derates and port drivers, as signed off, the ``core_clk``
+insertion is 311.1 ps at SS against a limit of 350 ps (runs/route_third.rst).
+In shift mode every clock pin is driven at 100 MHz by the test clock.
 
-4. Resets
+5. PHY connection
+=================
+
+5.1 Transmit and the forwarded clocks
+-------------------------------------
+
+Each module's ``tx_*_valid`` and ``tx_*_data`` change on a rising edge of
+``tx_clk`` and leave with the forwarded clock ``tx_fclk_*`` of the same
+edge. At the block's pins every one of the 161 outputs of a module must lie
+within +/-50 ps of its forwarded clock at SS and at FF. The per-lane figures
+are in the Lanner-D2D lane offsets (doc/lane_offsets.rst), with the worst
+lane at +24.3 ps at SS and -17.2 ps at FF. ``tx_fclk_*`` runs whenever
+``tx_clk`` runs and is never stopped by a module enable or a reset.
+
+A timing model cannot carry a generated clock. The Liberty therefore gives
+the transmit outputs as clock-to-output arcs from ``tx_clk`` and each
+forwarded clock as a combinational arc from ``tx_clk``. The figures of the
+SS and FF models at a 4 fF load are listed below.
+
+================================  =========  =========  =========  =========
+Arc (ps)                          SS rise    SS fall    FF rise    FF fall
+================================  =========  =========  =========  =========
+``tx_clk`` to ``tx_fclk_a``       212.5      223.2      120.9      125.4
+``tx_clk`` to ``tx_a_*``          206.4 to   203.8 to   113.9 to   114.5 to
+                                  235.4      228.0      130.5      129.8
+``tx_clk`` to ``tx_fclk_b``       205.0      216.4      116.7      121.0
+``tx_clk`` to ``tx_b_*``          191.9 to   189.5 to   99.5 to    100.1 to
+                                  228.0      224.9      124.2      124.4
+================================  =========  =========  =========  =========
+
+The chip constrains the forwarded clocks as follows.
+
+1. Each forwarded clock is created as a generated clock on the block's pin,
+   divided by 1 and combinational, with the block's ``tx_clk`` pin as its
+   source (``create_generated_clock -combinational -divide_by 1 -source
+   [get_pins u_d2d/tx_clk] [get_pins u_d2d/tx_fclk_a]``).
+2. The generated clock is propagated over the chip's route to the PHY's
+   transmit clock pin of that module.
+3. The module's valid and data are checked against it at the PHY's pins on
+   the same edge, with a multicycle of 0 for setup and -1 for hold on those
+   pins. The reason is that of the block's own constraints: data and
+   forwarded clock leave on one ``tx_clk`` edge, and the PHY samples the
+   data with that edge.
+4. The window at the PHY's pins is the PHY's own requirement. The block
+   delivers +/-50 ps at its pins, and the chip's routes of a module's 161
+   outputs and its forwarded clock must be matched to within the rest.
+
+5.2 Receive
+-----------
+
+The far die's valid and data must be stable at the block's pins from
+320 ps before to 300 ps after each rising edge of ``rx_fclk_*`` at the
+block's pin (design specification, section 9.4). The block was signed off
+against exactly this window, as input delays of 680 ps maximum and 300 ps
+minimum against ``rx_fclk_*`` at the pin. The chip creates ``rx_fclk_a``
+and ``rx_fclk_b`` as clocks where the PHY delivers them and must keep the
+window through its routes, so each module's 161 inputs must be routed
+matched to its ``rx_fclk``.
+
+The Liberty's constraints of the receive pins against ``rx_fclk_*`` are
+listed below, the worst of the 161 pins of each module. They are
+nominal, so the chip adds its uncertainty and derates to them.
+
+=================================  ==========  ==========  ==========  ==========
+Constraint (ps)                    SS, A       SS, B       FF, A       FF, B
+=================================  ==========  ==========  ==========  ==========
+setup, latest pin                  5.5         -25.0       -9.2        -22.5
+hold, latest pin                   116.7       105.4       75.6        67.8
+=================================  ==========  ==========  ==========  ==========
+
+Against the window of 320 and 300 ps this leaves 314 ps of setup and
+183 ps of hold at SS on module A, before uncertainty, derates and route
+mismatch. The block's own per-lane offsets, pin to capture flop less the
+clock insertion, are at most -119.8 ps at SS and -74.6 ps at FF against
++/-150 ps (doc/lane_offsets.rst).
+
+6. Resets
 =========
 
-The four resets are independent and low active. Each may be asserted at any
-time and must be held for its minimum length (16 ns for ``core_rst_n`` and
-the PHY resets, 160 ns for ``ring_rst_n``, interface specification 5.2). A
-normal start is as follows.
+The four resets are independent, low active and asserted asynchronously.
+Each is released through a synchronizer in every clock domain that it
+reaches. They are listed below with their minimum length (interface
+specification, section 5.2) and what each does when applied alone.
+
+===============  ========  ===========================================================
+Reset            Minimum   Alone
+===============  ========  ===========================================================
+``core_rst_n``   160 ns    clears the bridge. Both modules send valid low, and the far
+                           end restarts and performs a link reset
+``phy_a_rst_n``  16 ns     module A sends valid low and ignores its receive pins. The
+                           link stays up on module B, and A joins when the reset ends
+``phy_b_rst_n``  16 ns     as ``phy_a_rst_n`` for module B
+``ring_rst_n``   160 ns    clears the ring node, CONTROL (both modules enabled) and a
+                           pending restart request. Traffic continues
+===============  ========  ===========================================================
+
+A minimum counts only time in which every clock that the reset reaches is
+running. A normal start is as follows.
 
 1. Start the clocks and hold all resets low.
 2. Release ``ring_rst_n`` and ``core_rst_n``, in either order. Both modules
    are enabled by default, so the link needs no configuration to come up.
 3. Release each ``phy_*_rst_n`` once its PHY module has trained and its
-   ``rx_fclk_*`` runs. The link comes up on the first module that completes
-   the handshake with the far end, and the other module joins when it is
-   ready.
+   ``rx_fclk_*`` has run for 16 cycles. The link comes up on the first
+   module that completes the handshake with the far end, and the other
+   module joins when it is ready.
 
-A PHY module that retrains is held in its PHY reset for the whole retrain.
-The link stays up on the other module, and no store is lost. A core reset of
-either end discards the stores in flight in both directions and counts them
-in RX_DISCARDS and TX_DISCARDS at both ends. What each reset does in traffic
-and in the first cycles after release is given in section 5 of the interface
-specification.
+A module that retrains is held in its PHY reset for the whole retrain, and
+the link stays up on the other module without losing a store. The first
+cycles after each release are given in section 5.3 of the interface
+specification. In the Liberty the resets and ``ring_node_id`` appear as
+setup arcs derived from the block's 941 ps bound on asynchronous inputs.
+The chip treats them as asynchronous and keeps its own bound.
 
-5. Configuration ring
+7. Configuration ring
 =====================
 
 The ring carries register reads and writes from the chip's ring controller
-to the nodes. Each bridge is one node. Its ``ring_out_*`` drives the next
-node's ``ring_in_*``, and the chain returns to the controller. Each node
-delays each word by two ``ring_clk`` cycles.
+to its nodes, up to 16 of them. Each bridge is one node. Its ``ring_out_*``
+drives the next node's ``ring_in_*``, and the chain returns to the
+controller. A packet is two valid words on consecutive ``ring_clk`` cycles,
+a command word and then a data word, and a valid word is a command word
+unless the cycle before carried one. Each node delays every word by two
+``ring_clk`` cycles and answers in place the requests that carry its own
+node number. The word format and the registers are in section 6 of the
+interface specification.
 
-``ring_node_id`` is a static strap and must differ between the nodes of
-one ring (up to 16 nodes). The ring ports are registered inside the block and
-budgeted at half the ring period, so that nodes can be chained with plain
-routing. The register map is in section 6.3 of the interface specification.
-
-6. PHY connection
-=================
-
-Each module has 20 eight-bit lanes in each direction, plus a valid and a
-forwarded clock. Lane ``i`` carries flit bits ``[8i+7:8i]`` of ``rx_*_data``
-and ``tx_*_data``. On the south edge, from west to east, the pins are module
-A transmit, module A receive, ``tx_clk``, module B transmit, module B receive
-and the two PHY resets. The forwarded clock and the valid of each group sit
-in the middle of its lanes.
-
-The timing at the block's pins is listed below. The chip routes between the
-PHY and these pins must keep the lanes, valid and clock of each group
-matched, so that the windows hold at the pins.
-
-==================  ========================================================================
-Direction           Requirement at the block's pins
-==================  ========================================================================
-receive             data and valid stable from 320 ps before to 300 ps after each rising
-                    edge of ``rx_fclk_*``
-transmit            data and valid within +/-50 ps of the rising edge of ``tx_fclk_*``,
-                    at both corners
-==================  ========================================================================
-
-``tx_fclk_a`` and ``tx_fclk_b`` run whenever ``tx_clk`` runs, including while
-a module is disabled or in reset. A module in reset sends ``tx_*_valid`` low.
-
-7. Supply
-=========
-
-The block has one supply, VDD, and ground, VSS. Its supply pins are the M9
-straps over the L-shaped core, and the chip grid connects to them. The notch
-has no straps. The block's static IR drop budget (3% of
-0.63 V per rail at SS) covers the drop from the M9 pins down to the cells and
-macros. The drop in the chip grid above the pins is the chip's share and
-adds to it.
+``ring_node_id`` is a static strap and must differ between the nodes of one
+ring. The ring ports are registered inside the block and budgeted at half
+the 10 ns ring period against the mean clock arrival, so that nodes can be
+chained with plain routing.
 
 8. Scan
 =======
 
-The block has 16 scan chains, each on a single clock, between ``scan_in[n]``
-and ``scan_out[n]``. The chain assignment and the lengths are in section 8 of
-the design specification. In functional mode ``scan_en`` and ``scan_mode``
-must be tied or driven low. In shift mode both are high, all clock pins run
-at 100 MHz, and ``scan_mode`` holds the block's synchronized resets
-inactive.
+The block has 16 scan chains, each on one clock, between ``scan_in[n]`` and
+``scan_out[n]``. The chains of the final database are listed below. Every
+element inverts, since each chain runs through the flops' QN outputs.
 
-9. Hand-off views
-=================
+==========  ==============  ==========================
+Chains      Clock           Elements per chain
+==========  ==============  ==========================
+0 to 9      ``core_clk``    931 (0 to 7), 930 (8, 9)
+10, 11      ``rx_fclk_a``   733, 732
+12, 13      ``rx_fclk_b``   733, 732
+14          ``tx_clk``      364
+15          ``ring_clk``    141
+==========  ==============  ==========================
 
-The views below are built by ``make views`` from the final routed database,
-under ``build/flow/views/``. Each is checked as it is written, and a view
-that fails its check holds back the views made from it.
+The 12,743 elements shift through every chain on the final netlist
+(runs/route_third.rst). In functional mode ``scan_en`` and ``scan_mode``
+must be tied or driven low. In shift mode both are high, every clock pin
+runs at 100 MHz, all ports are budgeted at 5.0 ns against their own
+domain, and ``scan_mode`` holds the block's synchronized resets inactive.
+The longest chain shifts in 9.31 us.
 
-==============================  ==========================================================  ==========================
-View                            Contents                                                    File
-==============================  ==========================================================  ==========================
-GDS                             full layout of the block (``make gds``); the register       ``build/flow/final.gds``
-                                files' cells are empty, since the kit has no layout
-LEF                             abstract of the L-shaped outline: obstructions over the     ``lanner_d2d.lef``
-                                L on every layer, the notch left free, the outline as an
-                                OVERLAP polygon, pins, and the M9 supply straps
-Liberty                         timing model at SS and at FF, each written with only that   ``lanner_d2d_ss.lib``,
-                                corner loaded and without the port driving cell             ``lanner_d2d_ff.lib``
-Netlist                         gate-level Verilog with scan chains, without taps, fill     ``lanner_d2d.v``
-                                and decaps
-SPEF                            parasitics of the routed block (one extraction corner in    ``lanner_d2d_ss.spef``,
-                                the kit, so both files hold the same values)                ``lanner_d2d_ff.spef``
-SDC                             flat constraints for the func and shift modes, written      ``lanner_d2d_func.sdc``,
-                                after the clock trees were built                            ``lanner_d2d_shift.sdc``
-Lane offset table               receive and transmit clock-to-data offset per lane, from    ``doc/lane_offsets.rst``
-                                the routed design at SS and FF (``make own-checks``)
-==============================  ==========================================================  ==========================
+9. Supply pins and grid
+=======================
 
-The views have the following limits.
+The block has one supply, VDD, and its ground, VSS. Its supply pins are the
+vertical M9 straps over the L, listed below. The chip's grid connects to
+them from above. No strap enters the notch.
 
-- The Liberty models keep one delay per arc, the late one, and the writer
-  leaves out the timing derates, so the FF model is not an early view and
-  neither model carries the register files' 10% derate.
-- The ASAP7 technology LEF has no OVERLAP layer. Tools then warn and drop
-  the outline polygon, while the obstructions over the L remain.
-- The flat SDC names register clock pins of this netlist as the reference
-  pins of its port budgets, so it serves this netlist only.
+======  ======  ==========  ==========  ============  ====================================
+Net     Straps  Width (um)  Pitch (um)  First x (um)  Extent in y (um)
+======  ======  ==========  ==========  ============  ====================================
+VSS     19      1.6         10.8        2.98          1.07 to 132.85 west of x 132.58,
+                                                      55.00 to 132.85 from x 132.58 on
+VDD     18      1.6         10.8        6.18          1.07 to 132.85 west of x 135.78,
+                                                      55.00 to 132.85 from x 135.78 on
+======  ======  ==========  ==========  ============  ====================================
 
-10. Known limits
-================
+Below the pins the grid has M8 straps at 10.8 um, M7 straps at 21.6 um and
+one M7 strap of each net over every macro, and M6, M5 and the M1 and M2
+rails (design specification, section 7.7). The M8 straps lie under the
+LEF's obstruction and carry no pins.
 
-The limits that the chip team should know about are listed below.
+10. Power and static IR drop
+============================
 
-- The block is not signed off. The sizes and margins in the design
-  specification are estimates until the runs replace them.
-- The register file macros have a typical-only timing view. Every figure
-  that rests on it is an estimate and carries a 10% derate.
+The power and the drop were measured by the sign-off run of
+runs/route_third.rst on the final database. They are listed below.
+
+=====================================  ====================================
+Item                                   Value
+=====================================  ====================================
+block power, bench workload            168.8 mW
+register files, of that                about 142 mW
+worst drop, VDD                        10.5 mV (1.50%)
+worst drop, VSS                        10.5 mV (1.50%)
+budget, each rail                      3% (18.9 mV of 0.63 V at SS)
+=====================================  ====================================
+
+The workload is the testbench's ``+test=workload`` run, in which both
+directions carry one store per 2.5 link cycles. The grid is solved at the
+typical corner (0.7 V) from the block's M9 pins. The register files' own
+timing views charge every clock edge on both clock pins, and sign-off adds
+1.5 mW for each 128x64 and 1.0 mW for each 64x64 macro (design
+specification, section 9.6), so each macro counts 6.9 to 7.4 mW. These
+register file figures are estimates. The drop in the chip's grid above the
+M9 pins is the chip's share and adds to the block's.
+
+11. Per-lane table
+==================
+
+The clock-to-data offset of every lane of both modules, on receive and on
+transmit, at SS and at FF, is given in the Lanner-D2D lane offsets
+(doc/lane_offsets.rst), measured on the same final database. Every lane is
+within its limit: the worst receive lane is lane 13 of module A (bit 104)
+and the worst transmit output is ``tx_b_valid`` at SS.
+
+12. Hand-off views
+==================
+
+``make views`` builds the views from the final routed database into
+``build/flow/views/``, and checks each one as it is written. A view that
+fails its check holds back the views made from it. The GDS is built by
+``make gds``. The views are listed below with how each was made and what it
+leaves out.
+
+==============  ==============================  ===================================================
+View            File                            Made by, and what it leaves out
+==============  ==============================  ===================================================
+GDS             ``build/flow/final.gds``        the final DEF streamed by KLayout with the kit's
+                                                cells. It is the filled layout: the 32,735 fill
+                                                cells, 36,545 decaps and 4,118 taps of the final
+                                                database are in it. The flow adds no metal fill,
+                                                and the register files' cells are empty, since
+                                                the kit has no layout for them
+LEF             ``lanner_d2d.lef``              OpenROAD's abstract, whose obstructions are
+                                                replaced by a cover of the L on M1 to M9 and the
+                                                implant layers, with the outline as an OVERLAP
+                                                polygon. The notch is free on every layer. Signal
+                                                pins are on their edges and layers, and the M9
+                                                straps are the supply pins. The kit's technology
+                                                LEF has no OVERLAP layer, so tools warn and drop
+                                                the polygon, while the covers stay
+Liberty         ``lanner_d2d_ss.lib``,          OpenSTA's model of the func mode, one session for
+                ``lanner_d2d_tt.lib``,          each corner. The arcs leave out the port driving
+                ``lanner_d2d_ff.lib``           cell, the clock uncertainty and the derates, and
+                                                their tables count only the load at the pin. The
+                                                header marks the register files' typical-only
+                                                basis as an estimate. It holds ``scan_en`` and
+                                                ``scan_mode`` low, so it does not time shift,
+                                                and the forwarded clocks are combinational
+                                                arcs (section 5.1)
+Netlist         ``lanner_d2d.v``                the final netlist with scan chains, without taps,
+                                                fill and decaps
+Power netlist   ``lanner_d2d_power.v``          the final netlist with every instance of the
+                                                layout, each supply pin on VDD or VSS
+SPEF            ``lanner_d2d.spef``             extracted with the kit's rules. The kit has one
+                                                extraction corner, so one SPEF serves every corner
+SDC             ``lanner_d2d_func.sdc``,        the constraints as signed off, evaluated once
+                ``lanner_d2d_shift.sdc``        with the trees built and the final parasitics and
+                                                written flat. Their port budgets name register
+                                                clock pins of this netlist as reference pins, so
+                                                they serve this netlist only
+==============  ==============================  ===================================================
+
+The Liberty was compared with the block's own timing of the final database
+on 23 ports of the receive, transmit, mesh and ring interfaces, one corner
+a session (runs/views_check.rst, ``make views`` runs it on every build).
+Timed without driving cell, uncertainty and derates, the block agrees with
+the model within 1.8 ps at SS, 1.3 ps at TT and 1.0 ps at FF. As signed
+off it reads 14 to 59 ps more at SS, which is the uncertainty, the 5%
+derates and the port driving cell that the chip applies on its side.
+
+13. Estimated and open
+======================
+
+The items that the chip team should know about are listed below.
+
+- The block is not signed off. On the final database sign-off read setup
+  at SS of -23.1 ps on 25 register file inputs, hold at FF of -1.4 ps on 6
+  receive FIFO writes and a transmit window of -31.2 ps at SS
+  (runs/route_third.rst). That database predates the transmit launch
+  structure of design specification section 7.6, and the views describe
+  it until the next final database replaces it.
+- The register files have a typical-only timing view. Every figure that
+  rests on it, in timing, power and drop, is an estimate, and the block's
+  constraints derate the macros by 10%.
 - With one module usable the link carries one store per 5 link cycles, half
-  the full rate.
-- With both modules disabled the link cannot come up. Stores wait in staging
-  and the mesh ingress stops once staging is full.
+  the full rate. With both modules disabled the link cannot come up.
 - A core reset of either end discards the stores in flight in both
   directions. They are counted, and never released partly.
 - The release latency bound holds only without contention, with no other
   store waiting and the egress ready.
 - Status and counters read through the ring may be up to 1 us old, and the
   counters saturate at 0xFFFF.
-- A ring restart request made while the link is FRESH or in DRAIN is
-  dropped.

@@ -191,6 +191,29 @@ proc check_lef {file block design work} {
     if {$ports ne $pins} {
         error "views: the pins of $file differ from the block's ports"
     }
+
+    # Signal pins sit on the north, south (west of the notch) and west edges.
+    set height [$die dy]
+    set pin_map {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [[$box getTechLayer] getName]
+                if {[$box yMax] == $height} {
+                    set edge north
+                } elseif {[$box yMin] == 0 && [$box xMax] <= $notch_x0} {
+                    set edge south
+                } elseif {[$box xMin] == 0} {
+                    set edge west
+                } else {
+                    error "views: pin [$mterm getName] on $layer is not on the north, south or west edge:\
+                           [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+                }
+                dict incr pin_map "$edge $layer"
+            }
+        }
+    }
     foreach {supply type} {VDD POWER VSS GROUND} {
         set mterm [$master findMTerm $supply]
         if {[$mterm getSigType] ne $type} {
@@ -252,7 +275,57 @@ proc check_lef {file block design work} {
     if {$stock != $covers} {
         error "views: $file keeps $stock of $covers covers with the kit's technology LEF"
     }
-    return [dict keys $areas]
+    return [list [dict keys $areas] $pin_map]
+}
+
+# ------------------------------------------------------------------------------
+# Netlist with supplies
+# ------------------------------------------------------------------------------
+# Every instance of the database must be in the file, with each supply pin on
+# the net that the database gives it, and the module must have VDD and VSS.
+proc check_power_netlist {file block} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    foreach supply {VDD VSS} {
+        if {![regexp "\n inout $supply;\n" $text]} {
+            error "views: $supply is not a port of $file"
+        }
+    }
+    set found {}
+    foreach {match name connections} [regexp -all -inline {\n \S+ (\S+) +\(([^;]*)\);} $text] {
+        dict set found [string trimleft $name \\] $connections
+    }
+    set instances 0
+    set supplied 0
+    foreach inst [$block getInsts] {
+        # The database escapes the brackets of a bus bit in a name, and the
+        # Verilog writer does not.
+        regsub -all {\\([][])} [$inst getName] {\1} name
+        if {![dict exists $found $name]} {
+            error "views: instance $name is missing from $file"
+        }
+        set connections [dict get $found $name]
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$net eq "NULL"} {
+                error "views: supply pin $pin of $name is not connected in the database"
+            }
+            if {[string first ".$pin\([$net getName]\)" $connections] < 0} {
+                error "views: $name does not connect $pin to [$net getName] in $file"
+            }
+            incr pins
+        }
+        incr instances
+        if {$pins >= 2} { incr supplied }
+    }
+    if {[dict size $found] != $instances} {
+        error "views: $file holds [dict size $found] instances, the database $instances"
+    }
+    return [list $instances $supplied]
 }
 
 # ------------------------------------------------------------------------------
@@ -345,13 +418,70 @@ proc read_figures {file} {
 # ------------------------------------------------------------------------------
 # Liberty
 # ------------------------------------------------------------------------------
+# The constraints are read with the named commands turned into no-ops.
+proc read_sdc_without {file commands} {
+    foreach command $commands {
+        rename $command held_$command
+        proc $command {args} {}
+    }
+    read_sdc $file
+    foreach command $commands {
+        rename $command ""
+        rename held_$command $command
+    }
+}
+
+# The model writer names a generated clock on an output as the related pin of
+# its own arcs, one per edge of the clock. Each forwarded clock becomes one
+# combinational arc from tx_clk: the rise tables of the rising-edge arc and
+# the fall tables of the falling-edge arc.
+proc forwarded_clock_arc {text port source} {
+    if {![regexp [format {\n    pin\("%s"\) \{\n(.*?)\n    \}\n} $port] $text block body]} {
+        error "views: no pin $port in the model"
+    }
+    set groups [split [string map [list "      timing() \{\n" \x01] $body] \x01]
+    set header [string trimright [lindex $groups 0] \n]
+    set tables {}
+    foreach group [lrange $groups 1 end] {
+        if {![regexp "related_pin : \"$port\";\n\\s+timing_type : (rising|falling)_edge;" $group -> edge]} {
+            error "views: unexpected arc on $port: [string range $group 0 200]"
+        }
+        foreach {match kind} [regexp -all -inline {        (cell_rise|rise_transition|cell_fall|fall_transition)\(\w+\) \{\n[^\}]*\}\n} $group] {
+            dict set tables $edge $kind $match
+        }
+    }
+    set arc "      timing() \{\n        related_pin : \"$source\";\n        timing_sense : positive_unate;\n        timing_type : combinational;\n"
+    foreach {edge kind} {rising cell_rise rising rise_transition falling cell_fall falling fall_transition} {
+        if {![dict exists $tables $edge $kind]} {
+            error "views: no $kind table in the $edge-edge arc of $port"
+        }
+        append arc [dict get $tables $edge $kind]
+    }
+    append arc "      \}\n"
+    return [string map [list $block "\n    pin(\"$port\") \{\n$header\n$arc    \}\n"] $text]
+}
+
 # The model writer lists the supplies as signal inputs and leaves the cell
 # area without its semicolon. Supplies become pg_pins at the corner's voltage,
 # and the area becomes the outline's bounding box, as the LEF reserves it.
-proc finish_liberty {model out block} {
+# The header states the model's basis and what it leaves out.
+proc finish_liberty {model out block corner} {
     set handle [open $model]
     set text [read $handle]
     close $handle
+
+    set note "Lanner-D2D timing model, func mode, [string toupper $corner] corner, from the final database and\
+              its extracted parasitics. The arcs leave out the port driving cell, the clock uncertainty and\
+              the derates, which the chip applies, and the delay tables count only the load at the pin. The\
+              register files have a typical-only timing view, so every figure that rests on them is an\
+              estimate. tx_fclk_a and tx_fclk_b are combinational arcs from tx_clk, and the chip defines\
+              them as generated clocks."
+    if {![regsub {\n  comment\s+: "";\n} $text "\n  comment                        : \"$note\";\n" text]} {
+        error "views: no empty comment in the header of $model"
+    }
+    foreach port {tx_fclk_a tx_fclk_b} {
+        set text [forwarded_clock_arc $text $port tx_clk]
+    }
 
     if {![regexp {\n  nom_voltage\s+: ([0-9.]+);\n} $text match voltage]} {
         error "views: no nominal voltage in $model"
@@ -408,4 +538,154 @@ proc liberty_arcs {file} {
     }
     close $handle
     return $arcs
+}
+
+# {pin {{related type table {index} {values}} ...}} for every timing table
+proc liberty_tables {file} {
+    set handle [open $file]
+    set tables {}
+    set pin ""
+    set related ""
+    set type ""
+    set table ""
+    set index {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s+pin\("([^"]+)"\) \{$} $line -> pin]} {
+        } elseif {[regexp {^\s+related_pin : "([^"]+)";$} $line -> related]} {
+        } elseif {[regexp {^\s+timing_type : (\S+);$} $line -> type]} {
+        } elseif {[regexp {^\s+(cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{$} $line -> table]} {
+            set index {}
+        } elseif {$table ne "" && [regexp {^\s+index_1\("([^"]+)"\);$} $line -> list]} {
+            set index [lmap value [split $list ,] {string trim $value}]
+        } elseif {$table ne "" && [regexp {^\s+values\("([^"]+)"\);$} $line -> list]} {
+            dict lappend tables $pin [list $related $type $table $index [lmap value [split $list ,] {string trim $value}]]
+            set table ""
+        }
+    }
+    close $handle
+    return $tables
+}
+
+# Linear in the load between the two nearest index points, or beyond the ends
+proc table_value {index values load} {
+    if {[llength $index] == 0} {
+        return [lindex $values 0]
+    }
+    set last [expr {[llength $index] - 2}]
+    for {set point 0} {$point < $last && $load > [lindex $index [expr {$point + 1}]]} {incr point} {}
+    lassign [lrange $index $point [expr {$point + 1}]] x0 x1
+    lassign [lrange $values $point [expr {$point + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# ------------------------------------------------------------------------------
+# Port figures
+# ------------------------------------------------------------------------------
+# {port {arc {clock ps}}} in the terms of the Liberty model: for an input the
+# setup and hold constraint of rising and falling data against its clock's
+# edge at the clock pin, for an output the latest arrival after that edge, and
+# for a forwarded clock its delay from tx_clk.
+proc port_figures {ports} {
+    set figures {}
+    foreach port $ports {
+        set direction [get_property [get_ports $port] direction]
+        if {$port in {tx_fclk_a tx_fclk_b}} continue
+        foreach edge {rise fall} {
+            if {$direction eq "input"} {
+                foreach {side delay} {setup max hold min} {
+                    set path [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay] 0]
+                    if {$path eq ""} {
+                        error "views: no $side path from $port"
+                    }
+                    set clock [get_property $path endpoint_clock]
+                    set slack [get_property $path slack]
+                    set arrival [get_property [lindex [get_property $path points] 0] arrival]
+                    set value [expr {$side eq "setup" ? [get_property $clock period] - $arrival - $slack : $arrival - $slack}]
+                    dict set figures $port ${side}_$edge [list [get_name $clock] $value]
+                }
+            } else {
+                set path [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay max] 0]
+                if {$path eq ""} {
+                    error "views: no path to $port"
+                }
+                set arrival [get_property [lindex [get_property $path points] end] arrival]
+                dict set figures $port delay_$edge [list [get_name [get_property $path startpoint_clock]] $arrival]
+            }
+        }
+    }
+
+    # The generated clocks are removed so that tx_clk reaches their ports, whose
+    # arrival is then the forwarded clock's delay (a fall counts from 500 ps).
+    # The vertex's paths exist only after a full search, and give seconds.
+    set forwarded [lmap port $ports {expr {$port in {tx_fclk_a tx_fclk_b} ? $port : [continue]}}]
+    foreach port $forwarded {
+        delete_generated_clock [get_clocks $port]
+    }
+    sta::worst_slack_cmd max
+    foreach port $forwarded {
+        set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+        foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge max]
+            set arrival ""
+            set mark [expr {$edge eq "rise" ? "^" : "v"}]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ \S+ \S+ tx_clk ([v^]) \(clock prop\)} [$path tag] -> clock_edge] && $clock_edge eq $mark} {
+                    set time [expr {([$path arrival] - [[sta::find_clock tx_clk] time $edge]) * 1e12}]
+                    set arrival [expr {$arrival eq "" ? $time : max($arrival, $time)}]
+                }
+            }
+            $paths finish
+            if {$arrival eq ""} {
+                error "views: tx_clk does not reach $port"
+            }
+            dict set figures $port delay_$edge [list tx_clk $arrival]
+        }
+    }
+    return $figures
+}
+
+proc write_port_figures {figures file} {
+    set handle [open $file w]
+    dict for {port arcs} $figures {
+        dict for {arc value} $arcs {
+            puts $handle [format "%-20s %-12s %-10s %9.2f" $port $arc {*}$value]
+        }
+    }
+    close $handle
+}
+
+proc read_port_figures {file} {
+    set handle [open $file]
+    set figures {}
+    foreach line [split [string trim [read $handle]] \n] {
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> port arc clock value]} {
+            error "views: unparsed line in $file: $line"
+        }
+        dict set figures $port $arc [list $clock $value]
+    }
+    close $handle
+    return $figures
+}
+
+# The Liberty's figure for one arc of port_figures, at the given output load
+proc liberty_figure {tables port arc load} {
+    lassign [split $arc _] kind edge
+    set found {}
+    foreach entry [expr {[dict exists $tables $port] ? [dict get $tables $port] : {}}] {
+        lassign $entry related type table index values
+        switch $kind {
+            setup - hold {
+                if {$type ne "${kind}_rising" || $table ne "${edge}_constraint"} continue
+            }
+            delay {
+                if {$type ni {rising_edge combinational} || $table ne "cell_$edge"} continue
+            }
+        }
+        lappend found [list $related [table_value $index $values $load]]
+    }
+    if {[llength $found] != 1} {
+        error "views: [llength $found] Liberty arcs for $arc of $port"
+    }
+    return [lindex $found 0]
 }
