@@ -90,10 +90,13 @@ miss of ``route_third`` (``rx_write_path.rst``).
 - ``rx_write_path.rst``: the receive write path's setup miss, three RTL
   variants at placement, and the bank write registers with registered
   queue grants that the RTL now has.
+- ``views_check.rst``: the hand-off views, two faults of the Liberty
+  sessions, and the Liberty compared with the block's own timing.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
-``route_third`` run by ``make picture-final``. From ``tree_planned`` on,
+``route_third`` run by ``make picture-final``, which also draws
+``layout.png`` from it with routing, supply nets and fill hidden. From ``tree_planned`` on,
 slack comes from extracted or estimated parasitics with propagated clocks.
 The ``route_first`` and ``route_second`` rows give the routed database's
 setup at SS and hold at FF, before any ECO, and the ``route_third`` row
