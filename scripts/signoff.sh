@@ -41,7 +41,7 @@ if [ $failed -gt 0 ]; then
   echo "0 passed, 1 failed: the flow stopped, later steps not run"
   exit 1
 fi
-step views       make views
+step views       make -j3 views VIEWS_THREADS=4
 
 # The command, then the project's own checks of the final layout
 step signoff     signoff_whole
