@@ -62,7 +62,12 @@ module rx_release (
   wire from_skid   = egress_free & skid_valid;
   wire from_read   = egress_free & read_landed;
   wire egress_hold = ~(from_skid | from_read);
-  wire skid_load   = read_landed & ~egress_free;
+
+  // The skid register takes every landing store, whether the egress takes
+  // it too or not, so its data load does not wait for mesh_out_ready, which
+  // arrives late from the mesh and would fan out to all 622 bits. Only
+  // skid_valid says whether the copy is held.
+  wire skid_load   = read_landed;
 
   always @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
