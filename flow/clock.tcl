@@ -16,8 +16,8 @@ set core_buffers    {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set tree_options    {}
 set branch_buffer   BUFx16f_ASAP7_75t_L
 set leaf_sinks      24
-set launch_leaf     BUFx24_ASAP7_75t_SL
-set launch_leaves   2
+set launch_leaf     BUFx16f_ASAP7_75t_SL
+set launch_sinks    24
 set receive_gate    ICGx5_ASAP7_75t_L
 set gate_leaf_sinks 40
 set gate_leaf       BUFx16f_ASAP7_75t_SL
@@ -263,15 +263,16 @@ foreach module {a b} {
 # ------------------------------------------------------------------------------
 # Transmit clock
 # ------------------------------------------------------------------------------
-# Each module's launch flops and its forwarded clock delay hang on two leaf
-# buffers below a module buffer of their own, so data and forwarded clock
-# share the path down to that buffer, and down to the leaf for the lanes on
-# the delay's own leaf. With 23 flops a leaf and the delay on the nearest
-# leaf, the two split at the root: the derates on the leaves then took about
-# 11 ps from each side of the transmit window at SS, and the leaves'
-# arrivals spread by up to 16 ps within a module. One leaf for all 162 sinks
-# shared the most, but its clock pin slew reached 69 ps at TT, where
-# sign-off allows 60 ps. The other transmit flops get ordinary leaves.
+# Each module's launch flops and its forwarded clock delay hang on leaves of
+# about 20 sinks below a module buffer of their own, so that data and
+# forwarded clock share the path down to that buffer. A leaf between them
+# takes its delay's derates from each side of the transmit window, with the
+# clock pins' capacitance range on top: about 6 ps a leaf at SS for two
+# BUFx24 leaves of 81 sinks, about 4 ps for eight SLVT BUFx16f leaves of 20.
+# One leaf for all 162 sinks would share the most, but its clock pin slew
+# reached 69 ps at TT, where sign-off allows 60 ps, and the kit has no
+# stronger buffer. The leaves are bisected by place, so launch_sinks 24
+# gives eight of them. The other transmit flops get ordinary leaves.
 set net     [[$block findBTerm tx_clk] getNet]
 set launch  {}
 set flops   {}
@@ -288,8 +289,7 @@ set delays 0
 foreach module {a b} {
     set sinks [dict get $launch $module]
     incr delays [llength [lsearch -all -regexp [lmap iterm $sinks {instance_of $iterm}] {u_fclk_delay}]]
-    set leaves [hang_sinks $sinks [expr {([llength $sinks] + $launch_leaves - 1) / $launch_leaves}] \
-                    tx_clk_launch_$module [$db findMaster $launch_leaf]]
+    set leaves [hang_sinks $sinks $launch_sinks tx_clk_launch_$module [$db findMaster $launch_leaf]]
     lappend tx_tops {*}[hang_sinks $leaves [llength $leaves] tx_clk_module_$module]
 }
 if {$delays != 2} { error "found $delays forwarded clock delays on tx_clk, expected 2" }

@@ -8,20 +8,42 @@ source [file join [file dirname [info script]] open.tcl]
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-set eco_route_attempts  3
-set route_threads       14
+# Only the nets that the ECO changed are routed again. A detailed route that
+# stops on DRT-1231 is run again with the wires of the named pins' nets
+# destroyed as well, up to eco_route_attempts routes in all, and only then on
+# every signal net from its guides (the last resort).
+set eco_route_attempts  2
+
+# Nets whose wire meets a pin further than this (um) from the pin's preferred
+# access point are routed again as well (see the route section below). On the
+# third pass's routed database that is 1,244 nets; at 0 it would be 18,289.
+set eco_access_far      0.3
+set route_threads       8
 set route_iterations    10
 
-# Setup and hold are repaired on the routed wires, but every signal net is
-# then routed again from the guides. In the third pass that moved the worst
-# setup at SS from +0.6 to -23.1 ps and the worst hold at FF from +4 to
-# -1.4 ps. The margins cover those moves: on the same routed database setup
-# repair took 98 resizes (73 threshold swaps) to reach +25.1 ps, and hold
-# repair then 42 buffers to reach +7.0 ps. In the first pass a 10 ps hold
-# margin, without the setup margin, had inserted about 5,300 buffers.
+# The margins were set for the full reroute, which moved the worst setup at
+# SS from +0.6 to -23.1 ps and the worst hold at FF from +4 to -1.4 ps in the
+# third pass. On the same routed database setup repair takes 98 resizes (73
+# threshold swaps) to reach +25.1 ps, and hold repair then reaches +7.0 ps
+# with 2,290 new buffers, though its RSZ-0032 line reports 42 (at 4 ps it
+# reported 180 and left 675). In the first pass a 10 ps hold margin, without
+# the setup margin, had inserted about 5,300 buffers.
 set eco_setup_margin    25
 set eco_hold_margin     7
 
+# ------------------------------------------------------------------------------
+# Timing at one corner
+# ------------------------------------------------------------------------------
+# As at the route stage: with REPORT_CORNER set, the ECO's database and SPEF
+# are read with that corner alone.
+source [file join [file dirname [info script]] report.tcl]
+
+if {[info exists ::env(REPORT_CORNER)]} {
+    report_one_corner eco $::env(REPORT_CORNER)
+    exit
+}
+
+set eco_start [clock seconds]
 set ::clock_tree_built 1
 open_stage route
 set block [ord::get_db_block]
@@ -73,6 +95,31 @@ proc cell_state {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
+# Pin shapes of a master by terminal. A threshold swap keeps the footprint,
+# so the wires on the cell's pins stay valid and its nets are not routed again.
+proc pin_shapes {master} {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        set boxes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                lappend boxes [list [expr {$layer eq "NULL" ? "-" : [$layer getName]}] \
+                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        dict set shapes [$mterm getName] [lsort $boxes]
+    }
+    return [list [$master getWidth] [$master getHeight] [lsort -stride 2 -index 0 $shapes]]
+}
+
+proc same_footprint {state inst} {
+    lassign $state master x y orient
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { return 0 }
+    set old [[ord::get_db] findMaster $master]
+    expr {$old ne "NULL" && [pin_shapes $old] eq [pin_shapes [$inst getMaster]]}
+}
+
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
@@ -108,18 +155,42 @@ if {[dict get $before setup_ss] < $eco_setup_margin || [dict get $before setup_f
     repair_timing -setup -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal \
         -setup_margin $eco_setup_margin -max_passes $repair_passes
 }
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# ------------------------------------------------------------------------------
-# Legal placement of the new and changed cells
-# ------------------------------------------------------------------------------
-# Every cell that repair left alone is locked, so that the placer moves only
-# the new and resized ones and the routes of the rest stay valid.
-set locked {}
+# Hold repair legalizes the whole design after inserting its buffers
+# (DPL-0005 over all 59,272 cells). In a trial on the third pass's routed
+# database that moved 2,535 cells that no repair had touched, and 8,538 nets
+# were up for routing again. The cells that setup repair left alone are
+# locked for it, so that it places only its own buffers and the resized
+# cells (2,314 cells and 4,590 nets then).
+set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
         && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# The ECO's own figure: SPEF on the untouched nets, global routes on the rest
+set repaired [worst_slacks]
+puts "after repair: $repaired"
+
+# ------------------------------------------------------------------------------
+# Legal placement of the new and changed cells
+# ------------------------------------------------------------------------------
+# Every cell that repair left alone, or swapped to another threshold on the
+# same footprint, is locked, so that the placer moves only the new and resized
+# ones and the routes of the rest stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set state [dict get $cells_before $name]
+    if {$state eq [cell_state $inst] || [same_footprint $state $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -135,10 +206,17 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 # Nets to route again
 # ------------------------------------------------------------------------------
+# A net is routed again when its pins changed (new buffers, moved loads) or
+# when it reaches a cell that is new, moved or of another footprint. Threshold
+# swaps alone leave their wires.
 set changed_cells {}
+set swapped_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+    if {[dict exists $cells_before $name] && [same_footprint [dict get $cells_before $name] $inst]} {
+        lappend swapped_cells $name
+    } else {
         lappend changed_cells $name
     }
 }
@@ -156,53 +234,173 @@ foreach name $changed_cells {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
     }
 }
-puts "ECO: [llength $changed_cells] cells new or changed, [dict size $dirty] nets to route"
+set signal_nets [llength [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : 1}}]]
+puts "ECO: [llength $changed_cells] cells new, moved or resized, [llength $swapped_cells] threshold\
+      swaps in place, [dict size $dirty] of $signal_nets signal nets to route"
+
+# Nets whose wire meets one of their pins away from its preferred access
+# point. The kit's scan flops, ICGs and a few others have pin shapes on M2,
+# and the route stage's wires often join them there, up to a cell width from
+# that point. A later route that keeps such a wire rebuilds the pin from the
+# wire's end and needs an access point inside the same worker, else it stops
+# with DRT-1231 (runs/eco_incremental.rst).
+proc orient_xy {orient width height x y} {
+    switch $orient {
+        R0   { list $x $y }
+        MX   { list $x [expr {$height - $y}] }
+        MY   { list [expr {$width - $x}] $y }
+        R180 { list [expr {$width - $x}] [expr {$height - $y}] }
+        default { error "orientation $orient of a standard cell" }
+    }
+}
+
+proc off_access_nets {block skip far} {
+    set far [expr {round($far * [$block getDbUnitsPerMicron])}]
+    set m2_pins {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        set layer [$box getTechLayer]
+                        if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+                            dict set m2_pins [$master getName]/[$mterm getName] 1
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set iterms {}
+        foreach iterm [$net getITerms] {
+            set pin [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $m2_pins $pin]} { lappend iterms $iterm }
+        }
+        if {![llength $iterms]} continue
+        # Points of the wire on M1 and M2
+        set points {}
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set layer ""
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [[$decoder getLayer] getName]
+            } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] && $layer in {M1 M2}} {
+                lappend points [list $layer {*}[lrange [$decoder getPoint] 0 1]]
+            }
+        }
+        foreach iterm $iterms {
+            set ap [lindex [$iterm getPrefAccessPoints] 0]
+            if {$ap eq ""} continue
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x0 y0
+            set orient [$inst getOrient]
+            set width  [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            lassign [orient_xy $orient $width $height {*}[$ap getPoint]] ax ay
+            set ax [expr {$x0 + $ax}]
+            set ay [expr {$y0 + $ay}]
+            set off 0
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} continue
+                    lassign [orient_xy $orient $width $height [$box xMin] [$box yMin]] xa ya
+                    lassign [orient_xy $orient $width $height [$box xMax] [$box yMax]] xb yb
+                    foreach point $points {
+                        lassign $point point_layer px py
+                        if {$point_layer ne [$layer getName]
+                            || $px < $x0 + min($xa, $xb) || $px > $x0 + max($xa, $xb)
+                            || $py < $y0 + min($ya, $yb) || $py > $y0 + max($ya, $yb)} continue
+                        if {abs($px - $ax) + abs($py - $ay) > $far} { set off 1 }
+                    }
+                }
+            }
+            if {$off} {
+                dict set found [$net getName] $net
+                break
+            }
+        }
+    }
+    return $found
+}
 
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+set off_access [off_access_nets $block $dirty $eco_access_far]
+puts "ECO: [dict size $off_access] more nets meet a pin over $eco_access_far um from its access point, routed again too"
+set dirty [dict merge $dirty $off_access]
 dict for {name net} $dirty { destroy_wire $net }
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# Routed only on the changed nets, the detailed route stopped on DRT-1231 at
-# pins of untouched registers, one at a time, and each restart cost a first
-# iteration as long as that of the whole route. Every signal net is routed
-# again from its guides instead, so that all pin access is computed afresh.
-foreach net [$block getNets] {
-    if {![$net isSpecial]} { destroy_wire $net }
-}
-
 # ------------------------------------------------------------------------------
-# Detailed route
+# Detailed route of the changed nets
 # ------------------------------------------------------------------------------
-# The router can stop with DRT-1231 (a pin without access point) on nets that
-# the ECO did not touch. Their wires are destroyed as well and the route is
-# run again.
+# DRT-1231 (a pin without access point) stopped the incremental route of the
+# second pass, and of a trial on the third pass's database, on register pins
+# that the ECO had not touched: their nets kept their wires, no new or
+# resized cell lay within 3 um, and every unchanged pin kept its access
+# point. Those wires meet the pins' M2 shapes about 1 um from the preferred
+# access point, and the router, rebuilding each kept net's pins from its wire ends,
+# found no access point inside the worker (runs/eco_incremental.rst). Such
+# nets are routed again above; for a pin still named, each fallback destroys
+# the wires of the nets named and routes again, and after eco_route_attempts
+# routes every signal net is routed from its guides.
 set attempt 0
+set route_mode incremental
+set drt1231_count 0
+set fallbacks {}
+set rerouted [dict size $dirty]
+set route_start [clock seconds]
 while 1 {
     incr attempt
+    puts "ECO detailed route, attempt $attempt ($route_mode, $route_threads threads)"
     utl::teeStringBegin
     set_thread_count $route_threads
     set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $route_iterations} message]
     set_thread_count $threads
     set drt_log [utl::teeStringEnd]
     if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $drt_log]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt >= $eco_route_attempts} {
-        error "ECO detailed route, attempt $attempt: $message"
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $drt_log] {set pin}]]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $route_mode eq "full"} {
+        error "ECO detailed route, attempt $attempt ($route_mode): $message"
     }
-    foreach {match pin} $pins {
-        set slash [string last / $pin]
-        set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "DRT-1231 names $pin, which is not an instance pin on a net"
+    incr drt1231_count [llength $pins]
+    if {$attempt < $eco_route_attempts} {
+        set nets {}
+        foreach pin $pins {
+            set slash [string last / $pin]
+            set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "DRT-1231 names $pin, which is not an instance pin on a net"
+            }
+            set net [$iterm getNet]
+            lappend nets [$net getName]
+            if {![dict exists $dirty [$net getName]]} { incr rerouted }
+            dict set dirty [$net getName] $net
+            destroy_wire $net
         }
-        puts "DRT-1231 on $pin: wires of [[$iterm getNet] getName] destroyed"
-        destroy_wire [$iterm getNet]
+        set note "FALLBACK after attempt $attempt: DRT-1231 on [join $pins {, }]; wires of [join [lsort -unique $nets] {, }] destroyed, routed again"
+    } else {
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} { destroy_wire $net }
+        }
+        set rerouted $signal_nets
+        set route_mode full
+        set note "FALLBACK after attempt $attempt: DRT-1231 on [join $pins {, }]; LAST RESORT, every signal net routed again from its guides"
     }
+    puts "WARNING: $note"
+    lappend fallbacks $note
 }
+set route_seconds [expr {[clock seconds] - $route_start}]
 
 set drc_count [drt::detailed_route_num_drvs]
 set problems {}
@@ -226,11 +424,28 @@ foreach corner {ss ff} {
 puts "after ECO: [worst_slacks]"
 unset_path_exceptions -to $transmit
 read_sdc $sdc_file
-source [file join [file dirname [info script]] report.tcl]
 report_stage eco
+
+# Peak memory of the session, from the kernel's high-water mark
+set peak_mb -
+if {![catch {open /proc/self/status} status]} {
+    regexp -line {^VmHWM:\s+(\d+) kB} [read $status] -> peak_kb
+    close $status
+    if {[info exists peak_kb]} { set peak_mb [expr {$peak_kb / 1024}] }
+}
 
 set out [open $reports/eco_summary.txt a]
 puts $out [format "%-28s %s" eco_cells_changed [llength $changed_cells]]
-puts $out [format "%-28s %s" eco_nets_routed [dict size $dirty]]
+puts $out [format "%-28s %s" eco_vt_swaps_in_place [llength $swapped_cells]]
+puts $out [format "%-28s %s" eco_nets_off_access [dict size $off_access]]
+puts $out [format "%-28s %s" eco_route_mode $route_mode]
+puts $out [format "%-28s %s" eco_route_attempts $attempt]
+puts $out [format "%-28s %s" eco_nets_routed $rerouted]
+puts $out [format "%-28s %s" drt1231_count $drt1231_count]
 puts $out [format "%-28s %s" drc_violations $drc_count]
+puts $out [format "%-28s %s" eco_route_s $route_seconds]
+puts $out [format "%-28s %s" eco_stage_s [expr {[clock seconds] - $eco_start}]]
+puts $out [format "%-28s %s" eco_peak_mb $peak_mb]
+dict for {key value} $repaired { puts $out [format "%-28s %.1f" repaired_${key}_ps $value] }
+foreach note $fallbacks { puts $out "fallback: $note" }
 close $out

@@ -19,13 +19,19 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-set launch_slew     60.0
-set lane_passes     4
-set lane_tolerance  3.0
-set trim_cell       BUFx2_ASAP7_75t_L
-set trim_step       30.0
-set delay_step      11.0
-set forwarded_lead  7.0
+set launch_slew         60.0
+set lane_passes         2
+set lane_reach          30.0
+set lane_flops          {_ASAP7_75t_SL _ASAP7_75t_L}
+set lane_inverters      {INVx3_ASAP7_75t_SL INVx2_ASAP7_75t_SL INVx1_ASAP7_75t_SL INVxp67_ASAP7_75t_SL
+                         INVx3_ASAP7_75t_L INVx2_ASAP7_75t_L INVx1_ASAP7_75t_L}
+set forwarded_output    BUFx2_ASAP7_75t_L
+set forwarded_cells     {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                         HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set forwarded_outputs   {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL}
+set forwarded_passes    5
+set forwarded_tolerance 1.0
+set forwarded_lead      7.0
 
 # Scan shift makes every chain neighbour a hold path, and neighbours by place
 # often sit on different leaves. With a 10 ps margin hold repair
@@ -41,37 +47,15 @@ set db    [ord::get_db]
 # ------------------------------------------------------------------------------
 # Forwarded clock outputs
 # ------------------------------------------------------------------------------
-# Each data output leaves through the output buffer that placement gave it,
-# while the forwarded clock left straight from its delay cells, so the data
-# lagged its clock by about 20 ps at SS with a few bits up to 85 ps. The
-# forwarded clock gets an output buffer of the data's cell, placed at its
-# pin as the data's are. Trims ahead of it follow below.
-proc insert_ahead {iterm master name} {
-    global block
-    set net   [$iterm getNet]
-    set inst  [odb::dbInst_create $block $master $name]
-    set inner [odb::dbNet_create $block ${name}_out]
-    $inner setSigType [$net getSigType]
-    set held [[$iterm getInst] isDoNotTouch]
-    [$iterm getInst] setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $inner
-    [$iterm getInst] setDoNotTouch $held
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $inner
-    $inst setLocation {*}[[$iterm getInst] getLocation]
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
-    return $inst
-}
-
+# The forwarded clock leaves through an output buffer placed at its pin, as
+# every data output leaves through its inverter there.
 foreach module {a b} {
     set port  [$block findBTerm tx_fclk_$module]
-    set data  [[[$block findBTerm tx_${module}_data\[0\]] getNet] getFirstOutput]
     set box   [[lindex [$port getBPins] 0] getBBox]
     set delay [[$port getNet] getFirstOutput]
+    set data  [[[$block findBTerm tx_${module}_data\[0\]] getNet] getFirstOutput]
     [$delay getInst] setDoNotTouch 0
-    set inst  [odb::dbInst_create $block [[$data getInst] getMaster] tx_fclk_${module}_output]
+    set inst  [odb::dbInst_create $block [$db findMaster $forwarded_output] tx_fclk_${module}_output]
     set inner [odb::dbNet_create $block tx_fclk_${module}_output_in]
     $inner setSigType CLOCK
     [$inst findITerm Y] connect [$port getNet]
@@ -82,17 +66,20 @@ foreach module {a b} {
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [[[$data getInst] getBBox] yMin]
     $inst setPlacementStatus PLACED
     $inst setDoNotTouch 1
-    puts "tx_fclk_$module: output buffer [[$inst getMaster] getName] after [[$delay getInst] getName]"
+    puts "tx_fclk_$module: output buffer $forwarded_output after [[$delay getInst] getName]"
 }
 
 # ------------------------------------------------------------------------------
 # Transmit output paths
 # ------------------------------------------------------------------------------
 # Each transmit output is traced back from its port to its launch flop. The
-# cell next to the flop on that path is the flop's data load. Buffers between
-# the data load and the port's output buffer come from placement repair, and
-# one on each valid output made it the latest output of its module, 20 ps
-# behind the data at SS, so they are removed.
+# cell next to the flop is its data load, an inverter, since the kit's scan
+# flops have QN alone. Every buffer after the inverter is removed, the port's
+# output buffer too, and the inverter is placed where the output buffer
+# stood, so that it drives the pin itself (sign-off counts an inverter as the
+# port's buffer). Behind an output buffer the data path took about 135 ps at
+# SS below the leaf, and its derates and rise to fall difference took 27 ps
+# of the window.
 set launch_loads {}
 set path_buffers {}
 foreach port [get_ports {tx_a_valid tx_a_data[*] tx_b_valid tx_b_data[*]}] {
@@ -109,26 +96,38 @@ foreach port [get_ports {tx_a_valid tx_a_data[*] tx_b_valid tx_b_data[*]}] {
         lappend path $inst
         set net [[lindex $inputs 0] getNet]
     }
-    if {[llength $path] < 2} { error "$name: no output buffer and data load after [$inst getName]" }
-    dict set launch_loads [$inst getName] [list $inst [lindex $path end]]
-    foreach between [lrange $path 1 end-1] {
-        if {[string match BUF* [[$between getMaster] getName]]} { lappend path_buffers $between }
+    if {![llength $path]} { error "$name: launch flop [$inst getName] drives the port with nothing between" }
+    set data_load [lindex $path end]
+    if {![string match INV* [[$data_load getMaster] getName]]} {
+        error "$name: data load [$data_load getName] is [[$data_load getMaster] getName], not an inverter"
     }
+    foreach between [lrange $path 0 end-1] {
+        if {![string match BUF* [[$between getMaster] getName]]} {
+            error "$name: [$between getName] ([[$between getMaster] getName]) between the data load and the port"
+        }
+    }
+    if {[llength $path] > 1} {
+        $data_load setLocation {*}[[lindex $path 0] getLocation]
+    }
+    dict set launch_loads [$inst getName] [list $inst $data_load]
+    lappend path_buffers {*}[lrange $path 0 end-1]
 }
-puts "transmit outputs traced to [dict size $launch_loads] launch flops, [llength $path_buffers] buffers on their paths"
+puts "transmit outputs traced to [dict size $launch_loads] launch flops, [llength $path_buffers] buffers removed from their paths"
 
-# remove_buffers strips every buffer of the design when a name does not
-# match, so these are taken out one by one in the database.
+# Each buffer's output net is kept, since the first is the port's, and its
+# input net goes. remove_buffers strips every buffer of the design when a
+# name does not match, so these are taken out one by one in the database.
 foreach inst $path_buffers {
     set input  [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm [$input getITerms] {
         $iterm disconnect
-        $iterm connect $input
+        $iterm connect $output
     }
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    odb::dbNet_destroy $input
 }
 
 # The launch flops' QN also feeds the scan chain. A chain wire on QN made bit
@@ -197,78 +196,35 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Transmit lane and forwarded clock trims
 # ------------------------------------------------------------------------------
-# On the shared leaf the outputs at the ends of a module still came about
-# 20 ps after those in its middle at SS, from the leaf's wire, the clock
-# slew that it gives their flops and the place of each output's cells. As the
-# receive lanes get matched delays, each output is sized towards the median
-# of its module: its inverter among INVx2, INVx1 and INVxp67 and its output
-# buffer between BUFx3 and BUFx2 give steps of about 5 ps at SS. An added
-# buffer came to 25 to 30 ps with its wire and overshot. Arrivals are the
-# late ones at SS, the slower corner in this session. The trims come after
-# repair, because the legalization of its buffers moved the output cells and
-# undid trims made before it.
-proc late_arrival {pin} {
-    expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}
+# The outputs of a module still spread by about 13 ps at SS, from the leaf's
+# wire, the clock slew at each flop and the place of each output's cells.
+# Each output chooses its launch flop's threshold and its inverter among
+# lane_inverters. A master swap drops the estimated parasitics of the
+# cell's nets, which made a swapped output look about 10 ps early, so each
+# choice is timed on every output at once after a full estimate. Arrivals
+# are the late ones at SS, the slower corner in this session, on both edges.
+# The trims come after repair, because the legalization of its buffers moved
+# the output cells and undid trims made before it.
+proc output_edges {inst} {
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/Y]
+    list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
 }
 
-proc output_arrivals {module} {
+proc output_cells {module} {
     global block
-    set arrivals {}
+    set cells {}
     foreach port [get_ports [list tx_${module}_valid "tx_${module}_data\[*\]"]] {
-        set inst [[[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput] getInst]
-        dict set arrivals $inst [late_arrival [get_pins [string map {\\ {}} [$inst getName]]/Y]]
+        set inverter [[[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput] getInst]
+        set flop     [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
+        lappend cells [list $inverter $flop]
     }
-    return $arrivals
+    return $cells
 }
 
-proc median {values} {
-    set sorted [lsort -real $values]
-    lindex $sorted [expr {[llength $sorted] / 2}]
-}
-
-# Delays at SS of each choice against the cells that synthesis and
-# placement gave, from the kit's tables at the loads seen here: the launch
-# flop in LVT or SLVT, the inverter after it and the output buffer. SLVT
-# counts a ps more, so that it is taken only where it gains, and each cell
-# changed a ps more, since every change moves its neighbours on
-# legalization. Outputs within lane_tolerance of the median stay as they are.
-set lane_knobs {
-    flop     {_ASAP7_75t_L 0 _ASAP7_75t_SL -14}
-    inverter {INVx2 -6 INVx1 0 INVxp67 5 INVxp33 18}
-    buffer   {BUFx3 -5 BUFx2 0}
-}
-
-proc knob_choice {knob inst} {
-    global lane_knobs
-    set master [[$inst getMaster] getName]
-    foreach choice [dict keys [dict get $lane_knobs $knob]] {
-        if {$knob eq "flop" ? [string match *$choice $master] : [string match ${choice}_* $master]} {
-            return $choice
-        }
-    }
-    return ""
-}
-
-proc knob_delay {knob inst} {
-    global lane_knobs
-    set choice [knob_choice $knob $inst]
-    expr {$choice eq "" ? "" : [dict get $lane_knobs $knob $choice]}
-}
-
-proc knob_master {knob inst choice} {
+proc flop_master {flop flavour} {
     global db
-    set master [[$inst getMaster] getName]
-    if {$knob eq "flop"} {
-        regsub {_ASAP7_75t_[A-Z]+$} $master $choice name
-    } else {
-        regsub {^[A-Za-z0-9]+(_ASAP7_.*)$} $master "$choice\\1" name
-    }
+    regsub {_ASAP7_75t_[A-Z]+$} [[$flop getMaster] getName] $flavour name
     $db findMaster $name
-}
-
-set inverters {}
-dict for {name pair} $launch_loads {
-    dict set inverters [lindex $pair 1] [lindex $pair 0]
 }
 
 # Each legalization moved untouched output cells too, which undid earlier
@@ -287,122 +243,195 @@ proc legalize_around {changed} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
-set transmit_cells {}
-foreach port [get_ports {tx_a_valid tx_a_data[*] tx_b_valid tx_b_data[*]}] {
-    set output   [[[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput] getInst]
-    set inverter [[[[$output findITerm A] getNet] getFirstOutput] getInst]
-    lappend transmit_cells $output $inverter
-    if {[dict exists $inverters $inverter]} { lappend transmit_cells [dict get $inverters $inverter] }
+# Choices of one module: the latest output is held to a bound, every output
+# takes its latest choice within it, and the bound that leaves the narrowest
+# band from the earliest edge to the latest wins, the earliest bound on a tie.
+# Within that band each output then takes the choice with the least
+# difference between its edges plus a tenth of its arrival, since the
+# smaller inverters rise about 10 ps slower than they fall at the pin and
+# every ps of path costs a tenth of a ps in derates. Each row holds an
+# output's choices as {late early inverter flop}.
+proc choose_lanes {rows} {
+    global lane_reach
+    set floor [tcl::mathfunc::max {*}[lmap row $rows {tcl::mathfunc::min {*}[lmap choice $row {lindex $choice 0}]}]]
+    set best ""
+    for {set bound $floor} {$bound <= $floor + $lane_reach} {set bound [expr {$bound + 0.5}]} {
+        set latest   -1e9
+        set earliest 1e9
+        foreach row $rows {
+            set pick ""
+            foreach choice $row {
+                if {[lindex $choice 0] > $bound} continue
+                if {$pick eq "" || [lindex $choice 1] > [lindex $pick 1]} { set pick $choice }
+            }
+            set latest   [expr {max($latest, [lindex $pick 0])}]
+            set earliest [expr {min($earliest, [lindex $pick 1])}]
+        }
+        set band [expr {$latest - $earliest}]
+        if {$best eq "" || $band < [lindex $best 0] - 0.05} { set best [list $band $latest $earliest] }
+    }
+    lassign $best band latest earliest
+    set picks {}
+    foreach row $rows {
+        set pick ""
+        foreach choice $row {
+            lassign $choice late early
+            if {$late > $latest || $early < $earliest} continue
+            set score [expr {$late - $early + 0.1 * $late}]
+            if {$pick eq "" || $score < [lindex $pick 0]} { set pick [list $score {*}$choice] }
+        }
+        lappend picks [lrange $pick 1 end]
+    }
+    list $band $picks
 }
+
+set transmit_cells [concat {*}[output_cells a] {*}[output_cells b]]
 
 for {set pass 1} {$pass <= $lane_passes} {incr pass} {
-    set resized_cells {}
-    estimate_parasitics -placement
-    foreach module {a b} {
-        set arrivals [output_arrivals $module]
-        set target   [median [dict values $arrivals]]
-        set spread   [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-        set resized  0
-        dict for {output arrival} $arrivals {
-            set inverter [[[[$output findITerm A] getNet] getFirstOutput] getInst]
-            if {![dict exists $inverters $inverter]} continue
-            set cells [dict create flop [dict get $inverters $inverter] inverter $inverter buffer $output]
-            set current 0
-            dict for {knob inst} $cells {
-                set delay [knob_delay $knob $inst]
-                if {$delay eq ""} { set current ""; break }
-                set current [expr {$current + $delay}]
-            }
-            if {$current eq "" || abs($arrival - $target) <= $lane_tolerance} continue
-            set best ""
-            dict for {flop flop_delay} [dict get $lane_knobs flop] {
-                dict for {size size_delay} [dict get $lane_knobs inverter] {
-                    dict for {buffer buffer_delay} [dict get $lane_knobs buffer] {
-                        set delay [expr {$flop_delay + $size_delay + $buffer_delay}]
-                        set moves [expr {($flop ne [knob_choice flop [dict get $cells flop]]) + ($size ne [knob_choice inverter $inverter]) + ($buffer ne [knob_choice buffer $output])}]
-                        set error [expr {abs($arrival - $current + $delay - $target) + ($flop_delay < 0 ? 1 : 0) + $moves}]
-                        if {$best eq "" || $error < $best} {
-                            set best   $error
-                            set choice [dict create flop $flop inverter $size buffer $buffer]
-                        }
-                    }
+    set timed {}
+    foreach flavour $lane_flops {
+        foreach inverter_name $lane_inverters {
+            set inverter_master [$db findMaster $inverter_name]
+            if {$inverter_master eq "NULL"} { error "no cell $inverter_name" }
+            foreach module {a b} {
+                foreach pair [output_cells $module] {
+                    lassign $pair inverter flop
+                    set master [flop_master $flop $flavour]
+                    if {$master eq "NULL"} continue
+                    $inverter swapMaster $inverter_master
+                    $flop swapMaster $master
                 }
             }
-            set changed 0
-            dict for {knob inst} $cells {
-                set master [knob_master $knob $inst [dict get $choice $knob]]
-                if {$master eq "NULL"} { error "no cell for [dict get $choice $knob] in place of [[$inst getMaster] getName]" }
-                if {[$master getName] ne [[$inst getMaster] getName]} {
-                    $inst swapMaster $master
-                    lappend resized_cells $inst
-                    set changed 1
+            estimate_parasitics -placement
+            foreach module {a b} {
+                set index 0
+                foreach pair [output_cells $module] {
+                    lassign $pair inverter flop
+                    set edges [output_edges $inverter]
+                    dict lappend timed $module,$index [list [tcl::mathfunc::max {*}$edges] [tcl::mathfunc::min {*}$edges] \
+                                                          $inverter_master [$flop getMaster]]
+                    incr index
                 }
             }
-            incr resized $changed
         }
-        puts [format "tx_%s lane pass %d: outputs spread %.1f ps at SS, %d resized" $module $pass $spread $resized]
     }
-    legalize_around $resized_cells
+    set changed {}
+    foreach module {a b} {
+        set cells [output_cells $module]
+        set rows  [lmap index [lsearch -all $cells *] {dict get $timed $module,$index}]
+        lassign [choose_lanes $rows] band picks
+        foreach pair $cells pick $picks {
+            lassign $pair inverter flop
+            $inverter swapMaster [lindex $pick 2]
+            $flop swapMaster [lindex $pick 3]
+            lappend changed $inverter $flop
+        }
+        set slow [llength [lsearch -all -not [lmap pick $picks {[lindex $pick 3] getName}] *_SL]]
+        puts [format "tx_%s lane pass %d: outputs within %.1f ps at SS, %d launch flops in LVT" $module $pass $band $slow]
+    }
+    legalize_around $changed
 }
 
-# Timing repair leaves the sized cells as they are.
-foreach port [get_ports {tx_a_valid tx_a_data[*] tx_b_valid tx_b_data[*]}] {
-    set output [[[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput] getInst]
-    $output setDoNotTouch 1
-    [[[[$output findITerm A] getNet] getFirstOutput] getInst] setDoNotTouch 1
+# Later timing repair leaves the sized inverters as they are.
+foreach cell $transmit_cells {
+    if {[string match INV* [[$cell getMaster] getName]]} { $cell setDoNotTouch 1 }
 }
 
 # The forwarded clock is then brought to forwarded_lead after the latest
-# output: a buffer ahead of its output buffer for each whole trim step, then
-# its delay cells one size up (HB1xp67 to HB4xp67, about 11 ps a size at SS)
-# for the rest.
-set trim_master [$db findMaster $trim_cell]
+# output. Its three delay cells are chosen among forwarded_cells, from a fast
+# buffer to the hold buffers, and its output buffer among forwarded_outputs.
+# Each cell's delay is timed once for every choice, the combination nearest
+# to the target is taken, and the error left after legalization is
+# corrected in the passes that follow.
+proc clock_cells {module} {
+    global block
+    set cells [lmap stage {1 2 3} {$block findInst u_port_${module}.u_fclk_delay.u_delay_$stage}]
+    lappend cells [$block findInst tx_fclk_${module}_output]
+    if {"NULL" in $cells} { error "forwarded clock cells of module $module not found" }
+    return $cells
+}
+
+proc forwarded_error {module} {
+    global forwarded_lead
+    set latest [tcl::mathfunc::max {*}[lmap pair [output_cells $module] {tcl::mathfunc::max {*}[output_edges [lindex $pair 0]]}]]
+    set clock  [get_property [get_pins tx_fclk_${module}_output/Y] arrival_max_rise]
+    expr {$clock - $latest - $forwarded_lead}
+}
+
+proc cell_delay {inst} {
+    set name [$inst getName]
+    expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}
+}
+
 foreach module {a b} {
-    set output [$block findInst tx_fclk_${module}_output]
-    set delays [lmap stage {1 2 3} {$block findInst u_port_${module}.u_fclk_delay.u_delay_$stage}]
-    if {"NULL" in $delays} { error "forwarded clock delay cells of module $module not found" }
-    set trims  0
-    set sizes  0
-    while 1 {
-        estimate_parasitics -placement
-        set latest [tcl::mathfunc::max {*}[dict values [output_arrivals $module]]]
-        set clock  [get_property [get_pins tx_fclk_${module}_output/Y] arrival_max_rise]
-        set error  [expr {$latest + $forwarded_lead - $clock}]
-        if {$error < $delay_step / 2} break
-        if {$error > $trim_step} {
-            insert_ahead [$output findITerm A] $trim_master tx_fclk_${module}_trim_$trims
-            incr trims
-        } else {
-            set grown 0
-            foreach inst [lsort -command {apply {{a b} {string compare [[$a getMaster] getName] [[$b getMaster] getName]}}} $delays] {
-                if {[regexp {^HB([123])xp67(_ASAP7_.*)$} [[$inst getMaster] getName] -> size flavour]} {
-                    $inst setDoNotTouch 0
-                    $inst swapMaster [$db findMaster HB[expr {$size + 1}]xp67$flavour]
-                    $inst setDoNotTouch 1
-                    set grown 1
-                    break
+    foreach inst [clock_cells $module] { $inst setDoNotTouch 0 }
+}
+set cell_delays {}
+set sweeps [concat [lmap name $forwarded_cells {list {*}[lrepeat 3 $name] $forwarded_output}] \
+                   [lmap name $forwarded_outputs {list {*}[lrepeat 3 [lindex $forwarded_cells 0]] $name}]]
+foreach names $sweeps {
+    foreach name $names {
+        if {[$db findMaster $name] eq "NULL"} { error "no cell $name" }
+    }
+    foreach module {a b} {
+        foreach inst [clock_cells $module] name $names { $inst swapMaster [$db findMaster $name] }
+    }
+    estimate_parasitics -placement
+    foreach module {a b} {
+        foreach inst [clock_cells $module] stage {1 2 3 4} name $names {
+            if {![dict exists $cell_delays $module,$stage,$name]} {
+                dict set cell_delays $module,$stage,$name [cell_delay $inst]
+            }
+        }
+    }
+}
+
+# Every changed cell counts a third of a ps, so that the passes settle
+# rather than trade cells whose table delays differ by less.
+for {set pass 1} {$pass <= $forwarded_passes} {incr pass} {
+    estimate_parasitics -placement
+    set changed {}
+    foreach module {a b} {
+        set error [forwarded_error $module]
+        if {abs($error) <= $forwarded_tolerance} continue
+        set cells   [clock_cells $module]
+        set present [lmap inst $cells {[$inst getMaster] getName}]
+        set current [tcl::mathop::+ {*}[lmap stage {1 2 3 4} name $present {dict get $cell_delays $module,$stage,$name}]]
+        set wanted  [expr {$current - $error}]
+        set best ""
+        foreach first $forwarded_cells {
+            foreach second $forwarded_cells {
+                foreach third $forwarded_cells {
+                    foreach output $forwarded_outputs {
+                        set names [list $first $second $third $output]
+                        set total [tcl::mathop::+ {*}[lmap stage {1 2 3 4} name $names {dict get $cell_delays $module,$stage,$name}]]
+                        set moves [llength [lmap name $names old $present {expr {$name ne $old ? 1 : [continue]}}]]
+                        set score [expr {abs($total - $wanted) + $moves / 3.0}]
+                        if {$best eq "" || $score < [lindex $best 0] - 0.05} { set best [list $score {*}$names] }
+                    }
                 }
             }
-            if {!$grown} break
-            incr sizes
         }
-        legalize_around $delays
+        foreach inst $cells name [lrange $best 1 end] {
+            if {[[$inst getMaster] getName] ne $name} {
+                $inst swapMaster [$db findMaster $name]
+                lappend changed $inst
+            }
+        }
     }
-    # A late clock by more than a quarter step gets the faster output buffer.
-    if {$error < -$delay_step / 4} {
-        regsub {^BUFx2_} [[$output getMaster] getName] BUFx3_ faster
-        $output setDoNotTouch 0
-        $output swapMaster [$db findMaster $faster]
-        $output setDoNotTouch 1
-        legalize_around {}
-        estimate_parasitics -placement
-        set latest [tcl::mathfunc::max {*}[dict values [output_arrivals $module]]]
-        set clock  [get_property [get_pins tx_fclk_${module}_output/Y] arrival_max_rise]
-    }
-    puts [format "tx_fclk_%s: %.1f ps after the latest output at SS, %d trims, %d delay cell sizes up" \
-              $module [expr {$clock - $latest}] $trims $sizes]
-    if {$clock - $latest < $forwarded_lead - $delay_step} {
-        puts "WARNING: tx_fclk_$module could not be brought within half a step of its lead"
+    if {![llength $changed]} break
+    legalize_around $changed
+}
+
+estimate_parasitics -placement
+foreach module {a b} {
+    set cells [clock_cells $module]
+    foreach inst $cells { $inst setDoNotTouch 1 }
+    set error [forwarded_error $module]
+    puts [format "tx_fclk_%s: %.1f ps after the latest output at SS, cells %s" $module \
+              [expr {$error + $forwarded_lead}] [lmap inst $cells {[$inst getMaster] getName}]]
+    if {abs($error) > 5.0} {
+        puts "WARNING: tx_fclk_$module is [format %.1f $error] ps from its lead"
     }
 }
 

@@ -38,6 +38,10 @@ route_third            ba9f5d5d2866  GDS, whole      -23.1    -182.7    -1.4    
                                      sign-off
 tx_window              ba9f5d5d2866  repair          \-       \-        \-      \-        \-     \-      \-
                                      (trials)
+tx_window2             ba9f5d5d2866  repair, band    \-       \-        \-      \-        \-     \-      \-
+                                     route (trials)
+eco_incremental        ba9f5d5d2866  ECO (stopped,   \-       \-        \-      \-        \-     \-      \-
+                                     DRT-1231)
 rx_write_path          15312ccad0c9  placement       +1.1     0         -14.2   \-        \-     8652    47,186
                                      (trials)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
@@ -92,6 +96,12 @@ miss of ``route_third`` (``rx_write_path.rst``).
   queue grants that the RTL now has.
 - ``views_check.rst``: the hand-off views, two faults of the Liberty
   sessions, and the Liberty compared with the block's own timing.
+- ``eco_incremental.rst``: the cause of DRT-1231 in an ECO route that keeps
+  the untouched wires, and the ECO that routes only the changed nets (not
+  yet routed to its end).
+- ``tx_window2.rst``: the transmit window broken down item by item at SS,
+  and the launch leaves, inverters at the pins and forwarded-clock trims
+  that took it to +6 ps or more on estimated and band-routed parasitics.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
