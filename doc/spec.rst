@@ -440,18 +440,19 @@ pin-to-flop data delay minus the insertion lies near -90 ps, inside the
 +/-150 ps window, and delay cells on 322 inputs would serve no target.
 
 The ``tx_clk`` tree starts at its pin between the two modules. Each
-module's 161 launch flops and its forwarded clock delay hang on two leaf
-buffers below a module buffer of their own, so that data and forwarded
-clock share most of their clock path, and the FIFO read logic has leaves of
-its own. A forwarded clock runs whenever ``tx_clk`` runs and is not gated
-by a module enable or reset. It leaves through a ``clock_delay`` matched to
-the launch flop's clock-to-output, followed by an output buffer of the same
-cell as those of the data outputs. The flow then sizes each data output's
-inverter, output buffer and launch flop threshold towards its module's
-median arrival, and trims the forwarded clock to arrive 7 ps after the
-latest data output at SS, which centres the data in its window
-(runs/tx_window.rst). The routed design of runs/route_third.rst predates
-this structure.
+module's 161 launch flops and its forwarded clock delay hang on eight SLVT
+leaf buffers of about 20 sinks below a module buffer of their own, so that
+data and forwarded clock share most of their clock path, and the FIFO read
+logic has leaves of its own. One leaf for a module would exceed the 60 ps
+clock pin slew at TT. A forwarded clock runs whenever ``tx_clk`` runs and is
+not gated by a module enable or reset. It leaves through a ``clock_delay``
+of three cells and an output buffer. Each data output is driven by its
+launch flop's inverter, placed at the pin with nothing after it (the scan
+flops have QN only). The flow picks each output's flop threshold and
+inverter so that a module's outputs arrive in the narrowest band, and picks
+the forwarded clock's delay cells and output buffer so that the clock
+arrives 7 ps after the latest data output at SS, which centres the data in
+its window (runs/tx_window2.rst).
 
 The ``ring_clk`` tree starts at the west edge and stays in the west core.
 
@@ -706,12 +707,11 @@ and 8 ps hold uncertainty, the data may lead the clock by at most 42 ps and
 lag it by at most 20 ps before OCV. The middle of that window is 11 ps ahead
 of the clock, hence the aim of about 10 ps. The 5% derates on the paths
 that the data and the clock do not share take part of the window from each
-side. With the launch flops and the forwarded clock delay on shared leaves,
-about 135 ps of data path and 150 ps of clock path at SS stay unshared, and
-the trials of runs/tx_window.rst found that the derates, which also slow
-the slews, then take about 23 ps from each side. The 161 outputs of a
-module must therefore lie within about 16 ps of each other at SS, and the
-flow places the forwarded clock by measurement (section 7.6).
+side. With the structure of section 7.6, about 108 ps of data path and
+103 ps of clock path at SS stay unshared, and the worst output takes 34 ps
+of the 62 ps window, 21 ps of it in derates (runs/tx_window2.rst). The 161
+outputs of a module lie within about 7 ps of each other at SS, and the flow
+places the forwarded clock by measurement.
 
 The same-edge check is set by a multicycle of 0 for setup and -1 for hold
 on the transmit outputs. It rests on two facts that the testbench asserts
