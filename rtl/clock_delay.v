@@ -13,7 +13,8 @@ module clock_delay (
 
   // Three HB1xp67 give 62 ps (SS) and 34 ps (FF) rising with a 25 ps input
   // slew, close to the launch flop's clock-to-output at both corners. The
-  // flow keeps these cells as placed (dont_touch).
+  // flow swaps each stage for another delay or buffer cell to trim the
+  // forwarded clock against its data, and keeps them from other repair.
   HB1xp67_ASAP7_75t_L u_delay_1 (
     .A (clk_in),
     .Y (stage_1)
