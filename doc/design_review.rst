@@ -210,7 +210,7 @@ R19    The registers take the spare core cycle. With medium    None in the pipel
                                                                that no cycle is spare (9.3).
 R20    Registers fenced beside their banks leave     medium    No fence. The timing-driven placer puts the   trial placement (runs/
        the select logic and the 130 um wire in one             registers between the steering logic and the  rx_write_path.rst); sign-off hold
-       cycle, which gains only about 60 ps, and make           banks, so the long wire runs in the           at FF on the routed design
+       cycle, which gains only about 60 ps, and make           banks, so the long wire runs in the           at FF in runs/route_fourth.rst
        about 720 short flop-to-macro paths that                register's own cycle and adds hold delay.
        miss the macros' 50 ps hold at FF by about              Hold on the macro inputs is repaired with
        32 to 35 ps each.                                       the rest at the tree stage.

@@ -176,7 +176,10 @@ steering stage also keeps its queue grants in registers, computed one cycle
 ahead from the queue's next state, so each select starts at a register, or
 one gate after the acceptance register for a new flit, instead of behind the
 rank priority over the queue slots. The grants equal that priority in every
-cycle, which an assertion checks in every bench run.
+cycle, which an assertion checks in every bench run. On the final database
+of runs/route_fourth.rst at SS, the paths into the bank write registers
+meet with 44.1 ps to spare, those from them to the macro pins with 491 ps,
+and those into the grant registers with 177 ps.
 
 The tracker sets a flit's arrival bit from the bank write register, in the
 edge that writes the bank, so a store is never committed while one of its
@@ -535,7 +538,10 @@ the FIFOs and the receive steering, and the planned size is corrected to it:
 brings the block to about 50,000 cells with the trees and hold repair. The
 planned size stays about 50,000 placed cells. The bank write registers of
 4.1 (RTL 15312ccad0c9) add 685 flops, which gives 43,621 cells at synthesis
-and 47,186 placed before the tree (runs/rx_write_path.rst). The sign-off
+and 47,186 placed before the tree (runs/rx_write_path.rst). The final
+netlist of runs/route_fourth.rst holds 63,507 logic cells, 12,020 of them
+hold buffers from the repair of the scan shift paths and the ECO's hold
+margin. The sign-off
 configuration's limit of 100,000 cells is a ceiling on synthesis growth and
 does not restate the planned size.
 

@@ -42,6 +42,8 @@ tx_window2             ba9f5d5d2866  repair, band    \-       \-        \-      
                                      route (trials)
 eco_incremental        ba9f5d5d2866  ECO (stopped,   \-       \-        \-      \-        \-     \-      \-
                                      DRT-1231)
+route_fourth           15312ccad0c9  GDS, whole      -15.6    -627.5    -0.4    0         0      9881    63,507
+                                     sign-off
 rx_write_path          15312ccad0c9  placement       +1.1     0         -14.2   \-        \-     8652    47,186
                                      (trials)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
@@ -99,20 +101,23 @@ miss of ``route_third`` (``rx_write_path.rst``).
 - ``eco_incremental.rst``: the cause of DRT-1231 in an ECO route that keeps
   the untouched wires, and the ECO that routes only the changed nets (not
   yet routed to its end).
+- ``route_fourth.rst``: the whole ``make signoff`` of the new receive write
+  path, with the verdict, the own checks and the misses that remain.
 - ``tx_window2.rst``: the transmit window broken down item by item at SS,
   and the launch leaves, inverters at the pins and forwarded-clock trims
   that took it to +6 ps or more on estimated and band-routed parasitics.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
-``route_third`` run by ``make picture-final``, which also draws
+``route_fourth`` run by ``make picture-final``, which also draws
 ``layout.png`` from it with routing, supply nets and fill hidden. From ``tree_planned`` on,
 slack comes from extracted or estimated parasitics with propagated clocks.
 The ``route_first`` and ``route_second`` rows give the routed database's
-setup at SS and hold at FF, before any ECO, and the ``route_third`` row
-the register setup at SS and hold at FF that sign-off read on the final
-database after the ECO (its transmit window, -31.2 ps, is in the record). Their cells are the
+setup at SS and hold at FF, before any ECO, and the ``route_third`` and
+``route_fourth`` rows the register setup at SS and hold at FF that sign-off
+read on the final database after the ECO (their transmit windows, -31.2 and
+-17.1 ps, are in the records). Their cells are the
 logic cells of the final netlist, and their area that of the standard cells
-before fill. ``runs/signoff.csv`` holds the figures of the ``route_third``
+before fill. ``runs/signoff.csv`` holds the figures of the ``route_fourth``
 sign-off run, written by ``signoff run --record`` (``SIGNOFF_RECORD=1 make
 signoff``).
