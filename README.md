@@ -32,8 +32,10 @@ The flow figures below come from that run. Later commits change what that
 run could not yet show: the skid register's load no longer waits for
 `mesh_out_ready` (`cae01c7`), the transmit launch structure of
 runs/tx_window2.rst, and the ECO that routes only the nets it changed
-(runs/eco_incremental.rst). They have been tried only up to placement,
-a band route or a dry run, so the next `make` runs again from synthesis.
+(runs/eco_incremental.rst). The skid change has run in the bench only,
+the transmit launch up to a route of the south band, and the ECO in a dry
+run; since the RTL changed, the next `make` runs again from synthesis. The
+bench figures are the same on this commit's bench.
 `make ci` passed (8 of 8) on a clean clone of commit `9a38f23` in 25
 minutes with the ECO's detailed route of the fourth pass beside it; later
 commits change documents and records only.
