@@ -232,6 +232,27 @@ rx_fclk_a hold FF           -10.1            +1.9
 rx_fclk_b hold FF           -12.5            -1.4
 ==========================  ===============  ================
 
+4.1 On the fourth pass's routed database
+----------------------------------------
+
+The committed script ran once more on the routed database of
+runs/route_fourth.rst (8 threads, otherwise an idle machine). Its repair
+reached -3.7 ps of setup at SS rather than the margin, because the worst
+path starts at the mesh ready input and sizing alone cannot shorten its
+622-bit select, and +7.0 ps of hold at FF:
+
+.. code-block:: text
+
+   before ECO:   setup_ss -23.31 hold_ss -7.65 setup_ff 215.53 hold_ff -23.93
+   after repair: setup_ss -3.69 hold_ss 19.90 setup_ff 229.21 hold_ff 7.00
+   ECO: 3019 cells new, moved or resized, 24 threshold swaps in place,
+        5919 of 65781 signal nets to route
+
+Pin access and the first pass of the detailed route (iteration 0) ran to
+their end in about 30 minutes without DRT-1231, leaving 8,735 violations
+for the later iterations. The run was still in iteration 1 when this
+record was written, so no routed timing or DRC count comes from it.
+
 5. Hold at FF: module B receive capture
 =======================================
 
