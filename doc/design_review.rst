@@ -222,7 +222,40 @@ R21    Under the stream rule of 4.1 a flit of        low       None in the desig
        grant assertion checks only single entries.
 =====  ============================================  ========  ============================================  ====================================
 
-4. Checked and found sound
+4. Egress holding registers
+===========================
+
+The egress and skid registers were replaced by two holding registers used
+in turn, after the routed design missed setup at SS from
+``mesh_out_ready``, which selected the load of all 622 data bits
+(runs/route_fourth.rst). Timing at the ports is unchanged (design
+specification 4.1). A reviewer given only the requirements and the changed
+specification found the faults below.
+
+=====  ============================================  ========  ============================================  ====================================
+No.    Failing case                                  Severity  Fix                                           Covered by
+=====  ============================================  ========  ============================================  ====================================
+R22    The drain waits only for the two holding      high      The drain waits for the pending count, which  bench ``egress_stall`` (far restart
+       registers to be empty. Store H is committed             counts a store from commit to transfer with   with stores held at the egress, each
+       in the edge in which both are empty and the             its bank read stage (interface specification  store released once and in order)
+       head turns incomplete, so the tracker clear             4.5, design specification 4.1). The RTL
+       starts while H is still read from the banks.            already tested that count; the wording of
+       H is released after the clear, is not in the            the specification was corrected.
+       release count sent with INIT, and the far
+       end sends it again.
+R23    ``mesh_out_valid`` is the valid bit of the    low       ``mesh_out_valid`` is a register of its own,  assertion that it equals the named
+       register that the read select names, a                  loaded with the valid bit of the register     register's valid bit, every bench run
+       multiplexer output that can pulse low within            that the read select names next.
+       a cycle, while the interface specification
+       (2.3) states that it comes from a register.
+R24    The reset values of the selects are not       low       ``core_rst_n`` clears both valid bits and     bench ``reset_each`` and
+       stated. With the write select reset to the              sets both selects to the first register, so   ``reset_min`` (core reset in traffic,
+       second register and the read select to the              they are equal whenever both registers are    store order checked)
+       first, the first store is never shown and               empty (design specification 4.1).
+       the second leaves ahead of it.
+=====  ============================================  ========  ============================================  ====================================
+
+5. Checked and found sound
 ==========================
 
 The reviewers also worked the following parts through and found no fault:
@@ -238,6 +271,9 @@ The reviewers also worked the following parts through and found no fault:
   ring port budgets,
 - the SRAM read and write paths with the 10% derate,
 - ``core_clk`` insertion and skew, static IR drop and the SLVT share.
+- the egress holding registers: 0.5 stores a cycle with ready high or
+  toggling, store order and the release count, and a landing in the edge of
+  a transfer from the other register.
 
 The reviews of the receive write path also found these sound:
 

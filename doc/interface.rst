@@ -303,7 +303,8 @@ follows.
    joined, the far end's joined mask is cleared, and cutting stops. The
    receiver finishes the flits already accepted, releases the complete
    stores at the head of the tracker up to the first incomplete one, and
-   waits until the egress holding registers are empty. It then discards the
+   waits until the mesh has taken every store that it committed, including
+   those still being read from the banks. It then discards the
    remaining tracker entries, counting each entry that had any flit in
    RX_DISCARDS. If a link reset is pending, it is applied now (4.6).
    DRAIN lasts as long as the mesh holds the egress, plus 129 cycles for

@@ -101,8 +101,8 @@ The completion check reads the arrival mask as registered at the end of the
 previous cycle. It commits the head entry when all five bits are set and
 fewer than two committed stores have not yet been taken by the mesh,
 counted from the start of the cycle (the bank read stage included). The
-banks are read in the next cycle and the store is loaded into the egress or
-skid register after that. ``mesh_out_ready`` is a free input in every cycle.
+banks are read in the next cycle and the store is loaded into one of the two
+egress holding registers after that. ``mesh_out_ready`` is a free input in every cycle.
 
 The far end is a cutter that hands flits to the modules in turn, within a
 credit window of half the tags, and learns each release as soon as the mesh

@@ -105,7 +105,7 @@ Unit                Instance              Function                              
 ``rx_banks``        ``u_banks``           10 receive banks, 128 store entries             core_clk
 ``rx_tracker``      ``u_tracker``         128 arrival masks, head pointer, completion     core_clk
                                           check
-``rx_release``      ``u_release``         bank reads, egress and skid registers           core_clk
+``rx_release``      ``u_release``         bank reads, two egress holding registers        core_clk
 ``link_ctrl``       ``u_link``            INIT handshake, release counts, link state      core_clk
 ``ring_node``       ``u_ring``            ring packets, registers, crossings to core_clk  ring_clk, core_clk
 ==================  ====================  ==============================================  =========================
@@ -152,7 +152,7 @@ c8      core_clk   bank write, the flit's arrival bit and the registered head
                    mask in the same edge
 c9      core_clk   completion check and commit, bank read address sampled
 c10     core_clk   SRAM output registers
-c11     core_clk   egress register, ``mesh_out_valid`` rises
+c11     core_clk   egress holding register, ``mesh_out_valid`` rises
 ======  =========  ================================================================
 
 The arrival bit is set only when the flit is written into its bank, and not
@@ -189,10 +189,26 @@ registers, the conflict queue and the five bank write registers are all
 empty, so the tracker's clear never starts with a write pending.
 
 A store is committed at c9 only while fewer than two committed stores wait
-for the mesh (egress and skid registers). The loop from commit to the mesh
-transfer and back to the check is about four cycles, so the two registers
-carry 0.5 stores per core cycle. The rate needed is one store per 2.5 ns,
-which is 0.376 stores per core cycle.
+for the mesh, one for each egress holding register. The loop from commit to
+the mesh transfer and back to the check is about four cycles, so the two
+registers carry 0.5 stores per core cycle. The rate needed is one store per
+2.5 ns, which is 0.376 stores per core cycle.
+
+The two holding registers are used in turn. A landing store is written into
+the register named by the write select, which toggles with every landing,
+and the mesh ports show the register named by the read select, which
+toggles with every transfer. A register is valid from its load to its
+transfer, and ``mesh_out_valid`` is a register of its own, loaded with the
+valid bit of the register that the read select names next.
+``mesh_out_ready`` therefore reaches only the selects' and valid bits'
+registers, the pending count and the release count, and never the load of
+the 622 data bits. ``core_rst_n`` clears both valid bits and the pending
+count and sets both selects to the first register, so the selects are equal
+whenever both registers are empty. The drain of a link restart (interface
+specification 4.5) waits for the pending count, which counts a store from
+its commit to its transfer, bank read stage included, to reach zero. Seen at the ports, a store appears in the cycle after it
+lands when the mesh holds nothing, and in the cycle after the transfer of
+the one before it otherwise.
 
 4.2 Transmit
 ------------
@@ -735,7 +751,7 @@ that alone puts the data beyond the 20 ps of lag allowed, so a plain delay
 chain is used.
 
 The mesh budgets leave 533 ps from the input pins to the ingress register and
-493 ps from the egress register to the output pins, after the 28 ps
+493 ps from the egress holding registers to the output pins, after the 28 ps
 uncertainty. The ring and shift budgets are half of the 10 ns period, and the
 other functional ports get half of the core period.
 

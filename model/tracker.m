@@ -13,7 +13,7 @@ const
   BEATS              : 5;    -- HEADER and DATA0 to DATA3, one bank group each
   LANE               : 4;    -- flits waiting in one module's crossing FIFO
   CONFLICTS          : 4;    -- conflict queue entries
-  HOLDING            : 2;    -- egress and skid registers
+  HOLDING            : 2;    -- egress holding registers
   RESTARTS           : 2;
   QUEUE_WAIT         : 3;    -- cycles a flit may wait in the conflict queue
   DRAIN_WAIT         : 12;   -- ready cycles a DRAIN may take
@@ -294,7 +294,7 @@ ruleset cut: 0..2; takeA: boolean; takeB: boolean; first: Module;
       released := (released + 1) % COUNTS;
     endif;
 
-    -- Bank read of the committed store, loaded into egress or skid
+    -- Bank read of the committed store, loaded into a holding register
     load := false;
     if reading then
       assert !writtenTag[readStore % TAGS] "release read meets a write to its tag";

@@ -47,46 +47,53 @@ module rx_release (
   wire [621:0] read_store = {read_data, read_header[109:0]};
 
   // --------------------------------------------------------------------------
-  // Egress and skid registers
+  // Egress holding registers
   // --------------------------------------------------------------------------
 
+  // The two holding registers are used in turn. A landing store is written
+  // into the entry that the write select names and the mesh is offered the
+  // entry that the read select names, so mesh_out_ready, which arrives late
+  // from the mesh, moves only the read select and the valid bits and never
+  // reaches the load of the 622 data bits.
+  reg  [1:0]   entry_valid;
+  reg  [621:0] entry0_store;
+  reg  [621:0] entry1_store;
+  reg          write_select;
+  reg          read_select;
   reg          egress_valid;
-  reg  [621:0] egress_store;
-  reg          skid_valid;
-  reg  [621:0] skid_store;
 
-  // A store lands only while the skid register is empty, because at most two
-  // stores are pending and a full skid register means both are held.
-  wire take        = egress_valid & mesh_out_ready;
-  wire egress_free = ~egress_valid | mesh_out_ready;
-  wire from_skid   = egress_free & skid_valid;
-  wire from_read   = egress_free & read_landed;
-  wire egress_hold = ~(from_skid | from_read);
+  wire       take             = egress_valid & mesh_out_ready;
+  wire [1:0] landed           = {read_landed & write_select, read_landed & ~write_select};
+  wire [1:0] taken            = {take & read_select, take & ~read_select};
+  wire [1:0] entry_valid_next = (entry_valid & ~taken) | landed;
+  wire       read_select_next = read_select ^ take;
 
-  // The skid register takes every landing store, whether the egress takes
-  // it too or not, so its data load does not wait for mesh_out_ready, which
-  // arrives late from the mesh and would fan out to all 622 bits. Only
-  // skid_valid says whether the copy is held.
-  wire skid_load   = read_landed;
-
+  // mesh_out_valid is a register of its own, loaded with the valid bit of
+  // the entry that the read select will name.
   always @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
+      entry_valid  <= 2'b00;
+      write_select <= 1'b0;
+      read_select  <= 1'b0;
       egress_valid <= 1'b0;
-      skid_valid   <= 1'b0;
-    end else if (egress_free) begin
-      egress_valid <= skid_valid | read_landed;
-      skid_valid   <= 1'b0;
     end else begin
-      skid_valid   <= skid_valid | read_landed;
+      entry_valid  <= entry_valid_next;
+      write_select <= write_select ^ read_landed;
+      read_select  <= read_select_next;
+      egress_valid <= entry_valid_next[read_select_next];
     end
   end
 
-  // The selects are one-hot and the next state is written as their AND-OR,
-  // so each bit maps to a single AO222 or AO22 cell ahead of a plain flop.
   always @(posedge core_clk) begin
-    egress_store <= ({622{from_skid}} & skid_store) | ({622{from_read}} & read_store) | ({622{egress_hold}} & egress_store);
-    skid_store   <= ({622{skid_load}} & read_store) | ({622{~skid_load}} & skid_store);
+    if (landed[0]) begin
+      entry0_store <= read_store;
+    end
+    if (landed[1]) begin
+      entry1_store <= read_store;
+    end
   end
+
+  wire [621:0] egress_store = read_select ? entry1_store : entry0_store;
 
   assign mesh_out_valid = egress_valid;
   assign mesh_out_addr  = egress_store[45:0];
@@ -116,8 +123,9 @@ module rx_release (
       // holding register accounting
       assert (pending != 2'd3);
       assert (!commit || egress_room);
-      assert ({1'b0, pending} == {2'b00, read_issued} + {2'b00, read_landed} + {2'b00, egress_valid} + {2'b00, skid_valid});
-      assert (!(read_landed && skid_valid));
+      assert ({1'b0, pending} == {2'b00, read_issued} + {2'b00, read_landed} + {2'b00, entry_valid[0]} + {2'b00, entry_valid[1]});
+      assert (!(read_landed && entry_valid[write_select]));
+      assert (egress_valid == entry_valid[read_select]);
 
       // a clear only once the egress is empty
       assert (!rx_clear || egress_empty);

@@ -386,10 +386,10 @@ module rx_path_tb;
   // --------------------------------------------------------------------------
 
   // The bench looks inside the units to confirm that random traffic reaches
-  // the conflict queue, the skid register and a full holding count.
+  // the conflict queue, both egress holding registers full and a full holding count.
   int cover_queued;
   int cover_queue_pair;
-  int cover_skid;
+  int cover_both_held;
   int cover_room_stall;
   int cover_back_to_back;
   bit previous_commit;
@@ -402,8 +402,8 @@ module rx_path_tb;
       if ($countones(u_steer.slot_valid) >= 2) begin
         cover_queue_pair++;
       end
-      if (u_release.skid_valid) begin
-        cover_skid++;
+      if (u_release.entry_valid == 2'b11) begin
+        cover_both_held++;
       end
       if (u_tracker.head_mask == 5'b11111 && !egress_room) begin
         cover_room_stall++;
@@ -735,9 +735,9 @@ module rx_path_tb;
     if (errors == 0 && transfers != total_stores) begin
       fail($sformatf("%0d of %0d stores released", transfers, total_stores));
     end
-    $display("COVER queued %0d, two queued %0d, skid %0d, holding full %0d, back-to-back commits %0d",
-             cover_queued, cover_queue_pair, cover_skid, cover_room_stall, cover_back_to_back);
-    if (test_name == "random" && (cover_queued == 0 || cover_skid == 0 || cover_room_stall == 0 || cover_back_to_back == 0)) begin
+    $display("COVER queued %0d, two queued %0d, both held %0d, holding full %0d, back-to-back commits %0d",
+             cover_queued, cover_queue_pair, cover_both_held, cover_room_stall, cover_back_to_back);
+    if (test_name == "random" && (cover_queued == 0 || cover_both_held == 0 || cover_room_stall == 0 || cover_back_to_back == 0)) begin
       fail("random traffic missed a hazard");
     end
     if (errors == 0) begin
