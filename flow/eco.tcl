@@ -75,6 +75,19 @@ proc worst_slacks {} {
 }
 
 set before [worst_slacks]
+
+# Hold in shift mode, where the receive inputs count from the mean clock
+# arrival with no minimum delay (repair.tcl)
+read_repair_constraints shift
+dict for {key value} [worst_slacks] {
+    if {[string match hold_* $key]} { dict set before shift_$key $value }
+}
+read_repair_constraints func
+
+# A load set after the SPEF is timed wrongly until the SPEF is read again
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/route.spef
+}
 puts "before ECO: $before"
 set failing [dict filter $before script {key value} {expr {$value < 0}}]
 if {![dict size $failing]} {
@@ -171,6 +184,11 @@ foreach inst [$block getInsts] {
     }
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[dict get $before shift_hold_ss] < $eco_hold_margin || [dict get $before shift_hold_ff] < $eco_hold_margin} {
+    read_repair_constraints shift
+    repair_timing -hold -hold_margin $eco_hold_margin
+    read_repair_constraints func
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }

@@ -36,6 +36,17 @@ proc open_stage {stage {mode func}} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Constraints of one mode for repair: scan enable and scan mode free, and the
+# transmit outputs out of repair, since with both corners in one session the
+# forwarded clocks mix their latencies (repair.tcl)
+proc read_repair_constraints {mode} {
+    global sdc_file
+    set ::mode $mode
+    read_sdc $sdc_file
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    set_false_path -to [get_ports {tx_a_valid tx_a_data[*] tx_b_valid tx_b_data[*]}]
+}
+
 # Global connection skips dont_touch cells (the forwarded clock delay), so
 # their flag is lifted while supplies are joined.
 proc connect_supplies {} {

@@ -188,6 +188,15 @@ set transmit [get_ports {tx_a_valid tx_a_data[*] tx_b_valid tx_b_data[*]}]
 set_false_path -to $transmit
 repair_timing -setup -skip_pin_swap -max_passes $repair_passes
 repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Shift mode times every input against its clock's mean arrival with no
+# minimum delay, while func times the receive inputs at their pins, 300 ps
+# after the forwarded clock. The receive capture flops sit early on their
+# trees, so only the shift constraints ask for hold delay ahead of them
+# (-5.5 to -7.0 ps at sign-off in runs/route_fourth.rst).
+read_repair_constraints shift
+repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent
+read_repair_constraints func
 unset_path_exceptions -to $transmit
 read_sdc $sdc_file
 connect_supplies
