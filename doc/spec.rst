@@ -433,30 +433,32 @@ module B capture (``u_port_b``)        x 103 to 137, y 0 to 10
 The ``core_clk`` tree starts at the north pin and is built from SLVT
 buffers, because an LVT tree put its latest sink at about 379 ps at SS,
 against the 350 ps limit. The macro clock pins are driven from an early
-branch about 30 ps ahead of the mean of the flops, which covers most of the
-macros' hold without hundreds of delay buffers. The two macros that face one
+branch about 20 ps ahead of the mean of the flops, which covers part of the
+macros' hold, and hold buffers in the channels cover the rest. The two macros that face one
 channel share a branch buffer in that channel, fed from a nearby net of the
 tree, so the branch splits close to its macro row. Split near the root, the
 branch shares little of its path with the flops' branches, and its OCV
-leaves about 5 ps of macro hold uncovered at FF. The lead is 30 ps instead
-of 40 ps, because the flops spread over about 70 ps and the skew with the
-macro pins must stay within 80 ps. The channels keep room for one hold
-buffer per macro input.
+leaves about 5 ps of macro hold uncovered at FF. The lead is 20 ps instead
+of 40 ps, because the flops spread over about 60 ps and the skew with the
+macro pins must stay within 80 ps. With a lead of 30 ps the routed skew was
+84.4 ps (runs/route_fourth.rst). The channels keep room for the hold
+buffers of the macro inputs.
 
 Registers that the tree builder leaves on an upper level of a gated tree are
 moved to the nearest leaf below it, since they arrive one buffer ahead of
 their neighbours and widen the skew.
 
 Each ``rx_fclk`` tree is local to its module. The FIFO storage hangs behind
-its clock gates, which sit on a buffer of their own at the pin, and each
-gate drives its leaves of 40 flops directly. The leaves are BUFx16f in SLVT,
-which keeps the clock pin slew under 60 ps at TT. The gate and its leaf put
-the storage flops late, so the capture, pointer and reset flops hang on
-three levels below a root buffer beside it, and the two groups stay within
-the 80 ps skew. The lane inputs
-have no matched delay. With the capture insertion at about 120 ps at SS, the
-pin-to-flop data delay minus the insertion lies near -90 ps, inside the
-+/-150 ps window, and delay cells on 322 inputs would serve no target.
+its clock gates, which sit on a buffer of their own at the pin. Each gate
+is an SLVT ICGx5 and drives its leaves of 20 flops directly, and the leaves
+are BUFx16f in SLVT, which keeps the clock pin slew under 60 ps at TT. The
+gate and its leaf put the storage flops late, so the capture, pointer and
+reset flops hang on three levels and one pad buffer below a root buffer
+beside it, and the two groups stay within the 80 ps skew. The lane inputs
+have no matched delay of their own. The hold repair of shift mode, where
+the inputs count from the tree's mean arrival, adds the delay that their
+hold needs, which also moves the pin-to-flop data delay minus the insertion
+towards zero inside the +/-150 ps window.
 
 The ``tx_clk`` tree starts at its pin between the two modules. Each
 module's 161 launch flops and its forwarded clock delay hang on eight SLVT

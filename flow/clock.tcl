@@ -18,12 +18,14 @@ set branch_buffer   BUFx16f_ASAP7_75t_L
 set leaf_sinks      24
 set launch_leaf     BUFx16f_ASAP7_75t_SL
 set launch_sinks    24
-set receive_gate    ICGx5_ASAP7_75t_L
-set gate_leaf_sinks 40
+set receive_gate    ICGx5_ASAP7_75t_SL
+set gate_leaf_sinks 20
+set gate_fanout     8
 set gate_leaf       BUFx16f_ASAP7_75t_SL
 set tree_fanout     6
 set capture_fanout  3
-set macro_lead      30.0
+set capture_pads    1
+set macro_lead      20.0
 set branch_delay    65.0
 set tap_cost        1.0
 set pad_delay       20.0
@@ -218,13 +220,14 @@ proc pin_mean {pins} {
 # Receive clocks
 # ------------------------------------------------------------------------------
 # Each module's tree is local. The FIFO storage hangs on its clock gates,
-# which sit on a buffer of their own at the pin. Each gate is sized up and
-# drives its leaves directly, 40 flops to a leaf. With BUFx12 leaves this
-# took about 90 ps at SS and left a clock pin slew of 63 ps at TT, where
-# sign-off allows 60 ps on this kit, so the leaves are BUFx16f in SLVT.
+# which sit on a buffer of their own at the pin. Each gate is an SLVT ICGx5
+# and drives SLVT BUFx16f leaves of 20 flops directly. Leaves of 40 behind
+# an LVT gate came to 211 ps against 120 ps at the capture flops after
+# routing (skew 91.1 ps), and one of them to a clock pin slew of 82 ps at TT
+# against the 60 ps that sign-off allows on this kit (runs/route_fourth.rst).
 # The capture, pointer and reset flops hang below a root buffer beside it on
-# a three-level tree, which puts them within 80 ps of the storage flops.
-# With one level below the root the two were 129 ps apart.
+# a three-level tree, with one pad buffer at its top, which puts them within
+# 45 ps of the storage flops on global-route parasitics.
 set open_tops   {}
 set open_gates  {}
 set gate_master [$db findMaster $receive_gate]
@@ -248,7 +251,7 @@ foreach module {a b} {
     foreach gate $gates {
         set gated [[[$gate getInst] findITerm GCLK] getNet]
         [$gate getInst] swapMaster $gate_master
-        foreach iterm [hang_tree [sink_inputs $gated] [instance_of $gate]_clock $gate_leaf_sinks $tree_fanout \
+        foreach iterm [hang_tree [sink_inputs $gated] [instance_of $gate]_clock $gate_leaf_sinks $gate_fanout \
                            [$db findMaster $gate_leaf]] {
             $iterm connect $gated
         }
@@ -257,6 +260,7 @@ foreach module {a b} {
     puts [format "rx_fclk_%s: %d capture flops, %d gates, %d other sinks, %d loads on the root" \
               $module [llength $first] [llength $gates] [llength $rest] [llength $tops]]
     dict set open_tops $net $tops
+    dict set capture_tops $module $tops
     dict set open_gates $net $gates
 }
 
@@ -377,6 +381,11 @@ dict for {net tops} $open_tops {
 dict for {net gates} $open_gates {
     add_root $net $gates [$net getName]_gates
 }
+dict for {module tops} $capture_tops {
+    foreach iterm $tops {
+        pad_input $iterm $capture_pads [instance_of $iterm]_pad
+    }
+}
 
 connect_supplies
 detailed_placement
@@ -389,11 +398,14 @@ estimate_parasitics -placement
 # Early macro branch
 # ------------------------------------------------------------------------------
 # Macro clock pins are driven about macro_lead ahead of the registers' mean,
-# which covers most of the register files' hold. The two macros that face
-# one channel share a branch buffer there, fed from a nearby net of the
-# core_clk tree, so the branch splits next to its macro row and its
-# uncommon path stays short. The tap is chosen to arrive early, and pad
-# buffers then bring each branch to its target.
+# which covers part of the register files' hold. At 30 ps the macros were the
+# earliest sinks and set the routed core skew at 84.4 ps
+# (runs/route_fourth.rst), so the lead is 20 ps and hold repair pads the macro
+# inputs for the rest. The two macros that face one channel share a branch
+# buffer there, fed from a nearby net of the core_clk tree, so the branch
+# splits next to its macro row and its uncommon path stays short. The tap is
+# chosen to arrive early, and pad buffers then bring each branch to its
+# target.
 set target [expr {[pin_mean [register_pins core_clk]] - $macro_lead}]
 set taps   [tree_taps $core_net]
 puts [format "core_clk register mean %.1f ps, macro target %.1f ps, %d taps" [expr {$target + $macro_lead}] $target [dict size $taps]]
