@@ -46,6 +46,9 @@ route_fourth           15312ccad0c9  GDS, whole      -15.6    -627.5    -0.4    
                                      sign-off
 rx_write_path          15312ccad0c9  placement       +1.1     0         -14.2   \-        \-     8652    47,186
                                      (trials)
+tree_receive           0e40314a713a  clock tree,     \-       \-        \-      \-        \-     \-      \-
+                                     global route
+                                     (trials)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -106,6 +109,9 @@ miss of ``route_third`` (``rx_write_path.rst``).
 - ``tx_window2.rst``: the transmit window broken down item by item at SS,
   and the launch leaves, inverters at the pins and forwarded-clock trims
   that took it to +6 ps or more on estimated and band-routed parasitics.
+- ``tree_receive.rst``: the receive trees' gates and leaves, the capture
+  tree's pad and the macro lead, tried at the tree stage and after a global
+  route, and the hold repair of shift mode.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
