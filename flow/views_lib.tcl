@@ -553,6 +553,8 @@ proc liberty_tables {file} {
         if {[regexp {^\s+pin\("([^"]+)"\) \{$} $line -> pin]} {
         } elseif {[regexp {^\s+related_pin : "([^"]+)";$} $line -> related]} {
         } elseif {[regexp {^\s+timing_type : (\S+);$} $line -> type]} {
+        } elseif {$pin ne "" && [regexp {^\s+capacitance : ([0-9.eE+-]+);$} $line -> value]} {
+            dict lappend tables $pin [list "" capacitance "" {} [list $value]]
         } elseif {[regexp {^\s+(cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{$} $line -> table]} {
             set index {}
         } elseif {$table ne "" && [regexp {^\s+index_1\("([^"]+)"\);$} $line -> list]} {
@@ -669,10 +671,19 @@ proc read_port_figures {file} {
 }
 
 # The Liberty's figure for one arc of port_figures, at the given output load
+# A timer adds an output pin's own capacitance, the block's wire to the pin,
+# to the load of the net outside (OpenSTA on the model: 4.00 fF set, 5.43 fF
+# timed on tx_b_data[12]), so a delay table is read at their sum.
 proc liberty_figure {tables port arc load} {
     lassign [split $arc _] kind edge
+    set entries [expr {[dict exists $tables $port] ? [dict get $tables $port] : {}}]
+    foreach entry $entries {
+        if {[lindex $entry 1] eq "capacitance" && $kind eq "delay"} {
+            set load [expr {$load + [lindex $entry 4 0]}]
+        }
+    }
     set found {}
-    foreach entry [expr {[dict exists $tables $port] ? [dict get $tables $port] : {}}] {
+    foreach entry $entries {
         lassign $entry related type table index values
         switch $kind {
             setup - hold {

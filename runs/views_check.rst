@@ -109,9 +109,8 @@ At TT the worst model difference is 1.27 ps and at FF 1.01 ps, in both
 cases on the ``mesh_in_ready`` rise, as at SS. Input constraints agree
 exactly. The output delays of the model lie 0.3 to 1.8 ps early. A
 further session at SS with the outputs loaded at 2.88 fF, a load point of
-the tables, gave the same differences (0.4 to 1.7 ps), so they come from
-the model writer and not from reading between load points. Their cause was
-not traced. Some lines of the report:
+the tables, gave the same differences (0.4 to 1.7 ps), so reading between
+load points was not the cause. Some lines of the report:
 
 .. code-block:: text
 
@@ -152,6 +151,22 @@ derates and drivers, and the model leaves them out on purpose. Each total
 is the block's figure as signed off less its figure in the model's terms.
 The last column of the comparison adds the model's own difference, up to
 1.8 ps on an output.
+
+3.1 Output pin capacitance
+--------------------------
+
+On the fifth pass's views (runs/route_fifth.rst) the comparison failed on
+``tx_b_data[12]``, whose model delay read 3.7 ps early at SS and 2.6 ps at
+TT. The model gives each output pin a capacitance, that of the block's own
+net at the pin (1.43 fF there), and its delay tables count only the load
+outside. OpenSTA, given the SS model alone in a two-line wrapper with
+4.00 fF on the port, timed that arc at a load of 5.43 fF, and its table at
+5.43 fF gives 187.35 ps against the block's 187.59 ps. The comparison had
+read the tables at 4.00 fF. It now adds the pin's capacitance to the load
+of a delay arc, and every sampled arc of the fifth pass then agrees within
+0.40 ps at SS, TT and FF (the largest on the ``mesh_out_data[511]`` rise at
+SS). Given the models with their corners swapped, the comparison still
+fails, on 130 arcs.
 
 4. Checks on bad views
 ======================
