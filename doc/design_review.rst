@@ -146,8 +146,8 @@ R17    The far end restarts while this end is in     high      Rule 2 also resta
        tracker a second time.
 =====  ============================================  ========  ============================================  ====================================
 
-The bench runs that cover R1 to R14 are listed below by the names of their
-plusargs in ``design.json``.
+The bench runs and checks that cover R1 to R14 are listed below, the runs
+by the names of their plusargs in ``design.json``.
 
 =====  =========================================================================
 No.    Bench runs
@@ -156,18 +156,20 @@ R1     ``reset_min`` (both seeds: resets together and apart), ``far_restart``
 R2     ``workload`` (tx_link_cycles_per_store), transmit slot assertions
 R3     ``skew``, ``egress_stall`` (stall of more than 128 stores)
 R4     ``module_enable`` (disable and enable at full rate, module reset mid-store)
-R5     not yet covered: needs the clock tree and the per-lane table
+R5     sign-off transmit window at SS, TT and FF and the per-lane table
+       (runs/route_fifth.rst)
 R6     ``link_errors_a``, ``link_errors_b``
 R7     ``egress_stall`` (random ``mesh_out_ready``)
 R8     ``egress_stall`` (far restart with stores held at the egress)
 R9     ``make check-floorplan`` on the placed database (runs/place_b785.rst)
-R10    not yet covered: needs the clock tree and hold at FF
+R10    sign-off hold at FF, whose worst path ends on a register file's
+       write data (+2.1 ps), and the clock check (runs/route_fifth.rst)
 R11    ``far_restart`` (stale echo), ``link_errors_a``, ``link_errors_b``
 R12    ``module_enable`` (far transmitter down without STOP), ``reset_each``
 R13    ``link_errors_a``, ``link_errors_b`` (no store lost, repeated or
        reordered), ``far_restart`` (far core reset, discard counters)
-R14    ``reset_min`` (PHY release swept over 16 phases), ``reset_each``; the
-       sign-off crossing check has not run yet
+R14    ``reset_min`` (PHY release swept over 16 phases), ``reset_each``, and
+       the sign-off crossing check (runs/route_fifth.rst)
 =====  =========================================================================
 
 R14 is rated medium because it needs a PHY reset edge within a few

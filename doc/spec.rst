@@ -556,10 +556,12 @@ the FIFOs and the receive steering, and the planned size is corrected to it:
 brings the block to about 50,000 cells with the trees and hold repair. The
 planned size stays about 50,000 placed cells. The bank write registers of
 4.1 (RTL 15312ccad0c9) add 685 flops, which gives 43,621 cells at synthesis
-and 47,186 placed before the tree (runs/rx_write_path.rst). The final
-netlist of runs/route_fourth.rst holds 63,507 logic cells, 12,020 of them
-hold buffers from the repair of the scan shift paths and the ECO's hold
-margin. The sign-off
+and 47,186 placed before the tree (runs/rx_write_path.rst). The egress
+holding registers of 4.1 (RTL 4c3951234cc3) give 42,793 cells at synthesis
+and 46,996 placed before the tree, and the final netlist of
+runs/route_fifth.rst holds 62,390 logic cells, 11,410 of them hold buffers
+from the repair of the scan shift paths, the shift-mode inputs and the
+ECO's hold margin. The sign-off
 configuration's limit of 100,000 cells is a ceiling on synthesis growth and
 does not restate the planned size.
 
@@ -735,7 +737,9 @@ side. With the structure of section 7.6, about 108 ps of data path and
 103 ps of clock path at SS stay unshared, and the worst output takes 34 ps
 of the 62 ps window, 21 ps of it in derates (runs/tx_window2.rst). The 161
 outputs of a module lie within about 7 ps of each other at SS, and the flow
-places the forwarded clock by measurement.
+places the forwarded clock by measurement. On the routed final design of
+runs/route_fifth.rst the window is met with 8.1 ps of setup and 5.2 ps of
+hold to spare at SS, and 11.5 and 15.3 ps at TT.
 
 The same-edge check is set by a multicycle of 0 for setup and -1 for hold
 on the transmit outputs. It rests on two facts that the testbench asserts
@@ -768,23 +772,23 @@ module's ``rx_fclk`` tree. The early macro branch uses part of the
 =====================================  ================  ==========
 Item                                   Arrival (ps)      Measured
 =====================================  ================  ==========
-flops, spread about their mean         -35 to +35        -30 to +38
-macro clock pins, early branch         -40 to -20        -36 to +8
-skew, all ``core_clk`` sinks           75 of 80          74.8
-insertion, each clock                  350 at most       311.1
+flops, spread about their mean         -35 to +35        -35 to +23
+macro clock pins, early branch         -30 to -10        -26 to -10
+skew, all ``core_clk`` sinks           65 of 80          58.2
+insertion, each clock                  350 at most       309.1
 =====================================  ================  ==========
 
-The measured skew and insertion come from the final design at SS
-(runs/route_third.rst), and the two spreads from the routed design of
-runs/route_second.rst, which has the same trees. The macro branch's mean
-runs 20.4 ps ahead of the flops' mean. The ``rx_fclk_a`` and ``rx_fclk_b``
-trees measured 74.9 and 60.4 ps of skew.
+The measured figures come from the final design of runs/route_fifth.rst at
+SS, with the extracted parasitics of the project's clock check. The macro
+branch's mean runs 19.0 ps ahead of the flops' mean, against the lead of
+20 ps that the tree stage aims at. The ``rx_fclk_a`` and ``rx_fclk_b``
+trees measured 47.9 and 23.2 ps of skew at SS, and 51.8 and 26.3 ps at FF.
 
-With the branch 30 ps early, the launching flop's clock-to-output and wire
-must cover 33 ps at a macro input (55 ps derated hold plus 8 ps uncertainty,
-less 30 ps). SDFHx1 gives 36 ps at FF, but the offset also shrinks with the
+With the branch 20 ps early, the launching flop's clock-to-output and wire
+must cover 43 ps at a macro input (55 ps derated hold plus 8 ps uncertainty,
+less 20 ps). SDFHx1 gives 36 ps at FF, but the offset also shrinks with the
 tree delay at FF, and the hold buffers in the channels make up the rest. On
-the read side the macro launches 30 ps early, which leaves about 700 ps of
+the read side the macro launches 20 ps early, which leaves about 690 ps of
 the core period for the wire and the setup of the SRAM output register after
 the derated 240 ps clock-to-output and the 28 ps uncertainty. These figures
 rest on the typical-only macro view and are estimates.
@@ -817,11 +821,11 @@ results are listed below.
 Result (final design)                      Value
 =========================================  ===========================
 block power, workload                      168.8 mW
-worst drop, VDD                            10.5 mV (1.50%)
-worst drop, VSS                            10.5 mV (1.50%)
+worst drop, VDD                            10.4 mV (1.48%)
+worst drop, VSS                            10.4 mV (1.49%)
 =========================================  ===========================
 
-The figures come from runs/route_third.rst. The first grid, with M8 and M9
+The figures come from runs/route_fifth.rst. The first grid, with M8 and M9
 at 21.6 um and no M7 over the macros, dropped 5.84% (runs/ir_grid.rst).
 
 9.7 Threshold voltage mix
@@ -830,5 +834,5 @@ at 21.6 um and no M7 over the macros, dropped 5.84% (runs/ir_grid.rst).
 LVT is the primary flavour. SLVT is used only where timing repair needs it,
 at most 32% of cells, which is about 14,000 of the estimated 44,000. The
 project's own script measures the share on the placed design, and the
-measured share is 2.5% of the logic cells of the final design (1,483 of
-58,437, runs/route_third.rst).
+measured share is 3.2% of the logic cells of the final design (2,014 of
+62,390, runs/route_fifth.rst).
