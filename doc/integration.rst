@@ -18,10 +18,10 @@ built for these values, so the chip must keep them. The port behaviour and
 the registers are specified in the Lanner-D2D interface specification, and
 the clocking, floorplan and budgets in the Lanner-D2D design specification.
 
-The figures in these notes come from the final database of the third full
-pass (runs/route_third.rst), whose flow is that of commit ``58a7f5d``, and
-from the views built from that database (runs/views_check.rst). The block
-is not signed off, and section 13 lists what is open or estimated.
+The figures in these notes come from the final database of the closing
+run, a whole ``make signoff`` from a clean checkout of commit ``94fb1b3``
+(runs/route_fifth.rst), and from the views built from that database.
+Section 13 lists what is estimated or open.
 
 2. Outline
 ==========
@@ -109,17 +109,17 @@ derates or port driver.
 Clock               Source                                Frequency   Insertion (ps),
                                                                       SS max, FF min
 ==================  ====================================  ==========  ====================
-``core_clk``        chip PLL, shared by the four bridges  1.0625 GHz  261.9, 119.8
-``tx_clk``          the PHY's transmit PLL                1.0 GHz     105.0, 41.1
-``rx_fclk_a``       PHY module A, from the far die        1.0 GHz     176.0, 60.7
-``rx_fclk_b``       PHY module B, from the far die        1.0 GHz     158.4, 58.9
-``ring_clk``        chip                                  100 MHz     127.2, 77.9
+``core_clk``        chip PLL, shared by the four bridges  1.0625 GHz  262.9, 133.7
+``tx_clk``          the PHY's transmit PLL                1.0 GHz     110.8, 43.8
+``rx_fclk_a``       PHY module A, from the far die        1.0 GHz     173.5, 74.3
+``rx_fclk_b``       PHY module B, from the far die        1.0 GHz     144.9, 71.8
+``ring_clk``        chip                                  100 MHz     127.8, 68.4
 ``tx_fclk_a``       output, from ``tx_clk``               1.0 GHz     section 5.1
 ``tx_fclk_b``       output, from ``tx_clk``               1.0 GHz     section 5.1
 ==================  ====================================  ==========  ====================
 
 With the block's derates and port drivers, as signed off, the ``core_clk``
-insertion is 311.1 ps at SS against a limit of 350 ps (runs/route_third.rst).
+insertion is 309.1 ps at SS against a limit of 350 ps (runs/route_fifth.rst).
 In shift mode every clock pin is driven at 100 MHz by the test clock.
 
 5. PHY connection
@@ -133,23 +133,26 @@ Each module's ``tx_*_valid`` and ``tx_*_data`` change on a rising edge of
 edge. At the block's pins every one of the 161 outputs of a module must lie
 within +/-50 ps of its forwarded clock at SS and at FF. The per-lane figures
 are in the Lanner-D2D lane offsets (doc/lane_offsets.rst), with the worst
-lane at +24.3 ps at SS and -17.2 ps at FF. ``tx_fclk_*`` runs whenever
-``tx_clk`` runs and is never stopped by a module enable or a reset.
+output at -19.6 ps at SS and -11.8 ps at FF (``tx_b_data[96]``).
+``tx_fclk_*`` runs whenever ``tx_clk`` runs and is never stopped by a
+module enable or a reset.
 
 A timing model cannot carry a generated clock. The Liberty therefore gives
 the transmit outputs as clock-to-output arcs from ``tx_clk`` and each
 forwarded clock as a combinational arc from ``tx_clk``. The figures of the
-SS and FF models at a 4 fF load are listed below.
+SS and FF models at a 4 fF load outside the pin are listed below, read as a
+timer reads them, with each output pin's own capacitance added to the
+load.
 
 ================================  =========  =========  =========  =========
 Arc (ps)                          SS rise    SS fall    FF rise    FF fall
 ================================  =========  =========  =========  =========
-``tx_clk`` to ``tx_fclk_a``       212.5      223.2      120.9      125.4
-``tx_clk`` to ``tx_a_*``          206.4 to   203.8 to   113.9 to   114.5 to
-                                  235.4      228.0      130.5      129.8
-``tx_clk`` to ``tx_fclk_b``       205.0      216.4      116.7      121.0
-``tx_clk`` to ``tx_b_*``          191.9 to   189.5 to   99.5 to    100.1 to
-                                  228.0      224.9      124.2      124.4
+``tx_clk`` to ``tx_fclk_a``       195.0      211.8      115.4      120.3
+``tx_clk`` to ``tx_a_*``          180.9 to   180.4 to   105.8 to   106.3 to
+                                  190.8      190.0      112.5      112.8
+``tx_clk`` to ``tx_fclk_b``       197.5      213.4      113.1      117.5
+``tx_clk`` to ``tx_b_*``          179.5 to   178.2 to   101.6 to   102.3 to
+                                  192.2      191.4      111.0      110.8
 ================================  =========  =========  =========  =========
 
 The chip constrains the forwarded clocks as follows.
@@ -188,14 +191,14 @@ nominal, so the chip adds its uncertainty and derates to them.
 =================================  ==========  ==========  ==========  ==========
 Constraint (ps)                    SS, A       SS, B       FF, A       FF, B
 =================================  ==========  ==========  ==========  ==========
-setup, latest pin                  5.5         -25.0       -9.2        -22.5
-hold, latest pin                   116.7       105.4       75.6        67.8
+setup, latest pin                  -15.3       -23.2       -24.1       -21.9
+hold, latest pin                   90.5        77.1        59.4        53.5
 =================================  ==========  ==========  ==========  ==========
 
-Against the window of 320 and 300 ps this leaves 314 ps of setup and
-183 ps of hold at SS on module A, before uncertainty, derates and route
+Against the window of 320 and 300 ps this leaves 335 ps of setup and
+210 ps of hold at SS on module A, before uncertainty, derates and route
 mismatch. The block's own per-lane offsets, pin to capture flop less the
-clock insertion, are at most -119.8 ps at SS and -74.6 ps at FF against
+clock insertion, are at most -94.1 ps at SS and -58.8 ps at FF against
 +/-150 ps (doc/lane_offsets.rst).
 
 6. Resets
@@ -264,19 +267,19 @@ element inverts, since each chain runs through the flops' QN outputs.
 ==========  ==============  ==========================
 Chains      Clock           Elements per chain
 ==========  ==============  ==========================
-0 to 9      ``core_clk``    931 (0 to 7), 930 (8, 9)
+0 to 9      ``core_clk``    1,002 (0 to 5), 1,001 (6 to 9)
 10, 11      ``rx_fclk_a``   733, 732
 12, 13      ``rx_fclk_b``   733, 732
 14          ``tx_clk``      364
 15          ``ring_clk``    141
 ==========  ==============  ==========================
 
-The 12,743 elements shift through every chain on the final netlist
-(runs/route_third.rst). In functional mode ``scan_en`` and ``scan_mode``
+The 13,451 elements shift through every chain on the final netlist
+(runs/route_fifth.rst). In functional mode ``scan_en`` and ``scan_mode``
 must be tied or driven low. In shift mode both are high, every clock pin
 runs at 100 MHz, all ports are budgeted at 5.0 ns against their own
 domain, and ``scan_mode`` holds the block's synchronized resets inactive.
-The longest chain shifts in 9.31 us.
+The longest chain shifts in 10.02 us.
 
 9. Supply pins and grid
 =======================
@@ -303,15 +306,15 @@ LEF's obstruction and carry no pins.
 ============================
 
 The power and the drop were measured by the sign-off run of
-runs/route_third.rst on the final database. They are listed below.
+runs/route_fifth.rst on the final database. They are listed below.
 
 =====================================  ====================================
 Item                                   Value
 =====================================  ====================================
 block power, bench workload            168.8 mW
 register files, of that                about 142 mW
-worst drop, VDD                        10.5 mV (1.50%)
-worst drop, VSS                        10.5 mV (1.50%)
+worst drop, VDD                        10.4 mV (1.48%)
+worst drop, VSS                        10.4 mV (1.49%)
 budget, each rail                      3% (18.9 mV of 0.63 V at SS)
 =====================================  ====================================
 
@@ -330,8 +333,9 @@ M9 pins is the chip's share and adds to the block's.
 The clock-to-data offset of every lane of both modules, on receive and on
 transmit, at SS and at FF, is given in the Lanner-D2D lane offsets
 (doc/lane_offsets.rst), measured on the same final database. Every lane is
-within its limit: the worst receive lane is lane 13 of module A (bit 104)
-and the worst transmit output is ``tx_b_valid`` at SS.
+within its limit: the worst receive lane is lane 0 of module A (bit 6) and
+the worst transmit output is ``tx_b_data[96]`` (lane 12 of module B), both
+at SS.
 
 12. Hand-off views
 ==================
@@ -346,8 +350,8 @@ leaves out.
 View            File                            Made by, and what it leaves out
 ==============  ==============================  ===================================================
 GDS             ``build/flow/final.gds``        the final DEF streamed by KLayout with the kit's
-                                                cells. It is the filled layout: the 32,735 fill
-                                                cells, 36,545 decaps and 4,118 taps of the final
+                                                cells. It is the filled layout: the 33,657 fill
+                                                cells, 34,691 decaps and 4,118 taps of the final
                                                 database are in it. The flow adds no metal fill,
                                                 and the register files' cells are empty, since
                                                 the kit has no layout for them
@@ -385,21 +389,20 @@ The Liberty was compared with the block's own timing of the final database
 on 23 ports of the receive, transmit, mesh and ring interfaces, one corner
 a session (runs/views_check.rst, ``make views`` runs it on every build).
 Timed without driving cell, uncertainty and derates, the block agrees with
-the model within 1.8 ps at SS, 1.3 ps at TT and 1.0 ps at FF. As signed
-off it reads 14 to 59 ps more at SS, which is the uncertainty, the 5%
-derates and the port driving cell that the chip applies on its side.
+the model within 0.40 ps at SS, TT and FF, once the output pins' own
+capacitance is added to the load as a timer adds it. As signed off it reads
+more, which is the uncertainty, the 5% derates and the port driving cell
+that the chip applies on its side.
 
 13. Estimated and open
 ======================
 
 The items that the chip team should know about are listed below.
 
-- The block is not signed off. On the final database sign-off read setup
-  at SS of -23.1 ps on 25 register file inputs, hold at FF of -1.4 ps on 6
-  receive FIFO writes and a transmit window of -31.2 ps at SS
-  (runs/route_third.rst). That database predates the transmit launch
-  structure of design specification section 7.6, and the views describe
-  it until the next final database replaces it.
+- The block is signed off. The closing run gave ``SIGNOFF PASS`` and every
+  project check passed on its final database (runs/route_fifth.rst). Setup
+  is met with 12.2 ps to spare at SS, hold with 2.1 ps at FF, and the
+  transmit window with 8.1 ps of setup and 5.2 ps of hold at SS.
 - The register files have a typical-only timing view. Every figure that
   rests on it, in timing, power and drop, is an estimate, and the block's
   constraints derate the macros by 10%.

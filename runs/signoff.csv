@@ -4,17 +4,17 @@ lanner_d2d,bench_rx_link_cycles_per_store,2.499
 lanner_d2d,bench_tx_link_cycles_per_store,2.5
 lanner_d2d,bench_workload_end_ns,5726
 lanner_d2d,bench_workload_start_ns,3226.7
-lanner_d2d,cell_area_um2,9761.14
+lanner_d2d,cell_area_um2,9611.86
 lanner_d2d,core_area_um2,26183.3
 lanner_d2d,die_area_um2,26901.8
 lanner_d2d,excepted_endpoints,3806
 lanner_d2d,exceptions,7
-lanner_d2d,hold_slack_ns,-0.008939
+lanner_d2d,hold_slack_ns,0.002106
 lanner_d2d,max_delays_ns,0.941
 lanner_d2d,multicycles,-1
 lanner_d2d,period_ns,0.941
-lanner_d2d,power_mw,171.545
-lanner_d2d,setup_slack_ns,-0.017077
-lanner_d2d,synth_cells,43601
-lanner_d2d,timed_endpoints,57875
-lanner_d2d,wire_length_um,479502
+lanner_d2d,power_mw,168.819
+lanner_d2d,setup_slack_ns,0.008101
+lanner_d2d,synth_cells,42773
+lanner_d2d,timed_endpoints,57888
+lanner_d2d,wire_length_um,468987

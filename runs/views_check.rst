@@ -228,5 +228,6 @@ script writes it again with a palette of its 256 most frequent colours (of
   checked for an arc, not for its value.
 - The LEF was read back by OpenROAD only, and no DRC compared it with the
   GDS.
-- The views describe the third pass's database, which is not signed off
-  and predates the transmit launch structure of runs/tx_window.rst.
+- The figures of sections 2 to 6 describe the third pass's database. The
+  views of the closing run (runs/route_fifth.rst) were built and checked by
+  the same ``make views``, with the comparison of section 3.1.
