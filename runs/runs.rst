@@ -49,6 +49,8 @@ rx_write_path          15312ccad0c9  placement       +1.1     0         -14.2   
 tree_receive           0e40314a713a  clock tree,     \-       \-        \-      \-        \-     \-      \-
                                      global route
                                      (trials)
+route_fifth            4c3951234cc3  GDS, whole      +12.2    0         +2.1    0         0      9732    62,390
+                                     sign-off (twice)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -112,18 +114,24 @@ miss of ``route_third`` (``rx_write_path.rst``).
 - ``tree_receive.rst``: the receive trees' gates and leaves, the capture
   tree's pad and the macro lead, tried at the tree stage and after a global
   route, and the hold repair of shift mode.
+- ``route_fifth.rst``: the whole ``make signoff`` of the egress holding
+  registers, the new receive trees and the shift hold repair, with the first
+  ECO routed incrementally to its end, and its repeat at ``94fb1b3``, the
+  closing run.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
-``route_fourth`` run by ``make picture-final``, which also draws
-``layout.png`` from it with routing, supply nets and fill hidden. From ``tree_planned`` on,
+closing ``route_fifth`` run by ``make picture-final``, which also draws
+``layout.png`` from it with routing, supply nets and fill hidden. From
+``tree_planned`` on,
 slack comes from extracted or estimated parasitics with propagated clocks.
 The ``route_first`` and ``route_second`` rows give the routed database's
 setup at SS and hold at FF, before any ECO, and the ``route_third`` and
 ``route_fourth`` rows the register setup at SS and hold at FF that sign-off
 read on the final database after the ECO (their transmit windows, -31.2 and
--17.1 ps, are in the records). Their cells are the
+-17.1 ps, are in the records), as does the ``route_fifth`` row, whose
+transmit window met with +8.1 ps at SS. Their cells are the
 logic cells of the final netlist, and their area that of the standard cells
-before fill. ``runs/signoff.csv`` holds the figures of the ``route_fourth``
-sign-off run, written by ``signoff run --record`` (``SIGNOFF_RECORD=1 make
-signoff``).
+before fill. ``runs/signoff.csv`` holds the figures of the closing
+``route_fifth`` sign-off run, written by ``signoff run --record``
+(``SIGNOFF_RECORD=1 make signoff``).
