@@ -28,8 +28,9 @@ chain, X after reset and the floorplan check (runs/route_fifth.rst). Its
 flow repeated, stage for stage, the first run of the same flow at
 `5f161b7`, which had failed only on pending rows with nothing left under
 them. Later commits change documents and records only.
-`make ci` passed (8 of 8) on a clean clone of commit `7845e0c` in 13
-minutes, the last commit that changed anything that CI runs.
+`make ci` passed (8 of 8) on clean clones of commit `7845e0c`, the last
+commit that changed anything that CI runs, and of the release commit
+`a89cfaa`, in 13 minutes each.
 
 The targets are listed below against the measured results of the closing
 run (commit `94fb1b3`, RTL hash 4c3951234cc3, runs/route_fifth.rst).
