@@ -101,22 +101,71 @@ stage stuck at 1 (10)                                 on the second rising edge)
                                                       ``mesh_in_ready`` from the fourth to the third cycle,
                                                       which 5.3 allows, and ``workload`` passes with the fault
                                                       in every instance
-``rx_tracker`` tag compare stuck at 1 (28), tag 48    survives: the store's DATA0 bit is then set by any DATA0
-DATA0 in the mutated netlist                          write, so the store commits when its other four flits
-                                                      are in. DATA0 travels on the module that also carries
-                                                      DATA2, so it arrives after DATA3 only when the far die
-                                                      stops its lagging module right after DATA0 of that store.
-                                                      The new stop and rejoin case stops the design's module,
-                                                      not the far die's. Stops of the far die after HEADER,
-                                                      DATA0 and DATA1 of each of the 128 tags are 384 stops,
-                                                      each followed by the 1024-cycle mask window, or about
-                                                      400 us of simulation (estimate), and were not written
+``rx_tracker`` tag compare stuck at 1 (28), tag 48    survives in the sign-off count: the store's DATA0 bit is
+DATA0 in the mutated netlist                          then set by any DATA0 write, so the store commits when
+                                                      its other four flits are in. DATA0 travels on the module
+                                                      that also carries DATA2, so it arrives after DATA3 only
+                                                      when the far die stops its lagging module right after
+                                                      DATA0 of that store. The stop and rejoin case of
+                                                      ``module_enable`` stops the design's module, not the far
+                                                      die's. Caught by the separate bench ``tests/tag_stops``
+                                                      (below), which is not one of the twelve runs
 ``ring_node`` shadow load condition inverted (105)    no check: the copy is then loaded in every ring cycle but
                                                       the handshake's, so a read is never older than with the
                                                       handshake. Interface 6.3 gives only an upper bound of
                                                       1 us on the age of a value read, and the copy stays one
                                                       whole snapshot either way
 ====================================================  ==========================================================
+
+The bench ``tests/tag_stops/tag_stops_tb.sv`` holds the design and the
+far-die model of ``tb/`` unchanged, with module B of the far die 120 link
+cycles late and stores from the far die at full rate. It stops the far
+die's module B (``enable[1]`` cleared) right after it has sent HEADER,
+DATA0 or DATA1 of a tag, and enables it again at once, so that module A
+carries the rest of that store alone and the early flit arrives last.
+Module B rejoins at the end of the far die's 1024-cycle joined mask window
+and carries the same share of each store as before, so a hunt that finds
+no wanted flit on module B within 400 link cycles stops it once for 1000
+or 1001 link cycles to change that share. The scoreboard checks every
+store at the mesh egress, and the far die must see no error or restart.
+``tests/tag_stops/run.sh`` builds it with ``verilator --binary --timing``
+and runs ``+seed=1``; with ``--fault`` it also runs
+``tests/cases/rx_tracker_tag_compare_stuck.patch`` (the compare of entry
+48 for DATA0 stuck at 1) on a copy of the RTL, which must fail.
+
+The record had put the case at about 400 us of simulation. It was
+measured on the same simulator before it was written: the ``skew`` run
+simulates 16 us in 0.49 s (32 us of simulation per second), so 384 stops
+of about 1 us each come to some 13 s. The runs are listed below.
+
+==============================  ===================================  ========================================
+Run                             Figures                              Verdict
+==============================  ===================================  ========================================
+``run.sh``, design as it is     384 stops after a wanted flit and 1  ``BENCH PASS``, 74,968 stores released
+                                to change module B's share, 372.3
+                                us (0.967 us per stop), 7.1 s of
+                                simulation, 21 s with the build
+``run.sh --fault``              fails 15 ns after the stop after     ``BENCH FAIL`` (below)
+                                DATA0 of tag 48, the 133rd
+==============================  ===================================  ========================================
+
+The faulty run printed:
+
+.. code-block:: text
+
+   128476.8 ns: stop after DATA0 of tag 48
+   BENCH FAIL 128491.668 ns: mesh egress: far die to design released serial 25648 dir 1 addr 0b5524d0b268 mask 314a49911cf2f69c, expected serial 25776 dir 1 addr 0b5524d0b268 mask 314a49911cf2f69c
+
+The store was released with the DATA0 of the previous store of tag 48
+(serial 25648, 128 stores earlier), which still stood in the bank.
+
+The fault run passes ``+verilator+noassert``, because the mutant of the
+sign-off check is made in the netlist, which has no assertions. With the
+RTL's assertions on, the tracker's own check that a flit arrives once per
+tag (``rx_tracker.v`` line 96) stops the run at the first DATA0 of tag 48:
+at 304 ns here, and near 310 ns in ``workload``, ``skew`` and
+``module_enable`` of the top-level testbench, which pass with the same
+fault and no assertions.
 
 4. Checks added with the third run
 ==================================
@@ -145,7 +194,31 @@ by the far die, no restart or error at either end
 Receive flits in the first two ``rx_fclk`` cycles      ``d2d_port_rx_reset_one_edge``          ``reset_each``
 after a PHY reset are dropped, the third is taken
 (5.3)
+Every store offered from before the link is up is      ``tx_cutter_store_ready_low_bits``      ``workload``
+released within 4 us of link up (start of each run)
+Stores are released at every step of the skew sweep    ``link_ctrl_same_tag_drop_b``           ``skew``
 =====================================================  ======================================  =================
+
+The faults of the last two rows were run by the same script on a copy of
+the tree that held only them and one far-die case, and it printed
+``SELFTEST PASS``, each fault caught by the check that its ``expect`` line
+names. In ``tx_cutter_store_ready_low_bits`` the cutter compares only the
+low six bits of its counts, so a staging full of 64 stores before the link
+is up looks empty and none of them leaves. In
+``link_ctrl_same_tag_drop_b`` a store flit on module B is dropped when
+module A brings one of the same tag in the same cycle, which needs the
+modules within about two link cycles of each other. The ``skew`` run
+passes its phases at 3.3 ns, and the design stops releasing between the
+sweep's checks at 3.3 and 1.6 ns. The runs printed:
+
+.. code-block:: text
+
+   tx_cutter_store_ready_low_bits  (+test=workload +seed=1)
+   BENCH FAIL 5015.655 ns: start: 0 of 100 stores from the design and 100 of 100 from the far die released
+
+   link_ctrl_same_tag_drop_b  (+test=skew +seed=9 +skew_b_ps=3300)
+   skew: 2.500 link cycles per store at the egress with module B 3.30 ns late
+   BENCH FAIL 14087.293 ns: no traffic after skew sweep at module B 1.60 ns late: design released 0, far die 1202
 
 The unit bench ``reset_sync_tb`` fails on ``reset_sync_first_stage_stuck``,
 the mutant of survivor 10, with ``released on rising edge 1``.
@@ -153,11 +226,37 @@ the mutant of survivor 10, with ``released on rising edge 1``.
 5. Not checked
 ==============
 
-Coverage and gate-level simulation have not run with the new checks. The
-staging fill check and the lag sweep of ``skew`` have not been seen to fail
-on a bad input. A module that rejoins after its STOP starts its launch
+Coverage, gate-level simulation and the mutation check ran with the
+testbench of section 4 in the closing sign-off run of release 1.0
+(``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make signoff`` on a clean clone of
+``94fb1b3``, runs/route_fifth.rst section 6). Its report gives the
+figures below.
+
+==============  ==============================================================
+Check           Closing sign-off run, ``94fb1b3``
+==============  ==============================================================
+coverage        lines 100 % (665 of 665), branches 98.718 % (308 of 312)
+gatesim         the twelve runs on the synthesized and on the final netlist,
+                24 items, each passing from four start states (three seeds
+                and all ones)
+mutants         27 of 30 caught (90 %), control 19 of 20 (95 %, 1 proved
+                equivalent)
+==============  ==============================================================
+
+The branches not taken are the restart number's wrap from 255
+(``link_ctrl.v`` line 222) and the saturation of three error counters
+(lines 483, 484 and 493). The same four mutants survived as in the third
+run, under the same numbers (section 3). ``workload`` caught 35,
+``egress_stall`` 4, ``ring`` 3, and ``reset_each`` and ``far_restart`` 2
+each. The ``tests/tag_stops`` bench (section 3) is not part of the
+sign-off and did not run there.
+
+In release 1.0 a module that rejoins after its STOP starts its launch
 register with ``tx_started`` still set, so its first INIT leaves as soon as
-one entry is visible. In a zero-delay simulation the writer refills the
-FIFO one entry per core cycle, faster than the launch reads it, so no
-valid low follows, and the stop and rejoin case cannot show what a write
-pointer synchronizer that resolves one cycle late would do there.
+one entry is visible. A zero-delay simulation cannot show what a write
+pointer synchronizer that resolves one cycle late does there. The bench
+case ``rejoin_late``, run with the late-resolution synchronizer model of
+``tests/late_sync``, shows it, and release 1.1 fixes it (design review R25,
+runs/eco1.rst). Under the same model ``module_enable`` still fails on 1.1
+when stores start on a module with the transmit FIFO's last entry of
+margin in use (R26), which stays open.
