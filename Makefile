@@ -118,3 +118,4 @@ include mk/checks.mk
 include mk/project.mk
 include mk/backend.mk
 include mk/views.mk
+include mk/eco1.mk

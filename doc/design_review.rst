@@ -257,7 +257,45 @@ R24    The reset values of the selects are not       low       ``core_rst_n`` cl
        the second leaves ahead of it.
 =====  ============================================  ========  ============================================  ====================================
 
-5. Checked and found sound
+5. Launch restart after a STOP
+==============================
+
+Release 1.0 cleared the launch register's started state only at a reset.
+R25 was shown by a bench case with a synchronizer model that lets a pointer
+change reach the first stage at its nominal edge or one edge late, and
+release 1.1 fixes it as an ECO on the routed 1.0 database (runs/eco1.rst).
+The same model, and a reviewer given only the requirements and the changed
+specification, then found R26, which release 1.1 does not fix.
+
+=====  ============================================  ========  ============================================  ====================================
+No.    Failing case                                  Severity  Fix                                           Covered by
+=====  ============================================  ========  ============================================  ====================================
+R25    Module A is disabled through the ring, sends  medium    The launch register ends its stream when it   bench case ``rejoin_late`` with the
+       its STOP and holds ``tx_a_valid`` low. When             takes a STOP, so the first flit after a STOP  late-resolution synchronizer model
+       it is enabled again its first INIT leaves as            waits for two visible entries, as after a     (make eco1-late): fails on the 1.0
+       soon as one FIFO entry is visible in                    reset (interface specification 4.2, design    RTL, passes on 1.1, as do
+       ``tx_clk``. When the write pointer                      specification 4.2). Release 1.1.              ``module_enable`` and ``workload``
+       synchronizer resolves the second entry's                                                              under the same model
+       change one cycle late, the FIFO reads empty
+       for one cycle and ``tx_a_valid`` falls on an
+       enabled module. The far end counts a link
+       error and restarts the link.
+R26    In steady traffic entry k is read at T. Its  medium    Not made in release 1.1, which is a netlist   listed miss in make eco1-late:
+       read pointer change reaches ``core_clk`` one            ECO. Either ``TX_FIFO_DEPTH`` 12, which the   ``module_enable`` under the model
+       cycle late, entry k+10 is written at about              plan allows (two entries of margin), or a     fails on 1.1 when stores start on
+       T+7.1 and its write pointer change reaches              bound on each Gray pointer bit's path that    module B (valid low 142 link
+       ``tx_clk`` one cycle late too, so it is                 keeps both crossings together under 0.41 ns,  cycles into its stream); with
+       visible only at T+11 while entries k+1 to               with that delay as a row of the loop in       every synchronizer under the model
+       k+9 are read by T+9. Valid falls for one                design specification 9.2. Open.               ``workload`` fails too
+       cycle on a joined module. The same happens
+       with the write pointer alone late while the
+       cutter holds a slot for a store still in the
+       staging read, or with pointer path delays
+       of more than 0.41 ns in all, which the
+       crossing bound of 0.941 ns allows.
+=====  ============================================  ========  ============================================  ====================================
+
+6. Checked and found sound
 ==========================
 
 The reviewers also worked the following parts through and found no fault:

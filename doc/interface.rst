@@ -198,6 +198,15 @@ module usable while the far end drops its flits. After a STOP or a PHY reset
 the module sends INIT flits until it is usable again, and becomes usable
 only when a joined mask received after that time shows it again.
 
+After any reset that reaches a module, and after each of its STOP flits,
+``tx_*_valid`` rises again only when two flits wait in the module's
+transmit FIFO, so that a write pointer change that reaches ``tx_clk`` one
+cycle late at the start of the stream cannot drop it. Release 1.0 applies
+the two-flit start after a reset only, so there a module that is enabled
+again after its STOP can drop ``tx_*_valid`` for one cycle, which the far
+end takes as a link error (4.3). Release 1.1 applies it after a STOP as
+well.
+
 The kind and fields of an IDLE or INIT flit are fixed when the flit enters
 the transmit FIFO. Up to 14 flits written before a restart can therefore
 leave after it has begun, with the release count and joined mask of that

@@ -236,6 +236,23 @@ against the free space that it sees through the read pointer synchronizer.
 A transmit FIFO therefore cannot overflow, and the loop that returns a slot
 sets the FIFO depth (section 9.2).
 
+The launch register starts a module's stream only when two FIFO entries are
+visible in ``tx_clk``, and from then on reads every visible entry. At the
+start the second entry covers a write pointer change that the synchronizer
+resolves one ``tx_clk`` cycle late, which would otherwise leave the FIFO
+empty for a cycle and drop ``tx_*_valid`` on an enabled module. A stream
+ends, and the next one starts with two entries again, at a reset of the
+module and, from release 1.1, when the launch register takes a STOP flit
+(kind 2 in bits [130:128] of its next value). Release 1.0 ends it at a
+reset only (review R25).
+
+Later in a stream the entries that the launch register sees are set by the
+slot loop of section 9.2. At depth 10 the loop leaves one entry of margin
+when both pointers resolve at their nominal edges. A late resolution of
+both pointers, or of the write pointer while the cutter holds a slot for a
+store that is still in the staging read, uses it up, and so does a pointer
+path delay near the crossing bound of one ``core_clk`` period (review R26).
+
 Every SRAM output is registered next to its macro before any logic, in both
 directions.
 
@@ -623,7 +640,10 @@ total                                           8.6           9.6
 ==============================================  ============  ==========
 
 A depth of ``d`` entries carries at most ``d`` flits per loop. Depth 10
-covers the worst loop of 9.6 ns at one flit per nanosecond. Depth 8 carries
+covers the worst loop of 9.6 ns at one flit per nanosecond. The loop has no
+row for the delay of the pointer paths themselves, which the constraints
+bound only to one ``core_clk`` period each, so depth 10 keeps its last
+entry of margin only while those paths stay short (review R26). Depth 8 carries
 at most 0.83 to 0.93 flits per link cycle, which is 2.7 to 3.0 link cycles
 per store.
 
@@ -836,3 +856,76 @@ at most 32% of cells, which is about 14,000 of the estimated 44,000. The
 project's own script measures the share on the placed design, and the
 measured share is 3.2% of the logic cells of the final design (2,014 of
 62,390, runs/route_fifth.rst).
+
+10. Release 1.1
+===============
+
+10.1 Change
+-----------
+
+Release 1.1 ends a module's transmit stream when the launch register takes
+a STOP flit, so that the first flit after the STOP waits for two visible
+FIFO entries as after a reset (section 4.2, review R25). Only the next
+state of the two ``tx_started`` registers changes:
+
+.. code-block:: text
+
+   tx_started <= (tx_started | tx_read) & ~tx_read_stop
+   tx_read_stop = tx_read & (tx_launch_next[130:128] == STOP)
+
+The STOP is taken from the launch register's next value, which equals the
+FIFO word whenever a read is made, so the change reuses the launch data
+multiplexer instead of a second copy of the FIFO's read multiplexer.
+RTL and bench of release 1.0 stay as they are, and the change is the patch
+``eco/eco1_rtl.patch`` applied to a copy (``make eco1-src``).
+
+10.2 ECO on the routed database
+-------------------------------
+
+The change is made as a functional ECO on the final database of release
+1.0, by these steps of ``make eco1``:
+
+1. The patched copy is synthesized with the unchanged synthesis script.
+2. ``scripts/eco_cones.py`` simulates the 1.0 final netlist and the new
+   synthesis with random words on every register output, macro output and
+   input port, keyed by name (scan enable and scan mode held at 0).
+   Register pins whose signatures differ have a changed next state. The new
+   netlist's cone of each is copied back to the first nets that the 1.0
+   netlist already has, or has inverted, and 1.0 gates left without a load
+   are swept.
+3. ``flow/eco_change.tcl`` makes these edits on the 1.0 database. Each new
+   cell takes the nearest run of fill cells wide enough to hold it, and
+   every other cell keeps its place. The changed nets are routed again and
+   every other wire is kept. A path that the change makes fail stops the
+   stage.
+4. Fill, netlist, extraction, GDS and the hand-off views follow with the
+   scripts of release 1.0.
+
+The sign-off equivalence check then proves the routed netlist against the
+new synthesis, register by register.
+
+10.3 Targets
+------------
+
+The targets of the ECO are set from what the patch needs, and the sign-off
+configuration ``signoff/lanner_d2d_eco1.toml`` holds them as goals on the
+figures of its frozen-layout check. The cone analysis of the patch against
+the 1.0 netlist gives three new cells for module A (two inverters and an
+AO32) and five for module B (four inverters and an AO32), and three gates
+of the old next-state logic left without a load.
+
+=============================  ======  =====================================================
+Figure                         Goal    Basis
+=============================  ======  =====================================================
+cells added                    24      8 logic cells, and up to 16 fill cells placed again in
+                                       the gaps that they leave
+cells removed                  16      3 swept gates, and up to 13 fill cells that the new
+                                       cells take
+cells moved                    0       every start cell keeps its place
+nets rerouted                  30      8 new nets, 10 nets that gain a load and 1 that loses
+                                       one, with room for the router's own repairs
+=============================  ======  =====================================================
+
+The frozen layout keeps the pins, their order, the outline, the clock
+trees and the placement of every start cell. The swept gates and the fill
+cells taken out are listed by name as exceptions.

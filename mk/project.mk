@@ -2,7 +2,7 @@
 # project.mk    Bench, models and landing checks
 # ==============================================================================
 
-.PHONY: ci signoff bench unit model
+.PHONY: ci signoff signoff-eco1 bench tag-stops unit model
 
 # Landing checks, the command that .ci/run calls
 ci:
@@ -13,9 +13,19 @@ ci:
 signoff:
 	scripts/signoff.sh
 
+# Release 1.1 alone, on an existing release 1.0 build
+signoff-eco1:
+	scripts/signoff.sh --eco1
+
 # Top-level testbench through the sign-off command, in its own folder
 bench:
 	signoff run signoff/lanner_d2d.toml --only lock,design,bench --out build/bench -j 4
+
+# Far-die stops after the early flits of every tag, a bench of its own that
+# is too long for the twelve sign-off runs; --fault also runs the planted
+# tracker fault, which must fail
+tag-stops:
+	tests/tag_stops/run.sh --fault
 
 # Unit benches and proofs
 unit:

@@ -45,6 +45,13 @@ step unit_link     tests/unit/link/run.sh
 step signoff_front signoff_partial "$out/signoff_front.txt" signoff/lanner_d2d.toml \
   --only lock,design,bench,mutants,coverage --out "$out/signoff_front" -j 8
 
+# Release 1.1: the patched copy's front end, and its bench case under late
+# synchronizer resolution (failing on the 1.0 RTL, passing on the patched one)
+step eco1_src      make eco1-src
+step eco1_front    signoff_partial "$out/signoff_eco1.txt" signoff/lanner_d2d_eco1.toml \
+  --only lock,design,bench --out "$out/signoff_eco1" -j 8
+step eco1_late     make eco1-late
+
 # Flow through global placement, then the floorplan check and the early sign-off
 step flow_gpl      make gpl THREADS=8
 step floorplan     make check-floorplan FLOORPLAN_DB=build/flow/gpl.odb
