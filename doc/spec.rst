@@ -243,7 +243,7 @@ resolves one ``tx_clk`` cycle late, which would otherwise leave the FIFO
 empty for a cycle and drop ``tx_*_valid`` on an enabled module. A stream
 ends, and the next one starts with two entries again, at a reset of the
 module and, from release 1.1, when the launch register takes a STOP flit
-(kind 2 in bits [130:128] of its next value). Release 1.0 ends it at a
+(kind 2 in bits [130:128] of the FIFO word read). Release 1.0 ends it at a
 reset only (review R25).
 
 Later in a stream the entries that the launch register sees are set by the
@@ -870,14 +870,17 @@ state of the two ``tx_started`` registers changes:
 
 .. code-block:: text
 
-   tx_started <= (tx_started | tx_read) & ~tx_read_stop
-   tx_read_stop = tx_read & (tx_launch_next[130:128] == STOP)
+   release 1.0:  tx_started <= tx_started | tx_read
+   release 1.1:  tx_started <= tx_read ? (tx_fifo_data[130:128] != STOP) : tx_started
 
-The STOP is taken from the launch register's next value, which equals the
-FIFO word whenever a read is made, so the change reuses the launch data
-multiplexer instead of a second copy of the FIFO's read multiplexer.
-RTL and bench of release 1.0 stay as they are, and the change is the patch
-``eco/eco1_rtl.patch`` applied to a copy (``make eco1-src``).
+The kind is taken from the FIFO word, which arrives early in the
+``tx_clk`` cycle, and ``tx_read`` only selects, so the new logic adds no
+level after the read decision. A first form that took the kind from the
+launch register's next value reused more of the 1.0 netlist but hung the
+compare behind the read decision's buffer tree, and missed setup at SS by
+14.7 ps in module B before routing. RTL and bench of release 1.0 stay as
+they are, and the change is the patch ``eco/eco1_rtl.patch`` applied to a
+copy (``make eco1-src``).
 
 10.2 ECO on the routed database
 -------------------------------
@@ -910,20 +913,24 @@ new synthesis, register by register.
 The targets of the ECO are set from what the patch needs, and the sign-off
 configuration ``signoff/lanner_d2d_eco1.toml`` holds them as goals on the
 figures of its frozen-layout check. The cone analysis of the patch against
-the 1.0 netlist gives three new cells for module A (two inverters and an
-AO32) and five for module B (four inverters and an AO32), and three gates
-of the old next-state logic left without a load.
+the 1.0 netlist gives ten new cells for module A, which rebuild the kind
+bits from terms of the FIFO's read multiplexer, and seven for module B, and
+three gates of the old next-state logic left without a load. The new cells
+take 19 fill cells, and 42 nets change: 17 new ones, 24 released nets that
+gain a load and one that loses it.
 
 =============================  ======  =====================================================
 Figure                         Goal    Basis
 =============================  ======  =====================================================
-cells added                    24      8 logic cells, and up to 16 fill cells placed again in
-                                       the gaps that they leave
-cells removed                  16      3 swept gates, and up to 13 fill cells that the new
-                                       cells take
+cells added                    40      17 logic cells, and fill placed again in what the
+                                       new cells leave of the 19 fill cells that they take
+cells removed                  24      3 swept gates and the 19 fill cells taken
 cells moved                    0       every start cell keeps its place
-nets rerouted                  30      8 new nets, 10 nets that gain a load and 1 that loses
-                                       one, with room for the router's own repairs
+nets rerouted                  400     the 42 changed nets, and the nets that the detailed
+                                       router moves to clear its conflicts with them. Some
+                                       of the 24 tapped nets are long, and a trial route
+                                       of an earlier form of the patch began its first
+                                       iteration with 282 violations
 =============================  ======  =====================================================
 
 The frozen layout keeps the pins, their order, the outline, the clock

@@ -77,6 +77,9 @@ proc mode_slacks {spef} {
     }
     set ::mode func
     read_sdc $::sdc_file
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
     return $slacks
 }
 
@@ -86,10 +89,11 @@ puts "before the change: $before"
 # ------------------------------------------------------------------------------
 # Netlist edits
 # ------------------------------------------------------------------------------
-# Names in the netlist escape brackets that the database keeps plain
+# The database keeps a bracket inside a name escaped, as in
+# storage\[5\]\[128\]$_DFFE_PP_, while the netlist writes it plain.
 proc find_instance {name} {
     set inst [$::block findInst $name]
-    if {$inst eq "NULL"} { set inst [$::block findInst [string map {\\[ [ \\] ]} $name]] }
+    if {$inst eq "NULL"} { set inst [$::block findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]] }
     if {$inst eq "NULL"} { error "instance $name not in the database" }
     return $inst
 }
@@ -187,17 +191,22 @@ connect_supplies
 # ------------------------------------------------------------------------------
 # Placement of the new cells
 # ------------------------------------------------------------------------------
-# Each new cell is aimed at the centre of the cells that it connects to.
-# Every released cell but the fill it replaces stays where it is.
+# Every released cell but the fill that a new cell replaces stays where it
+# is.
+
+# A new cell is aimed at the drivers of its inputs and the loads of its
+# output. The other loads of a net that it taps can lie far away.
 proc connected_centre {inst} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
+        set output [expr {[$iterm getIoType] eq "OUTPUT"}]
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
             if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+            if {$output == ([$other getIoType] eq "OUTPUT")} continue
             lassign [$other_inst getLocation] x y
             lappend xs $x
             lappend ys $y
@@ -385,7 +394,11 @@ foreach delay {max min} {
 # and the worst path of the block at each corner
 report_checks -path_delay max -scenes ss -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $paths
 report_checks -path_delay min -scenes ff -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $paths
-report_stage eco
+# The stage report is for reading only, and a stage that has routed its
+# change is not lost to it
+if {[catch {report_stage eco} message]} {
+    puts "WARNING: no eco stage report: $message"
+}
 
 # The change may not make a path fail that passed in the released database
 set broken {}

@@ -42,7 +42,8 @@ ECO1_TOOL = env FLOW_BUILD=$(ECO1_BUILD) $(OPENROAD) -threads $(THREADS) -no_ini
 # ------------------------------------------------------------------------------
 # src holds RTL and bench with both patches, reason the released RTL with the
 # new bench, on which the bench case shows the fault. design.json is written
-# with the copy's paths, for the sign-off configuration.
+# with the copy's paths, for the sign-off configuration. The stamp holds the
+# sums of the sources, so that synthesis follows their content.
 $(ECO1_BUILD)/src.hash: $(ECO1_COPIED) $(ECO1_PATCHES) FORCE
 	$(update_hash)
 $(ECO1_BUILD)/src.ok: $(ECO1_BUILD)/src.hash
@@ -59,7 +60,7 @@ $(ECO1_BUILD)/src.ok: $(ECO1_BUILD)/src.hash
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  design["model"] = prefix + design["model"]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $(ECO1_BUILD)/design.json
-	@touch $@
+	@cp $(ECO1_BUILD)/src.hash $@
 
 # ------------------------------------------------------------------------------
 # Synthesis of the patched RTL, with the released script
