@@ -922,9 +922,8 @@ gain a load and one that loses it.
 =============================  ======  =====================================================
 Figure                         Goal    Basis
 =============================  ======  =====================================================
-cells added                    40      17 logic cells, and fill placed again in what the
-                                       new cells leave of the 19 fill cells that they take
-cells removed                  24      3 swept gates and the 19 fill cells taken
+cells added                    17      the 17 logic cells of the cones
+cells removed                  3       the 3 swept gates
 cells moved                    0       every start cell keeps its place
 nets rerouted                  400     the 42 changed nets, and the nets that the detailed
                                        router moves to clear its conflicts with them. Some
@@ -933,6 +932,9 @@ nets rerouted                  400     the 42 changed nets, and the nets that th
                                        iteration with 282 violations
 =============================  ======  =====================================================
 
+Fill cells carry no logic and the check does not count them. The fill that
+the new cells take is put back by the fill stage in what they leave.
+
 The frozen layout keeps the pins, their order, the outline, the clock
-trees and the placement of every start cell. The swept gates and the fill
-cells taken out are listed by name as exceptions.
+trees and the placement of every start cell. The swept gates are listed by
+name as exceptions.
