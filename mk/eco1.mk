@@ -26,6 +26,11 @@ eco1-change: $(ECO1_BUILD)/eco.odb
 eco1-final:  $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/reports/final_ss.txt $(ECO1_BUILD)/reports/final_ff.txt
 eco1-gds:    $(ECO1_BUILD)/final.gds
 
+# The views are made by a second make with FLOW_BUILD moved to a folder of
+# their own, which would lead the stage rules below to the released flow's
+# stages in that folder. That make sets ECO1_VIEWS and reads none of them.
+ifndef ECO1_VIEWS
+
 # As backend_step, with the log and run time under ECO1_BUILD
 define eco1_step
 @mkdir -p $(ECO1_BUILD)/logs $(ECO1_BUILD)/reports
@@ -111,13 +116,15 @@ $(ECO1_BUILD)/gds.hash: $(ECO1_BUILD)/final.def flow/gds.tcl flow/setup.tcl FORC
 $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/gds.hash
 	$(call eco1_step,gds,env FLOW_BUILD=$(ECO1_BUILD) $(OPENROAD) -threads 1 -no_init -exit flow/gds.tcl)
 
+endif
+
 # ------------------------------------------------------------------------------
 # Hand-off views of the ECO's database
 # ------------------------------------------------------------------------------
-# The views get a build folder of their own, so that make finds no rule of
-# the released flow for the database that they read.
+# The views get a build folder of their own, beside the flow's
 eco1-views: $(ECO1_BUILD)/final.odb
-	$(MAKE) views FLOW_BUILD=$(ECO1_BUILD)/handoff VIEWS_DB=$(ECO1_BUILD)/final.odb VIEWS_THREADS=$(or $(VIEWS_THREADS),4)
+	$(MAKE) -j3 views ECO1_VIEWS=1 FLOW_BUILD=$(ECO1_BUILD)/handoff VIEWS_DB=$(ECO1_BUILD)/final.odb \
+	  VIEWS_THREADS=$(or $(VIEWS_THREADS),4)
 
 # ------------------------------------------------------------------------------
 # The fault under late synchronizer resolution
