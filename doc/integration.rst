@@ -21,7 +21,8 @@ the clocking, floorplan and budgets in the Lanner-D2D design specification.
 The figures in these notes come from the final database of the closing
 run, a whole ``make signoff`` from a clean checkout of commit ``94fb1b3``
 (runs/route_fifth.rst), and from the views built from that database.
-Section 13 lists what is estimated or open.
+Section 13 lists what is estimated or open, and section 14 what release
+1.1 changes.
 
 2. Outline
 ==========
@@ -414,3 +415,36 @@ The items that the chip team should know about are listed below.
   store waiting and the egress ready.
 - Status and counters read through the ring may be up to 1 us old, and the
   counters saturate at 0xFFFF.
+- At ``TX_FIFO_DEPTH`` 10 the transmit slot loop keeps one entry of margin
+  (design review R26). If both pointers of a transmit FIFO resolve one
+  cycle late together, which the constraints' crossing bound of one
+  ``core_clk`` period allows, ``tx_*_valid`` can fall for one cycle on a
+  joined module. The far end counts a link error and restarts the link. No
+  store is lost or released partly, but the restart costs throughput.
+
+14. Release 1.1
+===============
+
+Release 1.1 changes the next state of the two ``tx_started`` registers, so
+that a module enabled again after its STOP starts its stream with two
+transmit FIFO entries visible, as after a reset (design specification
+10). It is an ECO on the 1.0 final database, and what the chip sees of it
+is listed below.
+
+=============================  ==============================================
+View                           Change against release 1.0
+=============================  ==============================================
+pins, outline, LEF             none (frozen check: pins, their order, outline)
+clock trees                    none (frozen check: cells, places and sinks)
+netlist                        17 cells added and 3 removed, 42 nets changed
+GDS                            the same, and 200 nets rerouted in all
+Liberty, SDC                   built by the same scripts; the SDC is unchanged
+scan chains                    none (16 chains, 13,451 elements)
+=============================  ==============================================
+
+``make eco1`` builds the views under ``build/eco1/handoff/views``, by the
+same scripts as 1.0's. The figures of sections 4 to 11 hold for 1.1 within
+1 ps: worst setup +12.2 ps at SS and hold +2.1 ps at FF, core_clk skew
+59.0 ps at SS against 58.2, and the lane table doc/lane_offsets_1_1.rst,
+whose worst offsets equal 1.0's (runs/eco1.rst). Review R26 of section 13
+is not changed by 1.1.

@@ -51,6 +51,8 @@ tree_receive           0e40314a713a  clock tree,     \-       \-        \-      
                                      (trials)
 route_fifth            4c3951234cc3  GDS, whole      +12.2    0         +2.1    0         0      9732    62,390
                                      sign-off (twice)
+eco1                   c37301cd1d3e  ECO on 1.0 to   +12.2    0         +2.1    0         0      9733    62,404
+                                     GDS, sign-off
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -118,6 +120,10 @@ miss of ``route_third`` (``rx_write_path.rst``).
   registers, the new receive trees and the shift hold repair, with the first
   ECO routed incrementally to its end, and its repeat at ``94fb1b3``, the
   closing run.
+- ``eco1.rst``: release 1.1, the launch register's restart after a STOP:
+  the bench case that fails on 1.0 under late synchronizer resolution, the
+  functional ECO on the 1.0 database, its sign-off and the miss (R26) that
+  the same model shows on 1.1.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
@@ -134,4 +140,7 @@ transmit window met with +8.1 ps at SS. Their cells are the
 logic cells of the final netlist, and their area that of the standard cells
 before fill. ``runs/signoff.csv`` holds the figures of the closing
 ``route_fifth`` sign-off run, written by ``signoff run --record``
-(``SIGNOFF_RECORD=1 make signoff``).
+(``SIGNOFF_RECORD=1 make signoff``), and those of the ``eco1`` sign-off
+run under its configuration's name. The ``eco1`` row's state is the hash
+of the patched copy's RTL, and its slack is sign-off's on the ECO's final
+database.

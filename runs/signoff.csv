@@ -18,3 +18,22 @@ lanner_d2d,setup_slack_ns,0.008101
 lanner_d2d,synth_cells,42773
 lanner_d2d,timed_endpoints,57888
 lanner_d2d,wire_length_um,468987
+lanner_d2d_eco1,bench_release_latency_ns,11.349
+lanner_d2d_eco1,bench_rx_link_cycles_per_store,2.499
+lanner_d2d_eco1,bench_tx_link_cycles_per_store,2.5
+lanner_d2d_eco1,bench_workload_end_ns,5726
+lanner_d2d_eco1,bench_workload_start_ns,3226.7
+lanner_d2d_eco1,cell_area_um2,9613
+lanner_d2d_eco1,core_area_um2,26183.3
+lanner_d2d_eco1,die_area_um2,26901.8
+lanner_d2d_eco1,excepted_endpoints,3810
+lanner_d2d_eco1,exceptions,7
+lanner_d2d_eco1,hold_slack_ns,0.002106
+lanner_d2d_eco1,max_delays_ns,0.941
+lanner_d2d_eco1,multicycles,-1
+lanner_d2d_eco1,period_ns,0.941
+lanner_d2d_eco1,power_mw,168.826
+lanner_d2d_eco1,setup_slack_ns,0.0081
+lanner_d2d_eco1,synth_cells,42756
+lanner_d2d_eco1,timed_endpoints,57888
+lanner_d2d_eco1,wire_length_um,469338

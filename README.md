@@ -19,7 +19,12 @@ picture is `runs/final.png`.
 
 ## Status
 
-**Signed off.** The closing run, a whole `SIGNOFF_RECORD=1 make signoff`
+**Release 1.0 is signed off, and release 1.1, an ECO on it, signed off on
+the closing build.** Release 1.1 is described in its own section below,
+with its figures and what is open. The rest of this section and the target
+table are release 1.0's.
+
+The closing run of release 1.0, a whole `SIGNOFF_RECORD=1 make signoff`
 from a clean checkout of commit `94fb1b3` (RTL hash 4c3951234cc3), gave
 `SIGNOFF PASS` with 28 checks passing and the rest not applicable, and
 every project check passed on its final database: the lane table at SS
@@ -69,6 +74,63 @@ synthesis growth. The final count is above the plan mainly through hold
 buffers (11,410), which the tree stage's repair of the scan shift paths and
 of the shift-mode receive inputs and the ECO's 7 ps hold margin insert.
 
+## Release 1.1
+
+Release 1.1 fixes the functional weakness that release 1.0 listed. A
+module enabled again after its STOP started its launch register with
+`tx_started` still set, so its first INIT left with one transmit FIFO
+entry visible, and a write pointer change that reached `tx_clk` one cycle
+late then dropped `tx_*_valid` on an enabled module, which the far end
+takes as a link error (design review R25). The bench case `rejoin_late`,
+run with a model of the synchronizer wrapper that lets each pointer change
+arrive at its nominal edge or one edge late (`tests/late_sync`), failed on
+the 1.0 RTL in the closing run's `make eco1-late`:
+
+    BENCH FAIL 26652.940 ns: module 1: valid low in a link cycle without a STOP before it, 3 link cycles after the first flit of its stream, enabled and out of reset
+
+In 1.1, `tx_started` takes `tx_read ? (kind != STOP) : tx_started`, so the
+first flit after a STOP waits for two visible entries, as after a reset,
+and `rejoin_late` and `workload` pass under the same model. The change is
+a functional ECO on the routed 1.0 database. rtl/, tb/ and the flow stay
+as 1.0 signs them off, and `make eco1` applies `eco/` to a copy,
+synthesizes it with the same script, copies the two changed registers'
+cones into the 1.0 final database, places only the new cells, routes only
+the changed nets, and then fills and writes the GDS and views (design
+specification 10, runs/eco1.rst).
+
+The ECO's figures come from the closing run below. Its goals were set from
+what the patch needs before it ran.
+
+| Figure | Goal | Measured |
+|---|---|---|
+| Cells added | 17 | 17 (10 in module A, 7 in module B) |
+| Cells removed | 3 | 3 swept gates |
+| Cells moved, resized | 0 | 0, 0 |
+| Nets rerouted | 400 | 200 (42 changed, 158 moved by the router) |
+| ECO route | | 1,802 s, 0 violations after 4 iterations, no DRT-1231 |
+| Setup, hold (worst) | met | +12.2 ps SS, +2.1 ps FF, as 1.0 |
+| New paths | met | setup +35.5 ps SS, hold +62.2 ps FF |
+| Transmit and receive lanes | +/-50, +/-150 ps | as 1.0: -19.6 / -94.1 ps SS (doc/lane_offsets_1_1.rst) |
+| Clock trees, pins, outline, placement | unchanged | frozen check passed |
+| Sign-off | SIGNOFF PASS | `--release` on the closing build: SIGNOFF PASS, 30 checks pass, 4 not applicable |
+
+The closing run was `SIGNOFF_RECORD=1 make signoff` from a clean clone of
+`636e774`, moved on to `f1c64fd` during the 1.0 route with changes to
+release 1.1's files only. Release 1.0 rebuilt byte for byte (final
+database `2229d88c0370a9c4`) and signed off again, and every project
+check passed on both final databases. The ECO's sign-off in that run
+failed one check: the new path from the transmit FIFO's storage into
+`tx_started` crosses from `core_clk` to `tx_clk`, and the ECO's
+configuration did not yet list it. Commit `f5169f6` lists it, and
+`signoff run signoff/lanner_d2d_eco1.toml --release` on the same build
+then gave `SIGNOFF PASS` (30 checks pass, 4 not applicable, record 21 of 21). A whole `make signoff` that passes in one
+piece from a clean checkout has not run yet.
+
+Open in 1.1: review R26. The same model shows that at `TX_FIFO_DEPTH` 10
+the transmit slot loop keeps one entry of margin, so `module_enable` under
+the model still fails on 1.1, when stores start on a module (section
+"Closed and open").
+
 ## Release 1.0
 
 Release 1.0 is the commit whose message says so. Its figures come from the
@@ -86,30 +148,42 @@ rows passed.
 ## Closed and open
 
 Closed: the interface and design specifications, the review table (R1 to
-R24, the last seven for the receive write path and the egress holding
-registers), the RTL of every unit at full size (`TX_FIFO_DEPTH` 10,
+R26), the RTL of every unit at full size (`TX_FIFO_DEPTH` 10,
 `RX_FIFO_DEPTH` 8), the self-checking testbench with the far-die reference
 model (twelve runs), the Murphi models, constraints for the func and shift
 modes, the flow from synthesis to GDS with scan chains, the planned clock
 trees and an ECO that routes only the nets it changed, the fixed outline of
 the locked die area, the hand-off views (`make views`), the integration
-notes (doc/integration.rst), the per-lane table (doc/lane_offsets.rst), the
-sign-off configuration and the project's own checks.
+notes (doc/integration.rst), the per-lane tables (doc/lane_offsets.rst for
+1.0, doc/lane_offsets_1_1.rst for 1.1), the sign-off configurations of both
+releases, the project's own checks, and release 1.1's functional ECO with
+its bench case under late synchronizer resolution. The separate bench
+`tests/tag_stops` catches the tracker's tag-compare survivor, which the
+sign-off count still lists since that bench is not one of the twelve runs.
 
-Open: nothing stands in a pending list. Estimated: every figure that
-rests on the register files' typical-only views (their timing with a 10%
-derate, power and IR drop).
+Open: review R26. At `TX_FIFO_DEPTH` 10 the transmit slot loop keeps one
+entry of margin, and a late resolution of both pointers of a transmit FIFO,
+or of the write pointer while the cutter holds a slot for a store still in
+the staging read, drops `tx_*_valid` for one cycle on a joined module. The
+constraints bound each pointer path to one `core_clk` period, which allows
+it. `module_enable` under the late-resolution model fails on 1.1 for this
+reason and stays in `make eco1-late` as a listed miss that must fail. The
+fix is `TX_FIFO_DEPTH` 12, which the plan allows, or a bound on the pointer
+paths with its row in the loop of design specification 9.2; both are a new
+implementation, not a netlist ECO. Estimated: every figure that rests on
+the register files' typical-only views (their timing with a 10% derate,
+power and IR drop).
 
-Noticed and left: after a module rejoins, its launch side starts with one
-FIFO entry visible (`tx_started` is not cleared by a STOP). The bench's
-rejoin passes, and the risk of a one-cycle gap after a late synchronizer
-resolution is listed in runs/mutants.rst with the four mutant survivors
-that no check of the specification can reach. The LEF's outline polygon
-sits on an OVERLAP layer that the kit's technology LEF lacks, so tools warn
-and drop it while the covers over the L stay. The ECO keeps its margins of
-25 ps for setup and 7 ps for hold, set for the full reroute that it no
-longer needs; smaller margins would save hold buffers but have not been
-tried.
+Noticed and left: the LEF's outline polygon sits on an OVERLAP layer that
+the kit's technology LEF lacks, so tools warn and drop it while the covers
+over the L stay. The release 1.0 ECO keeps its margins of 25 ps for setup
+and 7 ps for hold, set for the full reroute that it no longer needs;
+smaller margins would save hold buffers but have not been tried. The final
+GDS does not repeat byte for byte between two builds of the same database,
+though the database does. The tracker's RTL assertion catches the
+tag-compare mutant in every bench run, but the sign-off mutants are made in
+a netlist without assertions. Four mutant survivors stay listed in
+runs/mutants.rst.
 
 ## Use
 
@@ -120,17 +194,21 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: unit benches, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | the landing checks, also run by `.ci/run`: unit benches, `signoff run --only lock,design,bench,mutants,coverage`, release 1.1's `lock,design,bench` on the patched copy and `make eco1-late`, the flow through global placement, the floorplan check and `signoff run --early` |
 | `make bench` | the top-level testbench through `signoff run --only design,bench` |
 | `make place` | synthesis, floorplan, scan, power grid, placement (`build/flow/`) |
 | `make tree`, `make cts` | the planned clock trees, then setup and hold repair |
 | `make route`, `make eco`, `make final`, `make gds` | routing, the ECO on the routed database, fill and final views, GDS |
 | `make views` | LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, and the Liberty's comparison with the block's timing |
-| `make signoff` | the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole and the project's own checks (hours, outside CI) |
+| `make signoff` | release 1.0: the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole and the project's own checks; then release 1.1: the ECO, its views, `signoff run signoff/lanner_d2d_eco1.toml` whole and the same checks on its database (hours, outside CI) |
 | `make own-checks` | lane offsets (writes `doc/lane_offsets.rst`), clock insertion and skew, SLVT share |
 | `make check-floorplan` | the floorplan, keep-out, pin, macro, scan and layer check |
 | `make x-reset`, `make scan-shift` | four-state reset check, scan shift through every chain |
 | `make model` | the Murphi models (outside CI) |
+| `make eco1` | release 1.1: the ECO on the 1.0 final database, to GDS and views under `build/eco1/` |
+| `make eco1-late` | the bench case `rejoin_late` under late synchronizer resolution, failing on 1.0 and passing on 1.1, and the listed miss of R26 |
+| `make signoff-eco1` | release 1.1 and its sign-off alone, on an existing 1.0 build |
+| `make tag-stops` | the far-die stops after every tag's early flits, with the planted tracker fault that must fail |
 
 `build/` holds every result and is rebuilt by make from committed files.
 
@@ -145,6 +223,7 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `model/` | Murphi models of the link protocol and the tracker pipeline |
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | the flow, one script per stage |
+| `eco/` | release 1.1's RTL and bench patches, applied to a copy by `make eco1-src` |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specifications, review table, integration notes, protocol models |
