@@ -249,6 +249,14 @@ The release run took 1,120 s. Its record check compared the 21 recorded
 figures with the rows of ``runs/signoff.csv`` that the closing run wrote
 under ``lanner_d2d_eco1``.
 
+``make signoff-eco1`` then ran release 1.1 alone on the same build, at
+``f5169f6``: ``eco1_late`` (3 s, the models already built), ``eco1`` (2 s,
+nothing to rebuild), ``eco1_signoff`` (1,098 s, ``SIGNOFF PASS
+lanner_d2d_eco1: 30 passed``), and the own checks, scan shift, X after
+reset and floorplan check on the ECO's database, 7 steps passed and none
+failed. A whole ``make signoff`` in one piece from a clean checkout, with
+the crossing listed from the start, has not run.
+
 The frozen check's figures and the ECO's goals (design specification 10.3)
 are listed below.
 

@@ -123,8 +123,13 @@ failed one check: the new path from the transmit FIFO's storage into
 `tx_started` crosses from `core_clk` to `tx_clk`, and the ECO's
 configuration did not yet list it. Commit `f5169f6` lists it, and
 `signoff run signoff/lanner_d2d_eco1.toml --release` on the same build
-then gave `SIGNOFF PASS` (30 checks pass, 4 not applicable, record 21 of 21). A whole `make signoff` that passes in one
-piece from a clean checkout has not run yet.
+then gave `SIGNOFF PASS` (30 checks pass, 4 not applicable, record 21 of
+21). `make signoff-eco1`, which runs release 1.1 alone on an existing 1.0
+build, then ran on that build at `f5169f6` and passed all seven steps, its
+sign-off with `SIGNOFF PASS` (30 passed). A whole `make signoff` that
+passes in one piece from a clean checkout has not run yet.
+`make ci` passed (11 of 11) on a clean clone of `1bee4d0` in 20 minutes,
+with the ECO's sign-off running beside it.
 
 Open in 1.1: review R26. The same model shows that at `TX_FIFO_DEPTH` 10
 the transmit slot loop keeps one entry of margin, so `module_enable` under
