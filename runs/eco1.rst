@@ -5,43 +5,54 @@ ECO 1: launch restart after a STOP (1.1)
 1. Run
 ======
 
-``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make signoff`` ran from a clean clone of
-commit ``636e774``, beside the locked limits, with ``build/`` on a folder of
-its own. While release 1.0 was in its route stage, the clone was moved on
-to ``f1c64fd``, whose three commits change only files that release 1.0 does
-not read (``eco/eco1_rtl.patch``, ``flow/eco_change.tcl``, ``mk/eco1.mk``,
-``signoff/lanner_d2d_eco1.toml`` and the specification). Every step of
-release 1.1 therefore ran with the files of ``f1c64fd``.
-
-Release 1.0 rebuilt byte for byte: its final database has the SHA-256 of
-the release (``2229d88c0370a9c4``), and ``signoff run
-signoff/lanner_d2d.toml`` gave ``SIGNOFF PASS`` (28 passed, 6 not
-applicable), with every project check passing on it. The steps are listed
-below.
+``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make signoff`` ran in one piece from a
+clean clone of commit ``d7d2060``, beside the locked limits, with
+``build/`` on a folder of its own. Release 1.0 rebuilt byte for byte: its
+final database has the SHA-256 of the release (``2229d88c0370a9c4``), and
+``signoff run signoff/lanner_d2d.toml`` gave ``SIGNOFF PASS`` (28 passed, 6
+not applicable), with every project check passing on it. The ECO then
+rebuilt the database of the earlier closing run exactly (``eco.odb``
+``519490beb1957537``, ``final.odb`` ``0d2ae60fba7343e5``), and its
+sign-off and every project check on it passed. The steps are listed below.
 
 =================  ========  ===================================================
 Step               Time (s)  Result
 =================  ========  ===================================================
-flow               5,792     release 1.0 to GDS, final database
+flow               5,092     release 1.0 to GDS, final database
                              ``2229d88c0370a9c4`` as released
-views              328       1.0 hand-off views, Liberty comparison passed
-signoff            1,002     ``SIGNOFF PASS lanner_d2d: 28 passed``
-own_checks         146       lane table, insertion and skew, SLVT share: pass
-scan_shift         105       16 chains, 13,451 elements: pass
-x_reset            50        pass
-floorplan          16        pass
-tag_stops          26        384 tag stops pass, the planted tracker fault fails
-eco1_late          243       reason run fails, 1.1 runs pass, listed miss fails
-eco1               2,763     ECO to GDS and views (sections 3 and 4)
-eco1_signoff       1,108     ``SIGNOFF FAIL lanner_d2d_eco1: 28 passed;
-                             failed: crossings`` (section 6)
-eco1_own_checks    176       lane table, insertion and skew, SLVT share: pass
-eco1_scan_shift    126       16 chains, 13,451 elements: pass
-eco1_x_reset       57        pass
-eco1_floorplan     19        pass
+views              277       1.0 hand-off views, Liberty comparison passed
+signoff            933       ``SIGNOFF PASS lanner_d2d: 28 passed``
+own_checks         134       lane table, insertion and skew, SLVT share: pass
+scan_shift         95        16 chains, 13,451 elements: pass
+x_reset            41        pass
+floorplan          17        pass
+tag_stops          28        384 tag stops pass, the planted tracker fault fails
+eco1_late          234       reason run fails, 1.1 runs pass, listed miss fails
+eco1               2,464     ECO to GDS and views (sections 3 and 4)
+eco1_signoff       1,027     ``SIGNOFF PASS lanner_d2d_eco1: 29 passed``
+                             (section 6)
+eco1_own_checks    139       lane table, insertion and skew, SLVT share: pass
+eco1_scan_shift    81        16 chains, 13,451 elements: pass
+eco1_x_reset       33        pass
+eco1_floorplan     16        pass
 =================  ========  ===================================================
 
-``scripts/signoff.sh`` ended with 14 steps passed and one failed.
+``scripts/signoff.sh`` ended with 15 steps passed and none failed, in
+10,611 s of steps.
+
+The first closing run, from a clean clone of ``636e774`` moved on to
+``f1c64fd`` during the 1.0 route (commits that change only files release
+1.0 does not read), built the same two databases. Its ECO sign-off failed
+one check, crossings (section 6), which ``f5169f6`` fixed in the ECO's
+configuration only.
+
+The final GDS of either release differs between two builds of the same
+database only in the modification and access dates of the library and
+cell headers (the BGNLIB and BGNSTR records, 139 of them). A short
+record parser, run by hand and not kept in the project, cleared those
+fields in the GDS files of the two closing runs, and the results were
+identical (1.0 ``1147b45196a84a67``, 1.1 ``028243f4f42971d1``, SHA-256 of
+the cleared streams).
 
 
 2. Reason
@@ -69,7 +80,7 @@ modules resolving half of their changes late, ``make eco1-late`` printed:
 
 .. code-block:: text
 
-   +test=rejoin_late +seed=13 +late_sync=u_tx_fifo.u_wr_gray_sync +late_prob=0.5 +late_seed=1 FAIL  0.31 s  delayed 23323, failure expected
+   +test=rejoin_late +seed=13 +late_sync=u_tx_fifo.u_wr_gray_sync +late_prob=0.5 +late_seed=1 FAIL  0.57 s  delayed 23323, failure expected
        BENCH FAIL 26652.940 ns: module 1: valid low in a link cycle without a STOP before it, 3 link cycles after the first flit of its stream, enabled and out of reset
 
 In trials before the run, late seed 2 and bench seed 14 failed the same
@@ -80,9 +91,9 @@ The same target on the 1.1 RTL printed:
 
 .. code-block:: text
 
-   +test=rejoin_late +seed=13 ...                 PASS   0.77 s  delayed 49811
-   +test=workload +seed=1 ...                     PASS   0.10 s  delayed 7151
-   +test=module_enable +seed=5 +lag_b=120 ...     FAIL   0.28 s  delayed 16743, failure expected
+   +test=rejoin_late +seed=13 ...                 PASS   0.68 s  delayed 49811
+   +test=workload +seed=1 ...                     PASS   0.09 s  delayed 7151
+   +test=module_enable +seed=5 +lag_b=120 ...     FAIL   0.25 s  delayed 16743, failure expected
        BENCH FAIL 20789.831 ns: module 1: valid low in a link cycle without a STOP before it, 142 link cycles after the first flit of its stream, enabled and out of reset
 
 The ``module_enable`` failure has another cause, review R26. Module B's
@@ -156,8 +167,9 @@ wire and printed:
 The first iteration works over the whole die, and where its 358 violations
 lay was not recorded. Some of the tapped nets are long, and each is routed
 again from its new guide. The route
-took 1,802 s of the stage's 2,240 s on eight threads, with a peak of 27.1
-GB. No pin lost its access point (DRT-1231), and no path failed. The
+took 1,642 s of the stage's 2,038 s on eight threads, with a peak of 26.9
+GB (1,802 s of 2,240 s and 27.1 GB in the first closing run, for the same
+database). No pin lost its access point (DRT-1231), and no path failed. The
 stage's own figures, from ``build/eco1/reports/eco_change_summary.txt``,
 are listed below.
 
@@ -171,17 +183,21 @@ cells moved                    0
 fill cells taken               19
 nets routed                    42
 DRC violations after route     0
-route time                     1,802 s
-stage time                     2,240 s
+route time                     1,642 s
+stage time                     2,038 s
 =============================  ===========
 
 The fill stage then put 23 fill cells into what the new cells left, so the
 final database has 59,943 cells without fill (59,929 in 1.0, plus 17, less
 3) and 68,352 fill cells (68,348). The synthesis of the patched copy took
-44 s and the cone analysis 6 s. The record of the stage report
-(``report_stage``) stopped with a Tcl domain error on this database, as it
-did before routing in the trials; the stage catches it and goes on, and
-the summary and the path report stand in for it.
+42 s and the cone analysis 5 s in the closing run (44 s and 6 s in the
+first). The record of the stage report (``report_stage``) stopped with a
+Tcl domain error on this database in both closing runs, as it did before
+routing in the trials; the stage catches it and goes on, and the summary
+and the path report stand in for it. In a session of its own that read
+the ECO's database with both corners and its extracted SPEF, run by hand,
+``report_stage`` ran to the end, so the error comes from the state of the
+ECO session and not from the database. Its cause was not traced further.
 
 5. Timing before and after
 ==========================
@@ -209,53 +225,53 @@ slack at FF (``tx_started`` to itself in module B).
 6. Sign-off
 ===========
 
-``signoff run signoff/lanner_d2d_eco1.toml`` in the closing run took 1,108
-s and printed, among 28 passing checks:
+``signoff run signoff/lanner_d2d_eco1.toml`` in the closing run at
+``d7d2060`` took 1,027 s and printed, among its 29 passing checks:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 127 s
+           note: placement: frozen.except allows 3 changes
+   PASS  crossings    12 of 12 items passed, 141 s
+   PASS  bench        19 of 19 items passed, 565 s
+   PASS  equiv        6 of 6 items passed, 750 s
+   PASS  mutants      2 of 2 items passed, 933 s
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lanner_d2d_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures that it wrote equal those of the first closing run, so
+``runs/signoff.csv`` did not change. On the same build, ``signoff run
+signoff/lanner_d2d_eco1.toml --release`` then took 1,023 s and printed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 96 s
+           note: placement: frozen.except allows 3 changes
+   PASS  crossings    12 of 12 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 466 s
+   PASS  bench        19 of 19 items passed, 580 s
+   PASS  mutants      2 of 2 items passed, 933 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lanner_d2d_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the first closing run the same sign-off failed one check, among 28
+that passed:
 
 .. code-block:: text
 
    FAIL  crossings    10 of 11 items passed, 144 s
            fail unlisted/func: 60 crossings with no [[crossing]] entry: u_port_a.u_tx_fifo.storage[9][130] (core_clk) to u_port_a.tx_started (tx_clk), ...
-   PASS  frozen       6 of 6 items passed, 154 s
-           note: placement: frozen.except allows 3 changes
-   PASS  equiv        6 of 6 items passed, 399 s
-   PASS  bench        19 of 19 items passed, 618 s
-   PASS  mutants      2 of 2 items passed, 1098 s
-   PASS  goals        8 of 8 items passed, 0 s
-   SIGNOFF FAIL lanner_d2d_eco1 (not signed off): 28 passed; failed: crossings; not applicable: antenna, rebuilt, levels, faults, record
 
 The new logic reads the kind bits of the transmit FIFO's storage
 (``core_clk``) into ``tx_started`` (``tx_clk``), a crossing that 1.0 does
 not have and that the ECO's configuration did not yet list. It is
 qualified by ``tx_read`` exactly as the launch data are, and commit
-``f5169f6`` adds that entry to the ECO's configuration only. The clone was
-moved on to it, and on the same build ``signoff run
-signoff/lanner_d2d_eco1.toml --release``, with the figures that the
-closing run had just recorded, printed:
-
-.. code-block:: text
-
-   PASS  frozen       6 of 6 items passed, 182 s
-           note: placement: frozen.except allows 3 changes
-   PASS  crossings    12 of 12 items passed, 184 s
-   PASS  equiv        6 of 6 items passed, 334 s
-   PASS  bench        19 of 19 items passed, 859 s
-   PASS  mutants      2 of 2 items passed, 1110 s
-   PASS  goals        8 of 8 items passed, 0 s
-   PASS  record       21 of 21 items passed, 0 s
-   SIGNOFF PASS lanner_d2d_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-The release run took 1,120 s. Its record check compared the 21 recorded
-figures with the rows of ``runs/signoff.csv`` that the closing run wrote
-under ``lanner_d2d_eco1``.
-
-``make signoff-eco1`` then ran release 1.1 alone on the same build, at
-``f5169f6``: ``eco1_late`` (3 s, the models already built), ``eco1`` (2 s,
-nothing to rebuild), ``eco1_signoff`` (1,098 s, ``SIGNOFF PASS
-lanner_d2d_eco1: 30 passed``), and the own checks, scan shift, X after
-reset and floorplan check on the ECO's database, 7 steps passed and none
-failed. A whole ``make signoff`` in one piece from a clean checkout, with
-the crossing listed from the start, has not run.
+``f5169f6`` adds that entry to the ECO's configuration only. On that
+first build, ``--release`` (30 passed, record 21 of 21) and ``make
+signoff-eco1`` (7 of 7 steps) passed at ``f5169f6``, before the closing run
+above repeated the whole build in one piece.
 
 The frozen check's figures and the ECO's goals (design specification 10.3)
 are listed below.

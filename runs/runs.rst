@@ -122,8 +122,9 @@ miss of ``route_third`` (``rx_write_path.rst``).
   closing run.
 - ``eco1.rst``: release 1.1, the launch register's restart after a STOP:
   the bench case that fails on 1.0 under late synchronizer resolution, the
-  functional ECO on the 1.0 database, its sign-off and the miss (R26) that
-  the same model shows on 1.1.
+  functional ECO on the 1.0 database, its sign-off, the closing run that
+  built and signed off both releases in one piece at ``d7d2060``, and the
+  miss (R26) that the same model shows on 1.1.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the

@@ -19,10 +19,10 @@ picture is `runs/final.png`.
 
 ## Status
 
-**Release 1.0 is signed off, and release 1.1, an ECO on it, signed off on
-the closing build.** Release 1.1 is described in its own section below,
-with its figures and what is open. The rest of this section and the target
-table are release 1.0's.
+**Release 1.0 is signed off, and so is release 1.1, an ECO on it, both in
+one whole `make signoff` from a clean checkout of `d7d2060`.** Release 1.1
+is described in its own section below, with its figures and what is open.
+The rest of this section and the target table are release 1.0's.
 
 The closing run of release 1.0, a whole `SIGNOFF_RECORD=1 make signoff`
 from a clean checkout of commit `94fb1b3` (RTL hash 4c3951234cc3), gave
@@ -32,7 +32,9 @@ and FF, clock insertion and skew, SLVT share, scan shift through every
 chain, X after reset and the floorplan check (runs/route_fifth.rst). Its
 flow repeated, stage for stage, the first run of the same flow at
 `5f161b7`, which had failed only on pending rows with nothing left under
-them. Later commits change documents and records only.
+them. Later commits add release 1.1 and change no file that release 1.0
+builds from, and the closing run of 1.1 at `d7d2060` rebuilt the 1.0
+final database byte for byte and signed it off again.
 `make ci` passed (8 of 8) on clean clones of commit `7845e0c`, the last
 commit that changed anything that CI runs, and of the release commit
 `a89cfaa`, in 13 minutes each.
@@ -107,27 +109,29 @@ what the patch needs before it ran.
 | Cells removed | 3 | 3 swept gates |
 | Cells moved, resized | 0 | 0, 0 |
 | Nets rerouted | 400 | 200 (42 changed, 158 moved by the router) |
-| ECO route | | 1,802 s, 0 violations after 4 iterations, no DRT-1231 |
+| ECO route | | 1,642 s, 0 violations after 4 iterations, no DRT-1231 |
 | Setup, hold (worst) | met | +12.2 ps SS, +2.1 ps FF, as 1.0 |
 | New paths | met | setup +35.5 ps SS, hold +62.2 ps FF |
 | Transmit and receive lanes | +/-50, +/-150 ps | as 1.0: -19.6 / -94.1 ps SS (doc/lane_offsets_1_1.rst) |
 | Clock trees, pins, outline, placement | unchanged | frozen check passed |
-| Sign-off | SIGNOFF PASS | `--release` on the closing build: SIGNOFF PASS, 30 checks pass, 4 not applicable |
+| Sign-off | SIGNOFF PASS | in the closing run: SIGNOFF PASS, 29 checks pass; `--release` on its build: SIGNOFF PASS, 30 pass, 4 not applicable |
 
-The closing run was `SIGNOFF_RECORD=1 make signoff` from a clean clone of
-`636e774`, moved on to `f1c64fd` during the 1.0 route with changes to
-release 1.1's files only. Release 1.0 rebuilt byte for byte (final
-database `2229d88c0370a9c4`) and signed off again, and every project
-check passed on both final databases. The ECO's sign-off in that run
-failed one check: the new path from the transmit FIFO's storage into
-`tx_started` crosses from `core_clk` to `tx_clk`, and the ECO's
-configuration did not yet list it. Commit `f5169f6` lists it, and
-`signoff run signoff/lanner_d2d_eco1.toml --release` on the same build
-then gave `SIGNOFF PASS` (30 checks pass, 4 not applicable, record 21 of
-21). `make signoff-eco1`, which runs release 1.1 alone on an existing 1.0
-build, then ran on that build at `f5169f6` and passed all seven steps, its
-sign-off with `SIGNOFF PASS` (30 passed). A whole `make signoff` that
-passes in one piece from a clean checkout has not run yet.
+The closing run was `SIGNOFF_RECORD=1 make signoff` in one piece from a
+clean clone of `d7d2060`, the commit that says "Release 1.1", beside the
+locked limits. All 15 of its steps passed in 10,611 s. Release 1.0 rebuilt
+byte for byte (final database `2229d88c0370a9c4`) and signed off again
+(`SIGNOFF PASS`, 28 checks pass), the ECO rebuilt its database byte for
+byte (`0d2ae60fba7343e5`) and signed off (`SIGNOFF PASS`, 29 checks pass),
+and every project check passed on both final databases: the lane table at
+SS and FF, clock insertion and skew, SLVT share, scan shift through every
+chain, X after reset and the floorplan check. On that build,
+`signoff run signoff/lanner_d2d_eco1.toml --release` gave `SIGNOFF PASS`
+(30 checks pass, 4 not applicable, record 21 of 21) (runs/eco1.rst,
+sections 1 and 6). A first closing run at `636e774` had built the same
+databases, and there the ECO's sign-off failed one check: the new path
+from the transmit FIFO's storage into `tx_started` crosses from `core_clk`
+to `tx_clk`, and the ECO's configuration did not yet list it. Commit
+`f5169f6` lists it. Later commits change documents and records only.
 `make ci` passed (11 of 11) on a clean clone of `1bee4d0` in 20 minutes,
 with the ECO's sign-off running beside it.
 
@@ -184,8 +188,9 @@ the kit's technology LEF lacks, so tools warn and drop it while the covers
 over the L stay. The release 1.0 ECO keeps its margins of 25 ps for setup
 and 7 ps for hold, set for the full reroute that it no longer needs;
 smaller margins would save hold buffers but have not been tried. The final
-GDS does not repeat byte for byte between two builds of the same database,
-though the database does. The tracker's RTL assertion catches the
+GDS differs between two builds of the same database only in the dates of
+its library and cell headers, which KLayout writes (runs/eco1.rst,
+section 1). The tracker's RTL assertion catches the
 tag-compare mutant in every bench run, but the sign-off mutants are made in
 a netlist without assertions. Four mutant survivors stay listed in
 runs/mutants.rst.
