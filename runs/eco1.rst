@@ -256,7 +256,12 @@ signoff/lanner_d2d_eco1.toml --release`` then took 1,023 s and printed:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS lanner_d2d_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-In the first closing run the same sign-off failed one check, among 28
+On the same build, ``signoff run signoff/lanner_d2d.toml --release``
+gave ``SIGNOFF PASS lanner_d2d: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, its record check passing 21 of 21
+against release 1.0's rows.
+
+In the first closing run the ECO's sign-off failed one check, among 28
 that passed:
 
 .. code-block:: text

@@ -126,14 +126,16 @@ and every project check passed on both final databases: the lane table at
 SS and FF, clock insertion and skew, SLVT share, scan shift through every
 chain, X after reset and the floorplan check. On that build,
 `signoff run signoff/lanner_d2d_eco1.toml --release` gave `SIGNOFF PASS`
-(30 checks pass, 4 not applicable, record 21 of 21) (runs/eco1.rst,
+(30 checks pass, 4 not applicable, record 21 of 21), and
+`signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS` for
+1.0 (29 pass, 5 not applicable, record 21 of 21) (runs/eco1.rst,
 sections 1 and 6). A first closing run at `636e774` had built the same
 databases, and there the ECO's sign-off failed one check: the new path
 from the transmit FIFO's storage into `tx_started` crosses from `core_clk`
 to `tx_clk`, and the ECO's configuration did not yet list it. Commit
 `f5169f6` lists it. Later commits change documents and records only.
-`make ci` passed (11 of 11) on a clean clone of `1bee4d0` in 20 minutes,
-with the ECO's sign-off running beside it.
+`make ci` passed (11 of 11) on a clean clone of `a61112a` in 17 minutes,
+with release 1.0's `--release` sign-off running beside it.
 
 Open in 1.1: review R26. The same model shows that at `TX_FIFO_DEPTH` 10
 the transmit slot loop keeps one entry of margin, so `module_enable` under
