@@ -118,4 +118,4 @@ include mk/checks.mk
 include mk/project.mk
 include mk/backend.mk
 include mk/views.mk
-include mk/eco1.mk
+include mk/late.mk

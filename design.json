@@ -85,18 +85,18 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload +seed=1 +late_sync=* +late_seed=1",
       "+test=latency +seed=2",
-      "+test=reset_each +seed=3",
-      "+test=reset_min +seed=4",
-      "+test=module_enable +seed=5 +lag_b=120",
-      "+test=link_errors_a +seed=6",
-      "+test=link_errors_b +seed=7",
-      "+test=far_restart +seed=8 +lag_b=190",
-      "+test=skew +seed=9 +skew_b_ps=3300",
-      "+test=egress_stall +seed=10",
-      "+test=ring +seed=11",
-      "+test=reset_min +seed=12 +skew_b_ps=-5300"
+      "+test=reset_each +seed=3 +late_sync=* +late_skip=u_phy_rst_sync +late_seed=3",
+      "+test=reset_min +seed=4 +late_sync=* +late_skip=u_phy_rst_sync +late_seed=4",
+      "+test=module_enable +seed=5 +lag_b=120 +late_sync=* +late_skip=u_phy_rst_sync +late_seed=5",
+      "+test=link_errors +seed=6 +late_sync=* +late_seed=6",
+      "+test=rejoin_late +seed=13 +late_sync=* +late_seed=13",
+      "+test=far_restart +seed=8 +lag_b=190 +late_sync=* +late_seed=8",
+      "+test=skew +seed=9 +skew_b_ps=3300 +late_sync=* +late_seed=9",
+      "+test=egress_stall +seed=10 +late_sync=* +late_seed=10",
+      "+test=ring +seed=11 +late_sync=* +late_skip=u_phy_rst_sync +late_seed=11",
+      "+test=reset_min +seed=12 +skew_b_ps=-5300 +late_sync=* +late_skip=u_phy_rst_sync +late_seed=12"
     ]
   },
   "spec": "doc/interface.rst",

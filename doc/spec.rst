@@ -627,25 +627,34 @@ per link cycle on each module. A transmit FIFO slot stays taken from its
 reservation until the freed slot is seen again by the cutter. That loop is
 listed below. A synchronizer stage takes one clock cycle plus the phase to
 the first edge, which is half a cycle on average and a whole cycle at worst.
+A synchronizer whose first stage samples a changing bit may resolve to the
+old value and pass the change one edge late. Each Gray pointer path, from
+its launch flop to the first synchronizer stage, is bounded to 0.20 ns by
+the constraints, and about 0.14 ns was measured on the release 1.0 layout.
 
 ==============================================  ============  ==========
 Step                                            Average (ns)  Worst (ns)
 ==============================================  ============  ==========
+read pointer path into ``core_clk``             0.14          0.20
 read pointer synchronizer into ``core_clk``     1.41          1.88
+read pointer resolved one edge late             0             0.94
 cutter selection                                0.94          0.94
 four cutter stages (t4 to t7)                   3.76          3.76
+write pointer path into ``tx_clk``              0.14          0.20
 write pointer synchronizer into ``tx_clk``      1.50          2.00
+write pointer resolved one edge late            0             1.00
 launch                                          1.00          1.00
-total                                           8.6           9.6
+total                                           8.9           11.9
 ==============================================  ============  ==========
 
-A depth of ``d`` entries carries at most ``d`` flits per loop. Depth 10
-covers the worst loop of 9.6 ns at one flit per nanosecond. The loop has no
-row for the delay of the pointer paths themselves, which the constraints
-bound only to one ``core_clk`` period each, so depth 10 keeps its last
-entry of margin only while those paths stay short (review R26). Depth 8 carries
-at most 0.83 to 0.93 flits per link cycle, which is 2.7 to 3.0 link cycles
-per store.
+A depth of ``d`` entries carries at most ``d`` flits per loop, so the
+FIFO sustains one flit per link cycle while the loop is at most ``d``
+nanoseconds. ``TX_FIFO_DEPTH`` is 12, which covers the worst loop of 11.9
+ns with both pointers resolved late and both pointer paths at their bound.
+Depth 10 covered the loop only while neither pointer resolved late and the
+pointer paths stayed short, which the earlier bound of one ``core_clk``
+period did not ensure (review R26). Depth 8 carries at most 0.83 to 0.93
+flits per link cycle, which is 2.7 to 3.0 link cycles per store.
 
 A receive FIFO entry holds data from e1 until the output register takes it
 at c4, which is 2.4 ns on average and 2.8 ns at worst, or about three
@@ -670,8 +679,8 @@ TX depth    RX depth    FIFO entry cells,       South band        Transmit link 
 ==========  ==========  ======================  ================  =========================
 8           8           10,400                  57%               2.7 to 3.0 (not allowed)
 10          6           10,400                  57%               2.5
-10          8           11,700                  63%               2.5 (starting point)
-12          8           13,000                  70%               2.5
+10          8           11,700                  63%               2.5 (releases 1.0, 1.1)
+12          8           13,000                  70%               2.5 (release 1.2)
 12          12          15,600                  82%               2.5
 ==========  ==========  ======================  ================  =========================
 
@@ -878,15 +887,16 @@ The kind is taken from the FIFO word, which arrives early in the
 level after the read decision. A first form that took the kind from the
 launch register's next value reused more of the 1.0 netlist but hung the
 compare behind the read decision's buffer tree, and missed setup at SS by
-14.7 ps in module B before routing. RTL and bench of release 1.0 stay as
-they are, and the change is the patch ``eco/eco1_rtl.patch`` applied to a
-copy (``make eco1-src``).
+14.7 ps in module B before routing. At release 1.1 the RTL and bench of
+release 1.0 stayed as they were, and the change was a patch applied to a
+copy. Release 1.2 carries the change in the RTL itself (section 11).
 
 10.2 ECO on the routed database
 -------------------------------
 
-The change is made as a functional ECO on the final database of release
-1.0, by these steps of ``make eco1``:
+The change was made as a functional ECO on the final database of release
+1.0, by these steps of ``make eco1`` at the release commit (the scripts
+named below are not kept after it):
 
 1. The patched copy is synthesized with the unchanged synthesis script.
 2. ``scripts/eco_cones.py`` simulates the 1.0 final netlist and the new
@@ -911,7 +921,7 @@ new synthesis, register by register.
 ------------
 
 The targets of the ECO are set from what the patch needs, and the sign-off
-configuration ``signoff/lanner_d2d_eco1.toml`` holds them as goals on the
+configuration of release 1.1 held them as goals on the
 figures of its frozen-layout check. The cone analysis of the patch against
 the 1.0 netlist gives ten new cells for module A, which rebuild the kind
 bits from terms of the FIFO's read multiplexer, and seven for module B, and

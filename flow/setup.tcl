@@ -9,7 +9,7 @@ set design          lanner_d2d
 set root            [file normalize [file join [file dirname [info script]] ..]]
 set build           [expr {[info exists ::env(FLOW_BUILD)] ? [file normalize $::env(FLOW_BUILD)] : "$root/build/flow"}]
 set reports         $build/reports
-set parameters      {TX_FIFO_DEPTH 10 RX_FIFO_DEPTH 8}
+set parameters      {TX_FIFO_DEPTH 12 RX_FIFO_DEPTH 8}
 set sdc_file        $root/sdc/lanner_d2d.sdc
 set threads         8
 

@@ -2,7 +2,7 @@
 # project.mk    Bench, models and landing checks
 # ==============================================================================
 
-.PHONY: ci signoff signoff-eco1 bench tag-stops unit model
+.PHONY: ci signoff bench tag-stops unit model
 
 # Landing checks, the command that .ci/run calls
 ci:
@@ -12,10 +12,6 @@ ci:
 # project's own checks of the final layout. It takes hours and runs outside CI.
 signoff:
 	scripts/signoff.sh
-
-# Release 1.1 alone, on an existing release 1.0 build
-signoff-eco1:
-	scripts/signoff.sh --eco1
 
 # Top-level testbench through the sign-off command, in its own folder
 bench:

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module lanner_d2d #(
-  parameter TX_FIFO_DEPTH = 10,
+  parameter TX_FIFO_DEPTH = 12,
   parameter RX_FIFO_DEPTH = 8
 ) (
   input          core_clk,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tx_flit_writer #(
-  parameter TX_FIFO_DEPTH = 10
+  parameter TX_FIFO_DEPTH = 12
 ) (
   input              clk,
   input              rst_n,

@@ -45,12 +45,12 @@ step unit_link     tests/unit/link/run.sh
 step signoff_front signoff_partial "$out/signoff_front.txt" signoff/lanner_d2d.toml \
   --only lock,design,bench,mutants,coverage --out "$out/signoff_front" -j 8
 
-# Release 1.1: the patched copy's front end, and its bench case under late
-# synchronizer resolution (failing on the 1.0 RTL, passing on the patched one)
-step eco1_src      make eco1-src
-step eco1_front    signoff_partial "$out/signoff_eco1.txt" signoff/lanner_d2d_eco1.toml \
-  --only lock,design,bench --out "$out/signoff_eco1" -j 8
-step eco1_late     make eco1-late
+# The late synchronizer model reached the sign-off bench runs that select
+# it, the same runs with it once more, the listed run with it on the PHY
+# reset synchronizers, and release 1.1's transmit FIFO depth under it. The
+# last two must fail.
+step late_model    scripts/late_model_used.sh design.json "$out/signoff_front/bench"
+step late          make late
 
 # Flow through global placement, then the floorplan check and the early sign-off
 step flow_gpl      make gpl THREADS=8

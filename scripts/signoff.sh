@@ -37,55 +37,34 @@ signoff_whole() {
   [ $status -eq 0 ] && tail -1 "$out/$name.txt" | grep -q "^SIGNOFF PASS"
 }
 
-# With --eco1 only release 1.1 is built and signed off, on an existing
-# release 1.0 build under build/flow.
-eco_only=0
-if [ "${1:-}" = "--eco1" ]; then
-  eco_only=1
-elif [ $# -gt 0 ]; then
-  echo "unknown argument $1 (only --eco1)"
+if [ $# -gt 0 ]; then
+  echo "unknown argument $1"
   exit 1
 fi
 
 # ------------------------------------------------------------------------------
-# Release 1.0
+# Flow and views
 # ------------------------------------------------------------------------------
 # Flow to GDS, and the hand-off views. Every later step would start the
 # failed stage again through make, so a failed flow ends the run.
-if [ $eco_only -eq 0 ]; then
-  step flow        make gds THREADS=8
-  if [ $failed -gt 0 ]; then
-    echo "0 passed, 1 failed: the flow stopped, later steps not run"
-    exit 1
-  fi
-  step views       make -j3 views VIEWS_THREADS=4
-
-  # The command, then the project's own checks of the final layout
-  step signoff     signoff_whole lanner_d2d
-  step own_checks  make own-checks DB=build/flow/final.odb
-  step scan_shift  make scan-shift DB=build/flow/final.odb CHAINS=build/flow/chains.txt
-  step x_reset     make x-reset NETLIST=build/flow/final.odb
-  step floorplan   make check-floorplan FLOORPLAN_DB=build/flow/final.odb
-  step tag_stops   make tag-stops
-fi
-
-# ------------------------------------------------------------------------------
-# Release 1.1: the ECO on the 1.0 database
-# ------------------------------------------------------------------------------
-# The bench case under late synchronizer resolution, then the ECO to GDS and
-# views, its own sign-off and the same own checks on its database. The scan
-# chains are those of 1.0, since the ECO adds and removes no register.
-step eco1_late        make eco1-late
-step eco1             make eco1 THREADS=8
-if [ ! -f build/eco1/final.gds ]; then
-  echo "$passed passed, $((failed + 1)) failed: the ECO stopped, its sign-off not run"
+step flow        make gds THREADS=8
+if [ $failed -gt 0 ]; then
+  echo "0 passed, 1 failed: the flow stopped, later steps not run"
   exit 1
 fi
-step eco1_signoff     signoff_whole lanner_d2d_eco1
-step eco1_own_checks  make own-checks DB=build/eco1/final.odb LANE_DOC=doc/lane_offsets_1_1.rst
-step eco1_scan_shift  make scan-shift DB=build/eco1/final.odb CHAINS=build/flow/chains.txt
-step eco1_x_reset     make x-reset NETLIST=build/eco1/final.odb
-step eco1_floorplan   make check-floorplan FLOORPLAN_DB=build/eco1/final.odb
+step views       make -j3 views VIEWS_THREADS=4
+
+# ------------------------------------------------------------------------------
+# Sign-off and the project's own checks
+# ------------------------------------------------------------------------------
+step signoff     signoff_whole lanner_d2d
+step own_checks  make own-checks DB=build/flow/final.odb
+step scan_shift  make scan-shift DB=build/flow/final.odb CHAINS=build/flow/chains.txt
+step x_reset     make x-reset NETLIST=build/flow/final.odb
+step floorplan   make check-floorplan FLOORPLAN_DB=build/flow/final.odb
+step tag_stops   make tag-stops
+step late_model  scripts/late_model_used.sh design.json build/signoff/lanner_d2d/bench
+step late        make late
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -168,3 +168,19 @@ foreach {launch capture} {
     set_max_delay 941 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
+
+# FIFO pointers
+# A freed transmit slot is seen by the cutter only after both Gray pointers
+# have crossed, so their path delays add to the slot loop that TX_FIFO_DEPTH
+# covers. Each pointer path is bounded to 200 ps from its launch flop, the
+# figure that the loop takes for it. The receive pointers get the same
+# bound, which their occupancy takes too. The hold check stays removed by the
+# clock pairs above.
+foreach fifo {u_tx_fifo u_rx_fifo} {
+    foreach {pointer sync} {wr_gray u_wr_gray_sync rd_gray u_rd_gray_sync} {
+        # Gray pointer into its first synchronizer stage, one bit changes
+        set_max_delay 200 -ignore_clock_latency \
+            -from [get_cells u_port_?.$fifo.$pointer*] \
+            -to [get_pins u_port_?.$fifo.$sync.sync_meta*/D]
+    }
+}

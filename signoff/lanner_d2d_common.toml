@@ -109,3 +109,25 @@ reason = "Static strap of the node address (Lanner-D2D interface specification, 
 [[timing.offset]]
 name   = ["u_port_a.rx_capture_*", "u_port_b.rx_capture_*"]
 reason = "The receive capture flops are timed against the forwarded clock at the pin and sit on their own branch of the module's local tree, about 60 ps ahead of the module's mean, so that the FIFO storage behind its clock gates stays within the 80 ps skew."
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# The late-resolution synchronizer model, which the bench runs select by
+# plusargs. The file also holds the kit hold buffer of clock_delay, and that
+# cell is what brings it into the bench builds: a model file is compiled,
+# ahead of the RTL, only for a cell that the sources use and do not define.
+# Its sync_2ff then stands in for the RTL's, in the bench, coverage and
+# mutant builds alike. The flat netlists have no sync_2ff, so gate-level
+# runs use only the buffer and keep their synchronizers nominal.
+[sim]
+models = ["tests/late_sync/sync_2ff_late.sv"]
+
+# ----------------------------------------------------------------------------
+# Mutants
+# ----------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "sync_2ff"
+reason = "The bench builds simulate the late-resolution model in place of this module, so a mutant drawn in it would never be simulated."

@@ -427,6 +427,17 @@ module lanner_d2d_tb;
 
   int  tx_stream [2]   = '{STREAM_QUIET, STREAM_QUIET};
   int  tx_next_seq [2] = '{0, 0};
+  int  tx_stream_start [2] = '{0, 0};
+
+  // Stream start after an enable, and link cycles carried while enabled
+  localparam int START_CYCLES = 8;
+
+  real tx_start_from_ns [2]  = '{-1.0, -1.0};
+  real tx_start_due_ns [2]   = '{-1.0, -1.0};
+  int  tx_starts [2]         = '{0, 0};
+  real tx_start_worst_ns [2] = '{0.0, 0.0};
+  real tx_start_limit_ns [2] = '{0.0, 0.0};
+  int  tx_carried [2]        = '{0, 0};
 
   // Disable and rejoin record: the STOP, the first flit after it, and the
   // first IDLE or store flit after that INIT
@@ -479,6 +490,7 @@ module lanner_d2d_tb;
       tx_in_reset[m] = 1;
       tx_stream[m] = STREAM_QUIET;
       tx_next_seq[m] = 0;
+      tx_start_due_ns[m] = -1.0;
       return;
     end
     if (tx_in_reset[m]) begin
@@ -504,6 +516,7 @@ module lanner_d2d_tb;
         fail($sformatf("module %0d: no INIT within 12 tx_clk cycles of its reset release", m));
       end
     end
+    tx_start_check(m, valid);
     tx_stream_check(m, valid, flit);
     if (valid)
       tx_flit(m, flit);
@@ -521,7 +534,8 @@ module lanner_d2d_tb;
     logic [2:0] kind;
     if (!valid) begin
       if (tx_stream[m] == STREAM_SENDING)
-        fail($sformatf("module %0d: valid low in a link cycle without a STOP before it", m));
+        fail($sformatf("module %0d: valid low in a link cycle without a STOP before it, %0d link cycles after the first flit of its stream, %s",
+                       m, tx_cycle - tx_stream_start[m], control[m] ? "enabled and out of reset" : "disabled"));
       if (tx_stream[m] == STREAM_STOPPED)
         tx_quiet_cycles[m]++;
       return;
@@ -545,10 +559,70 @@ module lanner_d2d_tb;
       tx_quiet_cycles[m] = 0;
       tx_rejoin_ns[m] = -1.0;
       tx_reuse_ns[m] = -1.0;
+      if (control[m])
+        start_due(m, 0.0);
     end else begin
+      if (tx_stream[m] != STREAM_SENDING)
+        tx_stream_start[m] = tx_cycle;
       tx_stream[m] = STREAM_SENDING;
       if (kind != KIND_INIT && tx_rejoin_ns[m] >= 0.0 && tx_reuse_ns[m] < 0.0)
         tx_reuse_ns[m] = $realtime;
+    end
+  endfunction
+
+  // An enabled module out of reset carries a flit in every link cycle, so
+  // its stream must start soon after an enable, or after a STOP that left
+  // while it was enabled again. CONTROL reaches core_clk within 4 cycles of
+  // the write's response, two ring cycles after the data word. START_CYCLES
+  // then covers the flit writer (three core_clk cycles), the FIFO crossing
+  // and launch (three link cycles and the phase), the second entry of the
+  // first read and one late synchronizer resolution.
+  function automatic void start_due(input int m, input real control_ns);
+    real due_ns;
+    due_ns = $realtime + control_ns + START_CYCLES * link_period_ns;
+    if (tx_start_due_ns[m] < 0.0)
+      tx_start_from_ns[m] = $realtime;
+    if (due_ns > tx_start_due_ns[m])
+      tx_start_due_ns[m] = due_ns;
+  endfunction
+
+  function automatic void enable_seen(input bit [1:0] old_control, input bit [1:0] new_control);
+    for (int m = 0; m < 2; m++)
+      if (new_control[m] && !old_control[m])
+        start_due(m, 2.0 * ring_period_ns + 4.0 * core_period_ns);
+      else if (!new_control[m])
+        tx_start_due_ns[m] = -1.0;
+  endfunction
+
+  function automatic void tx_start_check(input int m, input logic valid);
+    real waited_ns;
+    if (!control[m] || tx_wait_first[m])
+      return;
+    if (valid)
+      tx_carried[m]++;
+    if (tx_stream[m] == STREAM_SENDING || tx_start_due_ns[m] < 0.0)
+      return;
+    waited_ns = $realtime - tx_start_from_ns[m];
+    if (valid) begin
+      tx_starts[m]++;
+      if (waited_ns > tx_start_worst_ns[m]) begin
+        tx_start_worst_ns[m] = waited_ns;
+        tx_start_limit_ns[m] = tx_start_due_ns[m] - tx_start_from_ns[m];
+      end
+      tx_start_due_ns[m] = -1.0;
+    end else if ($realtime > tx_start_due_ns[m]) begin
+      fail($sformatf("module %0d: valid still low %0.1f ns after its enable or its STOP, while enabled and out of reset (limit %0.1f ns)",
+                     m, waited_ns, tx_start_due_ns[m] - tx_start_from_ns[m]));
+    end
+  endfunction
+
+  // A count of zero means the check never ran, which must not pass.
+  function automatic void tx_start_report();
+    for (int m = 0; m < 2; m++) begin
+      $display("tx valid module %s: %0d link cycles carried while enabled, %0d starts after an enable or STOP, latest %0.1f ns (limit %0.1f ns)",
+               m == 0 ? "A" : "B", tx_carried[m], tx_starts[m], tx_start_worst_ns[m], tx_start_limit_ns[m]);
+      if (tx_carried[m] == 0)
+        fail($sformatf("tx valid module %s: nothing checked", m == 0 ? "A" : "B"));
     end
   endfunction
 
@@ -653,6 +727,7 @@ module lanner_d2d_tb;
   always @(negedge ring_rst_n) begin
     ring_expect.delete();
     ring_pending = 0;
+    enable_seen(control, 2'b11);
     control = 2'b11;
   end
 
@@ -711,8 +786,10 @@ module lanner_d2d_tb;
       return;
     end
     ring_expect[command_edge + 2] = {1'b1, {op == 0 ? 2'd2 : 2'd3, command[13:0]}};
-    if (op == 1 && address == REG_CONTROL)
+    if (op == 1 && address == REG_CONTROL) begin
+      enable_seen(control, data[1:0]);
       control = data[1:0];
+    end
     case (address)
       REG_ID:      ring_expect[data_edge + 2] = {1'b1, 16'h0D2D};
       REG_CONTROL: ring_expect[data_edge + 2] = {1'b1, {14'd0, control}};
@@ -1559,6 +1636,31 @@ module lanner_d2d_tb;
                      m, far.total_restarts - far_restarts, far.peer_errors - far_errors));
   endtask
 
+  // Each module in turn is stopped and enabled again, with a random wait
+  // before each round, so that the first flits after the STOP meet the
+  // transmit FIFO crossing at many core_clk and tx_clk phases.
+  localparam int REJOIN_ROUNDS = 12;
+
+  task automatic test_rejoin_late();
+    counters_t counters;
+
+    wait_link_up("start");
+    traffic(100, 100);
+    wait_progress("start", 50);
+
+    for (int round = 0; round < REJOIN_ROUNDS; round++) begin
+      #(rng.uniform(0.0, 2.0 * ring_period_ns));
+      stop_and_rejoin(round % 2);
+    end
+
+    drain("rejoin_late");
+    read_counters(counters);
+    $display("rejoin_late: %0d rounds, %s", REJOIN_ROUNDS, counters_text(counters));
+    if (counters.status != settled_status())
+      fail($sformatf("rejoin_late: STATUS %h, expected %h", counters.status, settled_status()));
+    check_start_counters("rejoin_late", counters);
+  endtask
+
   task automatic staging_full(input string pattern);
     logic [15:0] value;
     int          ready_cycles;
@@ -1665,8 +1767,9 @@ module lanner_d2d_tb;
   endtask
 
   // The counters are read after every fault, so that a miss names the
-  // fault that caused it.
-  task automatic test_link_errors(input int m);
+  // fault that caused it. With both modules, module A's faults come first
+  // and the expected counts run on into module B's.
+  task automatic test_link_errors(input int first_module, input int last_module);
     counters_t counters;
     int        expect_crc;
     int        expect_link;
@@ -1674,41 +1777,43 @@ module lanner_d2d_tb;
     expect_crc  = 0;
     expect_link = 0;
     wait_link_up("start");
-    for (int kind = 0; kind < 8; kind++)
+    for (int m = first_module; m <= last_module; m++) begin
+      for (int kind = 0; kind < 8; kind++)
+        for (int fault = 0; fault < 4; fault++) begin
+          inject(m, 3'(kind), fault, expect_crc, expect_link, applied_ns);
+          read_counters(counters, applied_ns);
+          check_counters($sformatf("%s on %s of module %0d", fault_name(fault), kind_name(3'(kind)), m),
+                         counters, expect_crc, expect_link);
+        end
+
+      // On the first INIT of a far module enabled again, which is not joined.
+      // That INIT joins the module, so only its repeat is a link error.
       for (int fault = 0; fault < 4; fault++) begin
-        inject(m, 3'(kind), fault, expect_crc, expect_link, applied_ns);
+        int applied;
+        far.enable[m] = 0;
+        wait_link_up("far module stopped");
+        applied = far.faults_applied;
+        far.inject(m, KIND_INIT, fault);
+        far.enable[m] = 1;
+        while (far.faults_applied == applied)
+          #1;
+        applied_ns = $realtime;
+        faults_injected++;
+        if (fault == FAULT_CRC)
+          expect_crc++;
+        if (fault == FAULT_REPEAT)
+          expect_link++;
+        wait_link_up("fault on an INIT of a module not joined");
         read_counters(counters, applied_ns);
-        check_counters($sformatf("%s on %s of module %0d", fault_name(fault), kind_name(3'(kind)), m),
+        check_counters($sformatf("%s on an INIT of module %0d while not joined", fault_name(fault), m),
                        counters, expect_crc, expect_link);
       end
-
-    // On the first INIT of a far module enabled again, which is not joined.
-    // That INIT joins the module, so only its repeat is a link error.
-    for (int fault = 0; fault < 4; fault++) begin
-      int applied;
-      far.enable[m] = 0;
-      wait_link_up("far module stopped");
-      applied = far.faults_applied;
-      far.inject(m, KIND_INIT, fault);
-      far.enable[m] = 1;
-      while (far.faults_applied == applied)
-        #1;
-      applied_ns = $realtime;
-      faults_injected++;
-      if (fault == FAULT_CRC)
-        expect_crc++;
-      if (fault == FAULT_REPEAT)
-        expect_link++;
-      wait_link_up("fault on an INIT of a module not joined");
-      read_counters(counters, applied_ns);
-      check_counters($sformatf("%s on an INIT of module %0d while not joined", fault_name(fault), m),
-                     counters, expect_crc, expect_link);
     end
     traffic(100, 100);
     wait_progress("faults", 100);
     drain("link_errors");
     read_counters(counters);
-    $display("link errors on module %0d: %s", m, counters_text(counters));
+    $display("link errors on modules %0d to %0d: %s", first_module, last_module, counters_text(counters));
     check_counters("link errors", counters, expect_crc, expect_link);
     if (counters.restarts < expect_link)
       fail("fewer restarts than link errors");
@@ -2418,8 +2523,10 @@ module lanner_d2d_tb;
       "reset_each":    test_reset_each();
       "reset_min":     test_reset_min();
       "module_enable": test_module_enable();
-      "link_errors_a": test_link_errors(0);
-      "link_errors_b": test_link_errors(1);
+      "rejoin_late":   test_rejoin_late();
+      "link_errors":   test_link_errors(0, 1);
+      "link_errors_a": test_link_errors(0, 0);
+      "link_errors_b": test_link_errors(1, 1);
       "far_restart":   test_far_restart();
       "skew":          test_skew();
       "egress_stall":  test_egress_stall();
@@ -2433,6 +2540,7 @@ module lanner_d2d_tb;
              faults_injected, far.total_restarts, dut_to_far.lost, far_to_dut.lost);
     tx_edges_a.report();
     tx_edges_b.report();
+    tx_start_report();
     pass();
   end
 

@@ -5,24 +5,25 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: $0 [--expect-fail] [--fail-text TEXT] [--design-runs] [--out DIR] SOURCE [PLUSARGS ...]"
+  echo "usage: $0 [--expect-fail] [--fail-text TEXT] [--design-runs] [--quick] [--out DIR] SOURCE [PLUSARGS ...]"
   echo "       a run given as fail:PLUSARGS is expected to fail, as every run is with --expect-fail"
+  echo "       --quick compiles without optimization: a third of the build time, runs about eight times slower"
   exit 1
 }
 
 here=$(cd "$(dirname "$0")" && pwd)
-root=$(cd "$here/../.." && pwd)
 model="$here/sync_2ff_late.sv"
-cell="$root/tests/unit/cells/HB1xp67_ASAP7_75t_L.v"
 
 expect_fail=0
 fail_text=""
 design_runs=0
+optimize=-O1
 out=""
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
     --expect-fail) expect_fail=1 ;;
     --design-runs) design_runs=1 ;;
+    --quick)       optimize=-O0 ;;
     --fail-text)   [[ $# -ge 2 ]] || usage; fail_text=$2; shift ;;
     --out)         [[ $# -ge 2 ]] || usage; out=$2; shift ;;
     *)             usage ;;
@@ -41,7 +42,7 @@ runs=("$@")
 for tool in verilator python3 timeout make g++ awk; do
   command -v "$tool" >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
 done
-for file in "$model" "$cell" "$source_dir/design.json" "$source_dir/rtl/sync_2ff.v"; do
+for file in "$model" "$source_dir/design.json" "$source_dir/rtl/sync_2ff.v"; do
   [[ -f $file ]] || { echo "FAIL: $file missing"; exit 1; }
 done
 
@@ -62,16 +63,14 @@ fi
 [[ ${#runs[@]} -gt 0 ]] || { echo "FAIL: no runs given"; exit 1; }
 [[ ${#macro_models[@]} -gt 0 ]] || { echo "FAIL: no macro models in $source_dir/sim"; exit 1; }
 
-sources=("$cell")
+# The model goes first, as in the sign-off bench build: Verilator keeps the
+# first of two modules with one name, so its sync_2ff stands in for the RTL's.
+sources=("$model")
 for file in "${macro_models[@]}" "${rtl_files[@]}" "${bench_files[@]}"; do
   [[ -f $source_dir/$file ]] || { echo "FAIL: $source_dir/$file missing"; exit 1; }
-  if [[ $file == rtl/sync_2ff.v ]]; then
-    sources+=("$model")
-  else
-    sources+=("$source_dir/$file")
-  fi
+  sources+=("$source_dir/$file")
 done
-[[ " ${sources[*]} " == *" $model "* ]] || { echo "FAIL: rtl/sync_2ff.v is not in design.json"; exit 1; }
+[[ " ${rtl_files[*]} " == *" rtl/sync_2ff.v "* ]] || { echo "FAIL: rtl/sync_2ff.v is not in design.json"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Build
@@ -85,7 +84,8 @@ build_start=$EPOCHREALTIME
 if ! (cd "$source_dir" && verilator --binary --timing -j 4 --timescale "$timescale" \
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
       -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-      --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+      --output-groups 4 --output-split-cfuncs 1000 \
+      -MAKEFLAGS "OPT_FAST=$optimize OPT_GLOBAL=$optimize OPT_SLOW=$optimize" \
       --Mdir "$out/obj" --top-module lanner_d2d_tb -o bench "${sources[@]}") > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "FAIL: build"
@@ -98,7 +98,8 @@ awk -v from="$build_start" -v to="$EPOCHREALTIME" -v dir="$out" 'BEGIN { printf 
 # ----------------------------------------------------------------------------
 
 # The verdict is the last line of the bench, after Verilator's own lines and
-# the model's report
+# the model's report. A failed assertion of the RTL is a verdict too, though
+# Verilator ends the run with an abort.
 status=0
 total=0
 index=0
@@ -122,9 +123,9 @@ for args in "${runs[@]}"; do
 
   if [[ $code -eq 124 ]]; then
     verdict="FAIL (time-out after $seconds s)"
-  elif [[ $code -ne 0 ]] && ! grep -q 'BENCH FAIL' "$log"; then
+  elif [[ $code -ne 0 ]] && ! grep -q -e 'BENCH FAIL' -e 'Assertion failed' "$log"; then
     verdict="FAIL (exit $code)"
-  elif grep -q -e 'BENCH FAIL' -e '%Error' -e '\$error' "$log"; then
+  elif grep -q -e 'BENCH FAIL' -e '%Error' -e '\$error' -e 'Assertion failed' "$log"; then
     verdict="FAIL"
   elif [[ $last != "BENCH PASS" ]]; then
     verdict="FAIL (no verdict)"
@@ -144,7 +145,7 @@ for args in "${runs[@]}"; do
   # and name the check given by --fail-text
   if [[ $expected -eq 1 ]]; then
     [[ $verdict == FAIL ]] || status=1
-    if [[ -n $fail_text ]] && ! grep 'BENCH FAIL' "$log" | grep -q -F -- "$fail_text"; then
+    if [[ -n $fail_text ]] && ! grep -e 'BENCH FAIL' -e 'Assertion failed' "$log" | grep -q -F -- "$fail_text"; then
       echo "    expected a failure of: $fail_text"
       status=1
     fi

@@ -70,7 +70,7 @@ module d2d_port_tb;
   wire [3:0]   tx_free;
 
   d2d_port #(
-    .TX_FIFO_DEPTH (10),
+    .TX_FIFO_DEPTH (12),
     .RX_FIFO_DEPTH (8)
   ) dut (
     .rx_fclk         (rx_fclk),
