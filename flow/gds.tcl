@@ -39,12 +39,44 @@ exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py \
 # ------------------------------------------------------------------------------
 # Stream and merge
 # ------------------------------------------------------------------------------
+# The kit's merge script writes BGNLIB and BGNSTR with the time of the run.
+# It is run here with a layout class whose write leaves the dates at zero, so
+# that one DEF always streams to the same bytes. GDS_DATES=1 keeps the dates,
+# to see the date check below fail.
+set write_dates [expr {[info exists ::env(GDS_DATES)] && $::env(GDS_DATES) eq "1"}]
+set stream {
+import os, sys
+import pya
+
+sys.path.insert(0, util_dir)
+import def2stream
+
+class Layout(pya.Layout):
+    def write(self, path, *args):
+        if args:
+            raise RuntimeError("def2stream now passes save options of its own")
+        options = pya.SaveLayoutOptions()
+        options.gds2_write_timestamps = write_dates == "1"
+        super().write(path, options)
+
+class Stream:
+    def __getattr__(self, name):
+        return Layout if name == "Layout" else getattr(pya, name)
+
+sys.exit(def2stream.merge_gds(Stream(), tech_file, layer_map, in_def, design_name, in_files,
+                              seal_file, out_file, os.environ.get("GDS_ALLOW_EMPTY", "")))
+}
+set stream_file $work/stream.py
+set out [open $stream_file w]
+puts $out $stream
+close $out
+
 set cell_gds [lmap flavour $flavours {string cat $platform/gds/asap7sc7p5t_28_ $flavour _220121a.gds}]
 set ::env(GDS_ALLOW_EMPTY) $allow_empty
 set failed [catch {
     exec $klayout -zz -rd design_name=$design -rd in_def=$def_file -rd in_files=[join $cell_gds] \
         -rd seal_file= -rd layer_map= -rd out_file=$gds_file -rd tech_file=$lyt \
-        -r $::env(FLOW_HOME)/util/def2stream.py 2>@1
+        -rd util_dir=$::env(FLOW_HOME)/util -rd write_dates=$write_dates -r $stream_file 2>@1
 } log]
 set out [open $work/klayout.log w]
 puts $out $log
@@ -68,13 +100,35 @@ if {[llength $lost]} {
 # ------------------------------------------------------------------------------
 # Every via of the tech LEF that the DEF uses must reach the GDS as a cell of
 # its own, and every via layer must hold shapes. Cells left empty must be
-# the register files alone.
+# the register files alone. No BGNLIB or BGNSTR record may carry a date.
 set check {
 import re, sys
 import klayout.db as db
 
 gds, top, def_file, tech_lef = sys.argv[1:5]
 layers = sys.argv[5:]
+
+# Records by length and type, up to ENDLIB
+data = open(gds, "rb").read()
+position = 0
+dated = 0
+end = False
+while position + 4 <= len(data):
+    length = int.from_bytes(data[position:position + 2], "big")
+    kind = data[position + 2]
+    if length < 4:
+        break
+    if kind in (0x01, 0x05) and any(data[position + 4:position + length]):
+        dated += 1
+    position += length
+    if kind == 0x04:
+        end = True
+        break
+if end:
+    print(f"dated_records {dated}")
+else:
+    print(f"no ENDLIB, records read to byte {position}")
+
 layout = db.Layout()
 layout.read(gds)
 cell = layout.cell(top)
@@ -120,6 +174,11 @@ foreach {match cell} [regexp -all -inline -line {^empty_cell (\S+)} $report] {
 }
 if {![regexp {tech_via_} $report]} {
     lappend problems "no tech LEF vias read"
+}
+if {![regexp -line {^dated_records (\d+)$} $report -> dated]} {
+    lappend problems "GDS records not read to ENDLIB"
+} elseif {$dated > 0} {
+    lappend problems "$dated BGNLIB or BGNSTR records carry dates"
 }
 
 set out [open $reports/gds.txt w]

@@ -12,8 +12,17 @@ proc path_unit {pin} {
     return [expr {[string match u_* $unit] ? $unit : "top"}]
 }
 
+# Slack of the first path, or "-" when the search found none. The mark must
+# stay out of expr, because Tcl reads a "nan" operand as a number and fails
+# with a domain error.
+proc first_slack {paths} {
+    if {![llength $paths]} { return - }
+    expr {double([get_property [lindex $paths 0] slack])}
+}
+
 proc format_ps {value} {
-    expr {$value eq "nan" ? "-" : [format %.1f $value]}
+    if {$value eq "-"} { return - }
+    format %.1f $value
 }
 
 proc report_stage {stage} {
@@ -27,25 +36,43 @@ proc report_stage {stage} {
     set clocks [lmap clock [all_clocks] {get_name $clock}]
     puts $out [format "%-10s %-6s %10s %12s %10s %8s" clock corner setup_wns setup_tns hold_wns failing]
     # Path ends live only until the next search, so each slack is taken at once.
+    # A clock with no path in a corner (all of it false or unclocked) is shown
+    # as "-" and listed, rather than given a zero.
+    set untimed {}
     foreach clock $clocks {
         foreach corner {ss ff} {
-            set paths [find_timing_paths -path_group $clock -path_delay max -scenes $corner \
-                           -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-            set failing [llength $paths]
-            set tns 0.0
-            foreach path $paths { set tns [expr {$tns + [get_property $path slack]}] }
-            set worst [find_timing_paths -path_group $clock -path_delay max -scenes $corner]
-            set wns   [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "nan"}]
-            set hold  [find_timing_paths -path_group $clock -path_delay min -scenes $corner]
-            set hns   [expr {[llength $hold] ? [get_property [lindex $hold 0] slack] : "nan"}]
-            puts $out [format "%-10s %-6s %10s %12.1f %10s %8d" $clock $corner [format_ps $wns] $tns [format_ps $hns] $failing]
+            set wns [first_slack [find_timing_paths -path_group $clock -path_delay max -scenes $corner]]
+            set tns     -
+            set failing -
+            if {$wns ne "-"} {
+                set paths [find_timing_paths -path_group $clock -path_delay max -scenes $corner \
+                               -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+                set failing [llength $paths]
+                set tns 0.0
+                foreach path $paths { set tns [expr {$tns + [get_property $path slack]}] }
+            } else {
+                lappend untimed "$clock $corner setup"
+            }
+            set hns [first_slack [find_timing_paths -path_group $clock -path_delay min -scenes $corner]]
+            if {$hns eq "-"} { lappend untimed "$clock $corner hold" }
+            puts $out [format "%-10s %-6s %10s %12s %10s %8s" $clock $corner [format_ps $wns] [format_ps $tns] [format_ps $hns] $failing]
             dict set summary setup_wns_${clock}_$corner $wns
             dict set summary setup_tns_${clock}_$corner $tns
             dict set summary hold_wns_${clock}_$corner $hns
         }
     }
+    if {[llength $untimed]} {
+        puts $out "no path found (-): [join $untimed {, }]"
+    }
+
+    # Block figures over the clocks that have paths. With none at all the
+    # constraints did not apply, and the stage fails.
     foreach {key pattern} {setup_wns_ss setup_wns_*_ss setup_tns_ss setup_tns_*_ss hold_wns_ff hold_wns_*_ff} {
-        set values [lmap {name value} [dict filter $summary key $pattern] {expr {$value eq "nan" ? [continue] : $value}}]
+        set values [lsearch -all -inline -not -exact [dict values [dict filter $summary key $pattern]] -]
+        if {![llength $values]} {
+            close $out
+            error "no clock has a path for $key"
+        }
         dict set summary $key [expr {[string match *tns* $key] ? [tcl::mathop::+ 0.0 {*}$values] : [tcl::mathfunc::min {*}$values]}]
     }
 
@@ -109,6 +136,8 @@ proc report_stage {stage} {
         set l_core [expr {$l_core - $notch_w * double($notch_h)}]
     }
     set l_core [expr {$l_core / ($dbu * $dbu)}]
+    if {!$cells} { error "no standard cells in the block" }
+    if {$l_core <= 0} { error "core L of $l_core um2" }
     dict set summary cells $cells
     dict set summary flops $flops
     dict set summary slvt_share [expr {double($slvt) / $cells}]
@@ -154,12 +183,10 @@ proc report_one_corner {stage corner} {
                          -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
         set tns 0.0
         foreach path $failing { set tns [expr {$tns + [get_property $path slack]}] }
-        set row [list $clock $corner]
-        foreach delay {max min} {
-            set worst [find_timing_paths -path_group $clock -path_delay $delay]
-            lappend row [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "-"}]
-            if {$delay eq "max"} { lappend row [format %.1f $tns] }
-        }
+        set wns [first_slack [find_timing_paths -path_group $clock -path_delay max]]
+        set hns [first_slack [find_timing_paths -path_group $clock -path_delay min]]
+        if {$wns eq "-"} { set tns - }
+        set row [list $clock $corner [format_ps $wns] [format_ps $tns] [format_ps $hns]]
         puts $out [format "%-10s %-6s %10s %12s %10s" {*}$row]
     }
     close $out
