@@ -80,7 +80,7 @@ $(FLOW_BUILD)/gpl.hash: $(FLOW_BUILD)/pdn.odb flow/gpl.tcl flow/stitch.tcl $(FLO
 $(FLOW_BUILD)/gpl.odb: $(FLOW_BUILD)/gpl.hash
 	$(call run_step,gpl,$(OPENROAD) -threads $(THREADS) -no_init -exit flow/gpl.tcl)
 
-$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/gpl.odb flow/place.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/place.hash: $(FLOW_BUILD)/gpl.odb flow/place.tcl flow/spares.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(update_hash)
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.hash
 	$(call run_step,place,$(OPENROAD) -threads $(THREADS) -no_init -exit flow/place.tcl)
@@ -119,3 +119,4 @@ include mk/project.mk
 include mk/backend.mk
 include mk/views.mk
 include mk/late.mk
+include mk/footprint.mk

@@ -448,3 +448,71 @@ same scripts as 1.0's. The figures of sections 4 to 11 hold for 1.1 within
 59.0 ps at SS against 58.2, and the lane table doc/lane_offsets_1_1.rst,
 whose worst offsets equal 1.0's (runs/eco1.rst). Review R26 of section 13
 is not changed by 1.1.
+
+15. Spare cells
+===============
+
+From release 1.2 the block carries groups of spare cells, so that a small
+logic fix can be made in the metal layers alone and the chip's base layers
+stay as taped out. Each group holds the cells listed below, all LVT, with
+every input tied to the group's own tie-low cell and every output open.
+
+=========================  =====  ==============================================
+Cell                       Count  Use
+=========================  =====  ==============================================
+``INVx1_ASAP7_75t_L``      4      inverters
+``NAND2x1_ASAP7_75t_L``    2      two-input NAND
+``NOR2x1_ASAP7_75t_L``     2      two-input NOR
+``AO32x1_ASAP7_75t_L``     2      AND-OR of 3 and 2 inputs
+``AO21x1_ASAP7_75t_L``     2      AND-OR of 2 and 1 inputs
+``DFFHQNx1_ASAP7_75t_L``   1      plain flop, kept out of the scan chains
+``TIELOx1_ASAP7_75t_L``    1      holds the group's inputs low
+=========================  =====  ==============================================
+
+The cells of group ``G`` are named ``spare_G_0`` to ``spare_G_12`` and the
+tie cell ``spare_G_tie``, which drives the net ``spare_G_low``. The groups
+are placed at the placement stage, after the scan chains are stitched, on
+free sites of the legal placement, and are fixed there (placement status
+FIRM), so no later step moves them. The gates and the tie cell are
+dont_touch, so timing repair neither sizes nor removes them. The flop is
+not, because the clock tree builder stops on a dont_touch flop (ODB-0370).
+Its clock and data pins are tied low with the rest, so it is on no clock
+net and is not a register of any clock.
+
+Named groups stand at the launch register, the transmit FIFO's read
+multiplexer, the capture register and both FIFOs of each module, and at the
+steering, tracker, cutter, release and ring node. Further groups are added
+until no logic cell is more than 20 um from the centre of a group. The
+groups, their places and the farthest logic cell are written to
+``reports/spares.txt`` of the placement stage.
+
+15.1 Metal-only change
+----------------------
+
+A fix is mapped onto the spare kinds and made on the final database, with
+these steps.
+
+1. The new RTL is synthesized with the unchanged script. The changed
+   registers' input cones are compared with the final netlist, as for
+   release 1.1, and each new gate is given a spare of its kind in the
+   nearest group.
+2. The chosen spares lose their dont_touch flag, their inputs leave the
+   group's tie net, and their inputs and outputs are connected to the nets
+   of the change. A spare flop used as a register is connected to a leaf
+   net of its clock tree, and to ``scan_en`` only if the fix needs it on a
+   chain.
+3. The changed nets are routed again on the routed database:
+   ``global_route -start_incremental``, the connections of step 2,
+   ``odb::dbWire_destroy`` on each net whose pins changed,
+   ``global_route -end_incremental`` and ``detailed_route``. No cell is
+   added, moved or removed, so fill, decaps and taps stay where they are.
+4. The netlist, extraction, GDS and views follow with the scripts of the
+   release. Only the metal and via layers of the GDS differ.
+
+The sign-off of such a release proves the routed netlist against the new
+synthesis, and its frozen check keeps ``base_layers`` (every cell and fill
+cell in its place) besides the pins, their order and the outline. A used
+spare flop adds a sink to a clock tree, so the ``clock_tree`` item lists it
+as an exception by name. Gates of the old logic that the fix leaves
+without a load stay in place, since removing them would change the base
+layers.

@@ -27,6 +27,14 @@ set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 connect_supplies
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The chains were stitched at global placement, so the spare flops stay off
+# them. The spares take free sites of the legal placement, so no logic cell
+# moves for them, and the design repair above leaves their tie nets alone.
+source [file join [file dirname [info script]] spares.tcl]
 report_checks -path_delay max -scenes ss -format full -fields {fanout capacitance slew}
 
 # ------------------------------------------------------------------------------

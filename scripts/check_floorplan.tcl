@@ -248,6 +248,59 @@ proc check_all {} {
     }
 
     # --------------------------------------------------------------------------
+    # Release 1.0 footprint
+    # --------------------------------------------------------------------------
+    # The outline and every macro stand exactly where release 1.0 put them, so
+    # that the chip takes a new LEF in place of the old one. FLOORPLAN_FOOTPRINT
+    # may name another footprint DEF.
+    set footprint [expr {[info exists ::env(FLOORPLAN_FOOTPRINT)] ? $::env(FLOORPLAN_FOOTPRINT) : "$root/signoff/footprint_1_0.def"}]
+    if {![file exists $footprint]} { error "no footprint $footprint" }
+    set handle [open $footprint]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^DIEAREA (.*) ;$} $text -> points]} { error "$footprint has no DIEAREA" }
+    set frozen_outline [lsort -dictionary [regexp -all -inline {\( -?\d+ -?\d+ \)} $points]]
+    set frozen_macros {}
+    set section [regexp -inline {COMPONENTS \d+ ;\n(.*?)END COMPONENTS} $text]
+    if {![llength $section]} { error "$footprint has no COMPONENTS" }
+    foreach line [split [lindex $section 1] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^\s*- (\S+) (\S+) \+ FIXED \( (-?\d+) (-?\d+) \) (\S+) ;$} $line -> name master x y orient]} {
+            error "unparsed footprint line: $line"
+        }
+        dict set frozen_macros $name [list $master $x $y $orient]
+    }
+    if {![dict size $frozen_macros]} { error "$footprint lists no macro" }
+
+    set bad {}
+    set outline [list [$die xMin] [$die yMin]  [$die xMin] [$die yMax]  [$die xMax] [$die yMax]  [$die xMax] $notch_y1 \
+                      $notch_x0 $notch_y1  $notch_x0 [$die yMin]]
+    set outline [lsort -dictionary [lmap {x y} $outline {format "( %d %d )" $x $y}]]
+    if {$outline ne $frozen_outline} { lappend bad "outline [join $outline] in place of [join $frozen_outline]" }
+    set def_orient {N R0 S R180 FN MY FS MX W R90 E R270 FW MXR90 FE MYR90}
+    set placed {}
+    foreach inst $macros {
+        set name [string map {\\ {}} [$inst getName]]
+        dict set placed $name 1
+        if {![dict exists $frozen_macros $name]} { lappend bad "$name is not in the footprint"; continue }
+        lassign [dict get $frozen_macros $name] master x y orient
+        lassign [$inst getLocation] at_x at_y
+        if {[[$inst getMaster] getName] ne $master} { lappend bad "$name is [[$inst getMaster] getName], was $master" }
+        if {$at_x != $x || $at_y != $y} {
+            lappend bad [format "%s at %.3f %.3f um, was %.3f %.3f um" $name [expr {$at_x * $um}] [expr {$at_y * $um}] [expr {$x * $um}] [expr {$y * $um}]]
+        }
+        if {[$inst getOrient] ne [dict get $def_orient $orient]} { lappend bad "$name is [$inst getOrient], was [dict get $def_orient $orient]" }
+    }
+    foreach name [dict keys $frozen_macros] {
+        if {![dict exists $placed $name]} { lappend bad "$name of the footprint is missing" }
+    }
+    if {[llength $bad]} {
+        foreach item [lrange $bad 0 19] { fail "footprint: $item" }
+    } else {
+        pass "footprint: outline and [dict size $frozen_macros] macros as in [file tail $footprint]"
+    }
+
+    # --------------------------------------------------------------------------
     # Region density
     # --------------------------------------------------------------------------
     set m        [expr {[$core xMin]}]
