@@ -174,13 +174,18 @@ foreach {launch capture} {
 # have crossed, so their path delays add to the slot loop that TX_FIFO_DEPTH
 # covers. Each pointer path is bounded to 200 ps from its launch flop, the
 # figure that the loop takes for it. The receive pointers get the same
-# bound, which their occupancy takes too. The hold check stays removed by the
-# clock pairs above.
-foreach fifo {u_tx_fifo u_rx_fifo} {
-    foreach {pointer sync} {wr_gray u_wr_gray_sync rd_gray u_rd_gray_sync} {
-        # Gray pointer into its first synchronizer stage, one bit changes
-        set_max_delay 200 -ignore_clock_latency \
-            -from [get_cells u_port_?.$fifo.$pointer*] \
-            -to [get_pins u_port_?.$fifo.$sync.sync_meta*/D]
-    }
+# bound, which their occupancy takes too. The bound is set on every path
+# into a first synchronizer stage of a FIFO, so that it also holds where
+# synthesis keeps one flop for a Gray bit and a position bit (the receive
+# read pointer's top bit). The hold check stays removed by the clock pairs
+# above.
+foreach {launch sync} {
+    core_clk  u_tx_fifo.u_wr_gray_sync
+    tx_clk    u_tx_fifo.u_rd_gray_sync
+    rx_fclk_? u_rx_fifo.u_wr_gray_sync
+    core_clk  u_rx_fifo.u_rd_gray_sync
+} {
+    # Gray pointer into its first synchronizer stage, one bit changes
+    set_max_delay 200 -ignore_clock_latency -from [get_clocks $launch] \
+        -to [get_pins u_port_?.$sync.sync_meta*/D]
 }
