@@ -158,15 +158,15 @@ R3     ``skew``, ``egress_stall`` (stall of more than 128 stores)
 R4     ``module_enable`` (disable and enable at full rate, module reset mid-store)
 R5     sign-off transmit window at SS, TT and FF and the per-lane table
        (runs/route_fifth.rst)
-R6     ``link_errors_a``, ``link_errors_b``
+R6     ``link_errors`` (module A, then module B)
 R7     ``egress_stall`` (random ``mesh_out_ready``)
 R8     ``egress_stall`` (far restart with stores held at the egress)
 R9     ``make check-floorplan`` on the placed database (runs/place_b785.rst)
 R10    sign-off hold at FF, whose worst path ends on a register file's
        write data (+2.1 ps), and the clock check (runs/route_fifth.rst)
-R11    ``far_restart`` (stale echo), ``link_errors_a``, ``link_errors_b``
+R11    ``far_restart`` (stale echo), ``link_errors``
 R12    ``module_enable`` (far transmitter down without STOP), ``reset_each``
-R13    ``link_errors_a``, ``link_errors_b`` (no store lost, repeated or
+R13    ``link_errors`` (no store lost, repeated or
        reordered), ``far_restart`` (far core reset, discard counters)
 R14    ``reset_min`` (PHY release swept over 16 phases), ``reset_each``, and
        the sign-off crossing check (runs/route_fifth.rst)
@@ -198,8 +198,8 @@ R18    The last flit of a store is loaded into its   high      Steering is empty
        registers starts the clear in the edge that                                                           tracker's no-write-during-clear
        sets the arrival bit. Either the bit                                                                  assertion in every bench run
        survives the clear and a later store with                                                             (``far_restart``,
-       the same tag is released with the old DATA3,                                                          ``link_errors_a``,
-       or the store is dropped with all five flits                                                           ``link_errors_b``)
+       the same tag is released with the old DATA3,                                                          ``link_errors``)
+       or the store is dropped with all five flits
        in.
 R19    The registers take the spare core cycle. With medium    None in the pipeline. The limit counts        bench ``latency`` (11.349 ns, the
        e1 just after a core edge the release takes             cycles from the capture edge for a store      worst of 400 stores)
@@ -280,19 +280,19 @@ R25    Module A is disabled through the ring, sends  medium    The launch regist
        for one cycle and ``tx_a_valid`` falls on an
        enabled module. The far end counts a link
        error and restarts the link.
-R26    In steady traffic entry k is read at T. Its  medium    Not made in release 1.1, which is a netlist   listed miss in make eco1-late:
-       read pointer change reaches ``core_clk`` one            ECO. Either ``TX_FIFO_DEPTH`` 12, which the   ``module_enable`` under the model
-       cycle late, entry k+10 is written at about              plan allows (two entries of margin), or a     fails on 1.1 when stores start on
-       T+7.1 and its write pointer change reaches              bound on each Gray pointer bit's path that    module B (valid low 142 link
-       ``tx_clk`` one cycle late too, so it is                 keeps both crossings together under 0.41 ns,  cycles into its stream); with
-       visible only at T+11 while entries k+1 to               with that delay as a row of the loop in       every synchronizer under the model
-       k+9 are read by T+9. Valid falls for one                design specification 9.2. Open.               ``workload`` fails too
+R26    In steady traffic entry k is read at T. Its   medium    TX_FIFO_DEPTH 12, and every Gray pointer      the eleven design.json bench runs
+       read pointer change reaches ``core_clk`` one            path bounded to 200 ps from its launch flop.  under the late-resolution model,
+       cycle late, entry k+10 is written at about              Design specification 9.2 lists the loop with  rejoin_late, module_enable and
+       T+7.1 and its write pointer change reaches              both pointers late and both paths at the      workload among them; make late-r26,
+       ``tx_clk`` one cycle late too, so it is                 bound, 11.9 ns against 12 entries. Release    which must fail, repeats the failing
+       visible only at T+11 while entries k+1 to               1.2.                                          cases on a depth-10 copy; timing
+       k+9 are read by T+9. Valid falls for one                                                              report of the bound at SS
        cycle on a joined module. The same happens
        with the write pointer alone late while the
        cutter holds a slot for a store still in the
-       staging read, or with pointer path delays
-       of more than 0.41 ns in all, which the
-       crossing bound of 0.941 ns allows.
+       staging read, or with pointer path delays of
+       more than 0.41 ns in all, which the crossing
+       bound of 0.941 ns allows.
 =====  ============================================  ========  ============================================  ====================================
 
 6. Checked and found sound

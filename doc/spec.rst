@@ -242,16 +242,15 @@ start the second entry covers a write pointer change that the synchronizer
 resolves one ``tx_clk`` cycle late, which would otherwise leave the FIFO
 empty for a cycle and drop ``tx_*_valid`` on an enabled module. A stream
 ends, and the next one starts with two entries again, at a reset of the
-module and, from release 1.1, when the launch register takes a STOP flit
-(kind 2 in bits [130:128] of the FIFO word read). Release 1.0 ends it at a
-reset only (review R25).
+module and when the launch register takes a STOP flit (kind 2 in bits
+[130:128] of the FIFO word read). Release 1.0 ended it at a reset only
+(review R25).
 
 Later in a stream the entries that the launch register sees are set by the
-slot loop of section 9.2. At depth 10 the loop leaves one entry of margin
-when both pointers resolve at their nominal edges. A late resolution of
-both pointers, or of the write pointer while the cutter holds a slot for a
-store that is still in the staging read, uses it up, and so does a pointer
-path delay near the crossing bound of one ``core_clk`` period (review R26).
+slot loop of section 9.2. At depth 12 the loop keeps its margin with both
+pointers resolved one edge late and both pointer paths at their bound of
+200 ps. Release 1.0 and 1.1 had depth 10, whose one entry of margin a late
+resolution of both pointers used up (review R26).
 
 Every SRAM output is registered next to its macro before any logic, in both
 directions.
@@ -656,17 +655,27 @@ pointer paths stayed short, which the earlier bound of one ``core_clk``
 period did not ensure (review R26). Depth 8 carries at most 0.83 to 0.93
 flits per link cycle, which is 2.7 to 3.0 link cycles per store.
 
-A receive FIFO entry holds data from e1 until the output register takes it
-at c4, which is 2.4 ns on average and 2.8 ns at worst, or about three
-entries. The writer sees the slot free only after the read pointer has
-passed its synchronizer into ``rx_fclk``, which adds up to 2.0 ns, so the
-writer sees up to five entries in use. The reader takes one entry per
-core cycle and ``core_clk`` is 6% faster than the link, so the FIFO does not
-fill while ``core_clk`` runs. Depth 6 is the least even depth that holds
-five entries.
+A receive FIFO entry is taken from the writer's count at its write edge e1
+and given back only at the ``rx_fclk`` edge whose synchronizer output shows
+the read pointer past it. Counted in edges, that is the write pointer path
+and its two ``core_clk`` stages, the reads up to the output register at
+c4, and the read pointer path and its two ``rx_fclk`` stages. With both
+pointer paths at about 0.14 ns and nominal resolution the writer sees up to
+seven entries in use, so depth 8 keeps one entry spare. A flop resolves late
+only when the change arrives within its aperture of the edge, and then
+costs no more than a change that just missed the edge, so the count holds
+under late resolution too. The bench's model, which may take any change one
+edge late whatever its phase, needs up to nine entries with both paths at
+their bound of 0.20 ns. The bench runs have no path delay and pass at depth
+8. A write that the writer's count finds full is dropped, and the gap in
+the module's sequence numbers that follows is a link error (interface
+specification 4.3). The reader takes one entry per core cycle and
+``core_clk`` is 6% faster than the link, so the FIFO does not fill while
+``core_clk`` runs. Depth 8 is the least even depth that holds seven
+entries.
 
-``TX_FIFO_DEPTH`` may be 10 or 12 and ``RX_FIFO_DEPTH`` 6 to 12. Only even
-depths are allowed, because a cyclic Gray code changes the parity of its
+The plan allows ``TX_FIFO_DEPTH`` 10 or 12 and ``RX_FIFO_DEPTH`` 6 to 12,
+and release 1.2 takes 12 and 8. Only even depths are allowed, because a cyclic Gray code changes the parity of its
 code at each step and so needs an even length. Together the two depths are
 the sizing parameter. Each entry costs about 325 cells in each FIFO, and the
 FIFO storage fills the south link band. The allowed pairs are listed below
@@ -678,7 +687,7 @@ TX depth    RX depth    FIFO entry cells,       South band        Transmit link 
                         both modules            utilization       per store
 ==========  ==========  ======================  ================  =========================
 8           8           10,400                  57%               2.7 to 3.0 (not allowed)
-10          6           10,400                  57%               2.5
+10          6           10,400                  57%               2.5 (receive count not held)
 10          8           11,700                  63%               2.5 (releases 1.0, 1.1)
 12          8           13,000                  70%               2.5 (release 1.2)
 12          12          15,600                  82%               2.5
@@ -720,6 +729,21 @@ uncontended stores. The testbench's
 uncontended latency run prints ``FIGURE release_latency_ns``, limited to
 11.353. The bench measured 11.349 ns, the worst of 400 stores (run
 ``+test=latency``).
+
+The budget counts e1 to c1 as at most one core cycle. It leaves out the
+write pointer's path from its flop to the first synchronizer stage and that
+stage's setup time, about 0.16 to 0.22 ns with the path at 0.14 ns measured
+or at its 0.20 ns bound. When e1 falls that close before a core edge, c1
+moves one edge later, and the store is released up to about 0.15 to
+0.21 ns after the limit (11.50 to 11.56 ns). A late resolution of the last
+pointer change costs at most as much, since a flop resolves late only when
+the change arrives within its aperture of the edge. The bench has no path
+delay, and its latency run keeps every synchronizer nominal. Under the
+bench's late-resolution model, which may take any change one edge late,
+the same run measured 12.288 to 12.290 ns, and 11.396 ns when only changes
+within 50 ps of the edge may be late (runs/late_sync.rst). Meeting the
+limit at every phase would take one receive stage out of the pipeline,
+which release 1.2 does not do. The miss is listed as review R28.
 
 9.4 Port and lane budgets
 -------------------------
@@ -948,3 +972,58 @@ the new cells take is put back by the fill stage in what they leave.
 The frozen layout keeps the pins, their order, the outline, the clock
 trees and the placement of every start cell. The swept gates are listed by
 name as exceptions.
+
+11. Release 1.2
+===============
+
+11.1 Change
+-----------
+
+Release 1.2 is a new netlist on the release 1.0 footprint. It closes review
+R26 with ``TX_FIFO_DEPTH`` 12 and a bound of 200 ps on every Gray pointer
+path (section 9.2), and it carries the launch register's restart after a
+STOP of release 1.1 in the RTL itself. ``RX_FIFO_DEPTH`` stays 8. The rest
+of the RTL, the flow, its margins and its settings are those of release
+1.0.
+
+11.2 Footprint
+--------------
+
+The outline, the notch, every pin's shape and place, the pin order on each
+edge and the macro places are those of release 1.0, so that the chip's top
+level takes the new LEF in place of the old one. The committed file
+``signoff/footprint_1_0.def``, written by ``scripts/footprint.tcl`` from the
+release 1.0 final database, holds the die, rows, macros and pins. The
+sign-off's frozen check compares pins, pin order and outline with it, and
+the project's floorplan check compares the outline polygon and every
+macro's place, cell and orientation.
+
+11.3 Spare cells
+----------------
+
+The layout carries 42 groups of spare cells for metal-only fixes. Each
+group holds four ``INVx1``, two each of ``NAND2x1``, ``NOR2x1``, ``AO32x1``
+and ``AO21x1``, and one ``DFFHQNx1``, all LVT, tied to its own ``TIELOx1``,
+588 cells in all. The kinds follow the cones of the release 1.1 change.
+The named groups are listed below, with the centre of each group in um
+from the south-west corner of the die on the placed database.
+
+================================  ==========================================  ==========================
+Group                             Place                                       Centre x, y (um)
+================================  ==========================================  ==========================
+``a_launch``, ``b_launch``        launch register of module A, B              16.5, 5.4; 81.4, 5.4
+``a_read``, ``b_read``            transmit FIFO read multiplexer              22.5, 21.8; 76.1, 16.9
+``a_capture``, ``b_capture``      receive capture register                    54.8, 5.7; 116.5, 5.3
+``a_tx_fifo``, ``b_tx_fifo``      transmit FIFO                               23.2, 25.2; 74.4, 19.4
+``a_rx_fifo``, ``b_rx_fifo``      receive FIFO                                90.1, 45.7; 119.8, 26.5
+``steer``, ``tracker``            receive steering, tracker                   131.4, 80.3; 86.9, 122.1
+``cutter``, ``release``, ``ring`` cutter, release, ring node                  51.8, 46.5; 148.8, 123.5;
+                                                                              60.3, 69.0
+``g01`` to ``g27``                added until no logic cell is more than      spread over the L
+                                  20 um from a group
+================================  ==========================================  ==========================
+
+The spares are placed after the scan chains are stitched, so no chain
+reaches them, on free sites of the legal placement, and are fixed there.
+Integration notes section 15 gives their names and how a metal-only change
+uses them.
