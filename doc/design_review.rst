@@ -265,7 +265,8 @@ R25 was shown by a bench case with a synchronizer model that lets a pointer
 change reach the first stage at its nominal edge or one edge late, and
 release 1.1 fixes it as an ECO on the routed 1.0 database (runs/eco1.rst).
 The same model, and a reviewer given only the requirements and the changed
-specification, then found R26, which release 1.1 does not fix.
+specification, then found R26, which release 1.1 does not fix and release
+1.2 does (section 6).
 
 =====  ============================================  ========  ============================================  ====================================
 No.    Failing case                                  Severity  Fix                                           Covered by
@@ -295,7 +296,71 @@ R26    In steady traffic entry k is read at T. Its   medium    TX_FIFO_DEPTH 12,
        bound of 0.941 ns allows.
 =====  ============================================  ========  ============================================  ====================================
 
-6. Checked and found sound
+6. Release 1.2
+==============
+
+Release 1.2 fixes R26 with ``TX_FIFO_DEPTH`` 12 and a bound of 200 ps on
+each FIFO pointer path. The bench then ran every design run under the
+late-resolution model, first on the 1.1 RTL and then on 1.2
+(runs/late_sync.rst), and a review given only the requirements and the
+changed specification worked the changes through. The findings are listed
+below. The review also found that the slot loop of design specification
+9.2 adds the worst phase and a late resolution, which a real flop never
+gives together, so the loop is over-counted and depth 12 holds with room.
+
+=====  ============================================  ========  ============================================  ====================================
+No.    Failing case                                  Severity  Fix                                           Covered by
+=====  ============================================  ========  ============================================  ====================================
+R27    A PHY reset clears the transmit FIFO's read   low       Not made in release 1.2. The write side       make late-bench: reset_min with the
+       side at once, and its read pointer's jump to            should take no synchronized read position     model on every synchronizer, a
+       zero reaches core_clk through its own                   outside the forward window from its last      listed miss that must fail; the five
+       synchronizer, which can be one edge ahead of            read position to its write position. Listed.  design.json runs with a PHY reset
+       the PHY reset's synchronizer, nominally                                                               keep its synchronizer nominal
+       since the reset input path is bounded only
+       to 0.941 ns, and by two edges when the
+       reset's first stage resolves late. For one
+       or two cycles the write side sees its old
+       write position against read position zero,
+       and the free-slot count goes above the depth
+       or below the pending count. The flit
+       writer's slot assertions fire. At the ports
+       only flits in flight on the module in reset
+       are lost, which the restart that follows
+       covers.
+R28    The latency budget counts e1 to c1 as one     medium    Not made in release 1.2: it takes one         bench latency (ideal synchronizers);
+       core cycle at most and leaves out the write             receive stage out of the pipeline. The        runs/late_sync.rst for the model
+       pointer path and the first stage's setup.               locked figure is the bench's, without path
+       With e1 just before a core edge the store is            delay and with nominal synchronizers (11.349
+       released 0.15 to 0.21 ns after the limit of             ns). Listed.
+       11.353 ns. Under the bench's model, with the
+       last pointer change one edge late, 12.29 ns.
+R29    The launch register's valid and data are      medium    Not made in release 1.2. The launch           none yet: the bench applies resets
+       reset with asynchronous assertion, so a PHY             register's reset should assert at a tx_clk    at random times but does not model a
+       or core reset in mid-cycle changes tx pins              edge. The far end counts the valid loss as a  metastable capture
+       inside the far end's capture window, and its            link error and restarts. Listed.
+       capture register can go metastable.
+R30    The receive FIFO count of design              medium    Count redone in edges (design specification   bench runs under the model at depth
+       specification 9.2 took the entry to c3 and              9.2). Depth 8 keeps one entry spare at        8 (no path delay in the bench); the
+       left out both pointer paths: counted in                 nominal resolution, and a flop that resolves  200 ps pointer bound at SS
+       edges the writer sees up to seven entries in            late costs no more than a missed edge. Depth
+       use, not five, and depth 6 does not hold                6 is no longer allowed. A write into a full
+       them. Under the bench's model, with any                 FIFO is dropped and is a link error.
+       change one edge late and both paths at 0.20
+       ns, nine.
+R31    The 200 ps pointer bound was set from the     low       The bound is set from the launch clock to     sign-off slack (path delay group)
+       Gray pointer registers by name, which missed            every first synchronizer stage's D pin.       and the bound's report at SS
+       the receive read pointer's top bit, kept by             Release 1.2.
+       synthesis as rd_position[3].
+R32    The first-cycle counts of interface           low       Not made in release 1.2. The counts should    none in the bench: a trial with a
+       specification 5.3 take every reset                      allow one late edge. Listed.                  reset_sync model failed 6 of 12 runs
+       synchronizer at its nominal resolution and                                                            on this check (runs/late_sync.rst)
+       leave out the reset input path. A late first
+       stage moves a release by one edge, and
+       mesh_in_ready is then still low in the
+       fourth cycle.
+=====  ============================================  ========  ============================================  ====================================
+
+7. Checked and found sound
 ==========================
 
 The reviewers also worked the following parts through and found no fault:
@@ -326,3 +391,18 @@ The reviews of the receive write path also found these sound:
   hold old values while they are not valid,
 - the new path into the grant registers, about ten gate levels local to the
   centre core.
+
+The review of release 1.2 also found these sound:
+
+- ``TX_FIFO_DEPTH`` 12 in a timing model of the FIFO over 40 phases, with
+  late resolution at probability 0, 0.5 and 1 and pointer paths of 0 and
+  0.2 ns, where depth 10 drops valid as R26 says,
+- the launch register's start on two visible entries against one late
+  write pointer change at the start of a stream,
+- the slot loop's reservation at t3 and the cutter stages t4 to t7, with
+  core rows at 0.941 ns and link rows at 1.0 ns,
+- the south band at depths 12 and 8,
+- the receive FIFO at a PHY reset, whose write pointer jump is removed by
+  the synchronous clear, and the order of the two sides' reset releases,
+- the precedence of the 200 ps bound over the one-period crossing bound in
+  both modes, with the hold checks still removed.

@@ -13,16 +13,18 @@ and training controller is placed in the notch at the south-east corner of
 the block.
 
 The block is delivered as one hard macro, ``lanner_d2d``, built flat with
-``TX_FIFO_DEPTH`` = 10 and ``RX_FIFO_DEPTH`` = 8. The hand-off views are
-built for these values, so the chip must keep them. The port behaviour and
+``TX_FIFO_DEPTH`` = 12 and ``RX_FIFO_DEPTH`` = 8 from release 1.2 (10 and
+8 in releases 1.0 and 1.1). The hand-off views are built for these values,
+so the chip must keep them. The port behaviour and
 the registers are specified in the Lanner-D2D interface specification, and
 the clocking, floorplan and budgets in the Lanner-D2D design specification.
 
 The figures in these notes come from the final database of the closing
 run, a whole ``make signoff`` from a clean checkout of commit ``94fb1b3``
 (runs/route_fifth.rst), and from the views built from that database.
-Section 13 lists what is estimated or open, and section 14 what release
-1.1 changes.
+Section 13 lists what is estimated or open, section 14 what release 1.1
+changes, section 15 the spare cells and section 16 what release 1.2
+changes, with its own figures.
 
 2. Outline
 ==========
@@ -415,12 +417,19 @@ The items that the chip team should know about are listed below.
   store waiting and the egress ready.
 - Status and counters read through the ring may be up to 1 us old, and the
   counters saturate at 0xFFFF.
-- At ``TX_FIFO_DEPTH`` 10 the transmit slot loop keeps one entry of margin
-  (design review R26). If both pointers of a transmit FIFO resolve one
-  cycle late together, which the constraints' crossing bound of one
-  ``core_clk`` period allows, ``tx_*_valid`` can fall for one cycle on a
-  joined module. The far end counts a link error and restarts the link. No
-  store is lost or released partly, but the restart costs throughput.
+- At ``TX_FIFO_DEPTH`` 10 (releases 1.0 and 1.1) the transmit slot loop
+  keeps one entry of margin (design review R26). If both pointers of a
+  transmit FIFO resolve one cycle late together, which the constraints'
+  crossing bound of one ``core_clk`` period allows, ``tx_*_valid`` can fall
+  for one cycle on a joined module. The far end counts a link error and
+  restarts the link. No store is lost or released partly, but the restart
+  costs throughput. Release 1.2 fixes this.
+- Open in release 1.2 (design review section 6): the release latency can
+  exceed 11.353 ns by up to about 0.21 ns at some phases of the write
+  pointer (R28), a reset asserted in mid-cycle changes the transmit pins
+  inside the far end's capture window (R29), and at a PHY reset the free
+  count of the transmit FIFO can be wrong for one or two cycles, which
+  loses only flits in flight on that module (R27).
 
 14. Release 1.1
 ===============
@@ -442,8 +451,8 @@ Liberty, SDC                   built by the same scripts; the SDC is unchanged
 scan chains                    none (16 chains, 13,451 elements)
 =============================  ==============================================
 
-``make eco1`` builds the views under ``build/eco1/handoff/views``, by the
-same scripts as 1.0's. The figures of sections 4 to 11 hold for 1.1 within
+``make eco1`` at the release commit ``d7d2060`` built the views under
+``build/eco1/handoff/views``, by the same scripts as 1.0's. The figures of sections 4 to 11 hold for 1.1 within
 1 ps: worst setup +12.2 ps at SS and hold +2.1 ps at FF, core_clk skew
 59.0 ps at SS against 58.2, and the lane table doc/lane_offsets_1_1.rst,
 whose worst offsets equal 1.0's (runs/eco1.rst). Review R26 of section 13
