@@ -138,6 +138,8 @@ ring handshakes or in the PHY reset release.
 4.1 PHY reset ahead of the transmit read pointer
 ------------------------------------------------
 
+This is review R27.
+
 A PHY reset clears the transmit FIFO's read side at once through
 ``u_tx_rst``, and its read pointer jumps to zero. That jump and the PHY
 reset itself reach ``core_clk`` through two synchronizers, and the write
@@ -174,9 +176,9 @@ delay to that store. With the model on ``u_rx_fifo.u_wr_gray_sync`` the
 worst of 400 stores was 12.288 to 12.290 ns, and with changes late only
 within 50 ps of the edge (``+late_window_ps=50``) 11.396 to 11.397 ns. With
 every other synchronizer under the model it stayed at 11.349 to 11.351 ns.
-No receive depth changes this. The limit should be stated at nominal
-resolution, with the pointer path bound and one late resolution added for
-the silicon figure.
+No receive depth changes this. The limit stays as the requirements give
+it, and the miss is listed as review R28 with the pointer path that the
+budget also leaves out (design specification 9.3).
 
 5. Release 1.2
 ==============
@@ -227,6 +229,18 @@ build). On the 1.2 RTL the same runs pass, and the target reports
 model, each of which must pass and delay some changes, and the listed run
 of section 4.1, which must fail on the writer's assertion. It took 155 s
 (146 s of build, 8.0 s of runs) and printed ``LATE_SYNC PASS``.
+
+``scripts/late_model_used.sh`` reads the sign-off's own bench logs and
+fails unless every run whose plusargs select the model reports delayed
+changes, and unless as many such logs exist as ``design.json`` has runs
+with the model. It passed on the logs of the front-end run above (11 runs)
+and failed on ``tests/cases/late_model_nominal``, a folder with one run log
+without the model's report:
+
+.. code-block:: text
+
+   FAIL  run.test=workload,seed=1,late_sync=_,late_seed=1.log: the model delayed no change
+   FAIL: 1 run logs with the model, 11 runs select it in design.json
 
 7. Unit benches
 ===============
