@@ -46,7 +46,12 @@ foreach inst [$block getInsts] {
         set si [$inst findITerm SI]
         set d_net [[$inst findITerm D] getNet]
     } elseif {[string match DFFASRHQN* $master]} {
+        # Timing-driven placement may buffer the mux output, so the mux is
+        # found through buffers.
         set mux [driver_inst [[$inst findITerm D] getNet]]
+        while {$mux ne "" && [regexp {^(BUF|HB)} [[$mux getMaster] getName]] && [input_net $mux] ne "NULL"} {
+            set mux [driver_inst [input_net $mux]]
+        }
         if {$mux ne "" && [string match AO22* [[$mux getMaster] getName]] && [[$mux findITerm B2] getNet] eq $scan_en} {
             set si [$mux findITerm B1]
             set d_net [[$mux findITerm A1] getNet]
@@ -151,3 +156,11 @@ close $handle
 
 set lengths [lmap item $chains {llength [lindex $item 2]}]
 puts "scan chains [llength $chains], elements [tcl::mathop::+ {*}$lengths], lengths $lengths"
+
+# Every scan mux of the scan stage must now take a chain on B1
+set open_muxes {}
+foreach inst [$block getInsts] {
+    if {![string match AO22* [[$inst getMaster] getName]] || [[$inst findITerm B2] getNet] ne $scan_en} continue
+    if {[[$inst findITerm B1] getNet] eq "NULL"} { lappend open_muxes [$inst getName] }
+}
+if {[llength $open_muxes]} { error "scan muxes left off the chains: [join $open_muxes {, }]" }

@@ -569,6 +569,13 @@ proc check_all {} {
     set missing 0
     foreach inst $cells {
         if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} { incr missing }
+        # A scan mux (AO22 selected by scan_en on B2) takes the chain on B1
+        if {[string match AO22* [[$inst getMaster] getName]]} {
+            set select [[$inst findITerm B2] getNet]
+            if {$select ne "NULL" && [dict exists $enable_nets $select] && [[$inst findITerm B1] getNet] eq "NULL"} {
+                lappend bad "scan mux [$inst getName] has no scan input"
+            }
+        }
         if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
             set se [[$inst findITerm SE] getNet]
             if {$se eq "NULL" || ![dict exists $enable_nets $se]} { lappend bad "[$inst getName] SE not on scan_en" }

@@ -89,6 +89,12 @@ from   = ["u_port_a.u_tx_fifo.storage", "u_port_b.u_tx_fifo.storage"]
 to     = ["u_port_a.tx_launch_data", "u_port_b.tx_launch_data"]
 reason = "The launch register loads an entry only after its write pointer has passed u_wr_gray_sync into tx_clk, so the word is stable when read."
 
+[[crossing]]
+scheme = "qualified"
+from   = ["u_port_a.u_tx_fifo.storage", "u_port_b.u_tx_fifo.storage"]
+to     = ["u_port_a.tx_started", "u_port_b.tx_started"]
+reason = "tx_started takes the kind bits of the FIFO word only in a cycle in which tx_read takes that word, after its write pointer has passed u_wr_gray_sync into tx_clk, so the word is stable when read, as for tx_launch_data."
+
 # Status snapshot
 [[crossing]]
 scheme = "qualified"
