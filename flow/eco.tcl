@@ -11,8 +11,11 @@ source [file join [file dirname [info script]] open.tcl]
 # Only the nets that the ECO changed are routed again. A detailed route that
 # stops on DRT-1231 is run again with the wires of the named pins' nets
 # destroyed as well, up to eco_route_attempts routes in all, and only then on
-# every signal net from its guides (the last resort).
-set eco_route_attempts  2
+# every signal net from its guides (the last resort). In the first release
+# 1.2 closing run each of two incremental attempts stopped on one new pin,
+# and the full route that followed left 2,370 violations, so four
+# incremental attempts are allowed before it.
+set eco_route_attempts  4
 
 # Nets whose wire meets a pin further than this (um) from the pin's preferred
 # access point are routed again as well (see the route section below). On the
