@@ -452,11 +452,11 @@ scan chains                    none (16 chains, 13,451 elements)
 =============================  ==============================================
 
 ``make eco1`` at the release commit ``d7d2060`` built the views under
-``build/eco1/handoff/views``, by the same scripts as 1.0's. The figures of sections 4 to 11 hold for 1.1 within
-1 ps: worst setup +12.2 ps at SS and hold +2.1 ps at FF, core_clk skew
-59.0 ps at SS against 58.2, and the lane table doc/lane_offsets_1_1.rst,
-whose worst offsets equal 1.0's (runs/eco1.rst). Review R26 of section 13
-is not changed by 1.1.
+``build/eco1/handoff/views``, by the same scripts as 1.0's. The figures of
+sections 4 to 11 hold for 1.1 within 1 ps: worst setup +12.2 ps at SS and
+hold +2.1 ps at FF, core_clk skew 59.0 ps at SS against 58.2, and the lane
+table doc/lane_offsets_1_1.rst, whose worst offsets equal 1.0's
+(runs/eco1.rst). Review R26 of section 13 is not changed by 1.1.
 
 15. Spare cells
 ===============
@@ -525,3 +525,27 @@ spare flop adds a sink to a clock tree, so the ``clock_tree`` item lists it
 as an exception by name. Gates of the old logic that the fix leaves
 without a load stay in place, since removing them would change the base
 layers.
+
+16. Release 1.2
+===============
+
+Release 1.2 is a new netlist on the release 1.0 footprint (design
+specification 11). What the chip sees of it is listed below.
+
+=============================  ==============================================
+View                           Change against release 1.0
+=============================  ==============================================
+pins, outline, LEF             none: the frozen check holds pins, their order
+                               and the outline to the 1.0 footprint, and the
+                               floorplan check the macro places
+netlist, GDS                   new: ``TX_FIFO_DEPTH`` 12, the launch
+                               register's restart after a STOP, 588 spare
+                               cells (section 15)
+SDC                            the FIFO pointer paths bounded to 200 ps
+Liberty                        built by the same scripts from the new layout
+scan chains                    16 chains, 14,091 elements
+=============================  ==============================================
+
+The views are built by ``make views`` under ``build/flow/views/``,
+as for release 1.0. The figures of the 1.2 closing run are in the README
+and runs/release_1_2.rst, and its lane table is doc/lane_offsets_1_2.rst.

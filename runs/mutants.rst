@@ -260,3 +260,15 @@ case ``rejoin_late``, run with the late-resolution synchronizer model of
 runs/eco1.rst). Under the same model ``module_enable`` still fails on 1.1
 when stores start on a module with the transmit FIFO's last entry of
 margin in use (R26), which stays open.
+
+In release 1.2 the bench runs under the late-resolution model, which stands
+in for ``sync_2ff`` in every RTL build of the sign-off, so ``sync_2ff`` is
+kept free of mutants (``[[mutants.keep]]``). The draw on the 1.2 RTL, in
+the whole run at ``dd7d312``, caught 28 of 30 and 19 of 20 in control
+logic. Three survivors remain, numbered 8, 9 and 105 in this draw, each
+listed in section 3 under its earlier number: the ingress room constant 63
+(9 there), the first stage of module B's ``tx_clk`` reset synchronizer
+stuck at 1 (10 there, which the ``reset_sync`` unit bench catches), and the
+inverted shadow load of ``ring_node`` (105). The tracker's tag-compare
+mutant was not drawn this time. R26 is closed with ``TX_FIFO_DEPTH`` 12
+(runs/late_sync.rst).

@@ -53,6 +53,8 @@ route_fifth            4c3951234cc3  GDS, whole      +12.2    0         +2.1    
                                      sign-off (twice)
 eco1                   c37301cd1d3e  ECO on 1.0 to   +12.2    0         +2.1    0         0      9733    62,404
                                      GDS, sign-off
+release_1_2            22aab0966f46  GDS, whole      +11.3    0         +0.03   0         1      9972    63,667
+                                     sign-off (fails)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -125,6 +127,14 @@ miss of ``route_third`` (``rx_write_path.rst``).
   functional ECO on the 1.0 database, its sign-off, the closing run that
   built and signed off both releases in one piece at ``d7d2060``, and the
   miss (R26) that the same model shows on 1.1.
+- ``late_sync.rst``: the twelve sign-off bench runs under the late
+  synchronizer model, their failures on the 1.1 RTL (R26), the results on
+  1.2, the faults that the model found (R27, R28) and the runs that must
+  fail.
+- ``release_1_2.rst``: the first whole ``make signoff`` of release 1.2 at
+  ``dd7d312``, its ECO route (DRT-1231 twice, then the full route), the
+  three sign-off failures and the core_clk skew miss, and the changes made
+  at their causes.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the

@@ -1,0 +1,220 @@
+=================================================
+Release 1.2: first closing run on the 1.0 footprint
+=================================================
+
+1. Run
+======
+
+``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make signoff`` ran from a clean clone of
+commit ``dd7d312`` (RTL hash 22aab0966f46), beside the locked limits, with
+``build/`` on a folder of its own. Against release 1.0 it has
+``TX_FIFO_DEPTH`` 12, the 200 ps bound on every FIFO pointer path, the
+launch register's restart after a STOP in the RTL, the spare cells, the
+frozen footprint, the bench under the late synchronizer model, and the two
+flow fixes (``report_stage`` on a clock with no path, GDS without dates).
+A first clone of ``704ed65`` was stopped in its clock tree stage when the
+review of the changed specification showed that the pointer bound missed
+one receive bit (review R31).
+
+The flow's stage times are listed below.
+
+=========  ========  ==========================================================
+Stage      Time (s)  Result
+=========  ========  ==========================================================
+synth      46        43,304 cells, 14,145 flops (42,793 and 13,463 in 1.0)
+floorplan  8         200.88 x 133.92 um, notch 66.96 x 54.00, 54.4% over the L
+                     (53.4% in 1.0)
+scan       9         16 chains
+pdn        9
+gpl        148
+place      179       48,111 cells, 62.2% over the L, 588 spare cells in 42
+                     groups, farthest logic cell 19.95 um from a group
+tree       280       planned trees
+cts        599       repair, 58,797 cells
+route      2,088     global route 0 overflow (596,156 um), detailed route 0
+                     violations
+eco        7,912     2,382 cells new, moved or resized, 68 threshold swaps;
+                     DRT-1231 twice, then every signal net routed again,
+                     2,370 violations left (section 2)
+final      134       61,164 cells, 67.5% over the L before fill
+gds        21        no dated record
+=========  ========  ==========================================================
+
+The flow took 11,442 s on eight threads, 7,912 s of it in the ECO stage,
+against 5,092 s for release 1.0.
+
+2. ECO route
+============
+
+The ECO's repair took setup at SS from -12.0 to +25.6 ps and hold at FF
+from -9.1 to +7.0 ps on its own estimate, against -25.7 and -3.9 ps before
+the ECO of release 1.0. Its incremental route then stopped twice on
+DRT-1231, each time in its third iteration and on a register pin of a net
+that the ECO had not changed:
+
+.. code-block:: text
+
+   ECO: 2382 cells new, moved or resized, 68 threshold swaps in place, 4744 of 65395 signal nets to route
+   ECO: 1380 more nets meet a pin over 0.3 um from its access point, routed again too
+   [ERROR DRT-1231] Pin u_port_a.u_rx_fifo.storage\[7\]\[91\]$_DFFE_PP_/D does not have access point
+   WARNING: FALLBACK after attempt 1: DRT-1231 on u_port_a.u_rx_fifo.storage\[7\]\[91\]$_DFFE_PP_/D; wires of u_port_a.rx_capture_data\[91\] destroyed, routed again
+   [ERROR DRT-1231] Pin u_cutter.u_writer_b.tx_flit\[78\]$_DFFE_PP_/D does not have access point
+   WARNING: FALLBACK after attempt 2: DRT-1231 on u_cutter.u_writer_b.tx_flit\[78\]$_DFFE_PP_/D; LAST RESORT, every signal net routed again from its guides
+
+The stage allows two incremental attempts, so the third routed every
+signal net again from its guides, as the fourth pass of release 1.0 did
+(runs/route_fourth.rst). Release 1.0's closing ECO had met no DRT-1231.
+Both pins are the D input of a register, on nets that carry data into
+FIFO or flit registers. Whether the stage's off-access test had named
+their nets, and why their access points were lost in the third iteration,
+was not traced in this run.
+
+The full route ran ten iterations and stopped at 2,370 violations, the
+same count from the sixth iteration on. The stage only warns on violations
+left, so the flow went on to the GDS:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19993.
+   [INFO DRT-0199]   Number of violations = 4470.
+   [INFO DRT-0199]   Number of violations = 3826.
+   [INFO DRT-0199]   Number of violations = 2370.
+   WARNING: 2370 DRC violations left after the ECO route (eco_drc.rpt)
+   after ECO: setup_ss 11.343925798712462 hold_ss 11.271525379719094 setup_ff 115.27759302687457 hold_ff 0.030003777240494856
+
+The violations left are listed below by type. Many lie between clock tree
+nets and the supply rails on M1 and M2 (for example ``clknet_0__35130_``
+against VSS at (8.0, 39.4) um), which the full route of release 1.0's
+third pass did not show.
+
+==========================  =====
+Type                        Count
+==========================  =====
+Metal Spacing               1,039
+Recheck                     802
+Short                       295
+Lef58EolKeepOut             188
+Lef58SpacingEndOfLine       32
+Lef58CutSpacingTable        13
+Cut Short                   1
+==========================  =====
+
+The first pin of DRT-1231 has the spare group ``a_rx_fifo`` within 2 um
+(its tie cell, flop and an AO32 sit in the same rows among the receive
+FIFO's storage), and the second has no spare cell within 3 um, so the
+spares are not the common cause.
+
+Before the ECO the routed database read -12.0 ps of setup at SS and
+-9.1 ps of hold at FF, against -25.7 and -3.9 ps in release 1.0.
+
+3. Sign-off
+===========
+
+The command (signoff 1.6d) took 1,424 s and ended:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 48 s
+           fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": scan_mux_435.B1
+   PASS  frozen       3 of 3 items passed, 87 s
+   FAIL  crossings    10 of 11 items passed, 234 s
+           fail unlisted/func: 72 crossings with no [[crossing]] entry: u_port_a.u_tx_fifo.storage[9][130] (core_clk) to u_port_a.tx_started (tx_clk), ...
+   PASS  slack        45 of 45 items passed, 611 s
+   FAIL  routing      5 of 6 items passed, 796 s
+           fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: obstruction: and ... u_port_b.rx_fifo_data[90] at 133.889 24.348 um
+   PASS  drc          3 of 3 items passed, 1206 s
+   SIGNOFF FAIL lanner_d2d (not signed off): 26 passed; failed: structure, crossings, routing; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, bench, coverage (100% of lines,
+98.7% of branches), mutants (28 of 30, 19 of 20 in control logic), gatesim,
+equivalence with the spares in the netlist, rtl, size, frozen (pins, pin
+order and outline against the 1.0 footprint), placement, macros, grid,
+power (169.1 mW at TT on the workload), IR drop (VDD 1.63%, VSS 1.54%),
+DRC (no marker outside the stock classes), LVS, corners, parasitics,
+electrical, clocks (clock pin slew 44.8 ps at TT), sdc, constrained,
+exceptions and goals. The worst slack of each class is listed below.
+
+=========================  ==========  ===================================================
+Item                       Worst (ps)  Path
+=========================  ==========  ===================================================
+setup/func/SS              +11.3       ``u_cutter.data_group_a[0]`` to
+                                       ``u_cutter.u_writer_a.tx_flit[151]``
+output_setup/func/SS       +4.5        ``tx_a_data[130]``
+output_hold/func/SS        +10.7       ``tx_a_data[110]``
+hold/func/FF               +0.03       ``u_ingress.store_data[510]`` to bank 7's write data
+hold/shift/SS, TT          +11.3, +8.9 receive FIFO storage to a capture flop's scan input
+setup/func/TT              +84.2       ``u_port_b.u_rx_fifo.wr_gray[1]`` into its first
+                                       synchronizer stage, under the 200 ps bound
+=========================  ==========  ===================================================
+
+Every path under the 200 ps pointer bound met it in every mode and corner,
+since the slack check includes the bound's paths. The three failures are
+each at a cause that is now fixed or changed at HEAD, none yet through a
+whole run (section 5).
+
+The run's figures were written to ``runs/signoff.csv`` in its own clone
+and are not committed, since the run failed. ``signoff run --release`` was
+not run on this build.
+
+4. Project checks
+=================
+
+``scripts/signoff.sh`` then ran the project's checks on the final
+database. All but the clock check passed:
+
+=========================  ==========================================================  ======
+Check                      Figure                                                      Result
+=========================  ==========================================================  ======
+lane offsets, receive      -91.2 ps at SS (``rx_a_data[24]``), -57.8 ps at FF          pass
+lane offsets, transmit     -14.4 ps at SS (``tx_b_data[104]``), -9.7 ps at FF          pass
+clock insertion at SS      core_clk 320.4, rx_fclk_a 193.4, rx_fclk_b 176.8,           pass
+                           tx_clk 122.8 ps
+core_clk skew with macros  81.9 ps at SS, 58.9 ps at FF                                fail
+rx_fclk_a skew             50.5 ps at SS, 51.5 ps at FF                                pass
+rx_fclk_b skew             33.8 ps at SS, 35.2 ps at FF                                pass
+SLVT share                 3.3% (2,086 of 63,667 logic cells)                          pass
+scan shift                 16 chains, 14,090 elements                                  pass
+X after reset              final netlist                                               pass
+floorplan check            outline, macro places, pins, chains                         pass
+tag stops                  every tag's early stops, planted tracker fault fails        pass
+late model in sign-off     11 runs delayed changes                                     pass
+=========================  ==========================================================  ======
+
+The core_clk skew was 58.2 ps in release 1.0, whose ECO routed only the
+nets it changed. Here the full route of the last resort routed the clock
+nets again. The scan shift and the floorplan check passed because they
+read the chains that the stitch wrote, which leave out the one element of
+section 5. The lane table is doc/lane_offsets_1_2.rst, written by this
+run as doc/lane_offsets.rst in its clone and committed under the new name.
+
+5. Causes and changes
+=====================
+
+- structure: timing-driven global placement put a buffer between the scan
+  mux of ``u_ring.u_restart_ack_sync``'s first stage and its flop. The
+  stitch found a reset flop's scan mux only as the direct driver of its D
+  pin, so it left that element out of chain 15 (140 elements against 141)
+  and the mux's scan input open. From ``0cef194`` the stitch follows
+  buffers to the mux and stops on any scan mux left without a chain, and
+  the floorplan check fails on such a mux. The new check failed on this
+  run's ``gpl.odb`` (``FAIL  scan: scan mux scan_mux_435 has no scan
+  input``) and passed on a database rebuilt to global placement with the
+  fixed stitch (16 chains, 14,091 elements).
+- crossings: release 1.1's configuration listed the crossing from the
+  transmit FIFO's kind bits into ``tx_started``, and it was not carried into
+  the common configuration when the change moved into the RTL. It is listed
+  from ``0cef194``.
+- routing: the ECO's full route of the last resort left one violation that
+  the sign-off reads. The router's own count was 2,370, many of them
+  between clock nets with a non-default rule and the rails, which the
+  sign-off's check holds to the LEF's spacing and not to that rule's. From
+  ``e4844f9`` the ECO allows four incremental routes before the full one.
+
+6. Not run
+==========
+
+- ``signoff run --release`` on this build, since the whole run failed.
+- The whole flow with the changes of section 5. They were each checked
+  only as described there.
+- The cause of the two DRT-1231 stops, beyond the neighbours of the two
+  pins.

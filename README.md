@@ -10,7 +10,7 @@ Tcl flow driven by make.
 
 ![Layout](runs/layout.png)
 
-The picture shows the final database of the closing run, drawn by
+The picture shows the final database of release 1.0's closing run, drawn by
 `make picture-final` with routing, supply nets and fill hidden. The
 register files are green, in one row across the north half and two rows at
 the west, the logic cells grey, the pins marked on the north, south and
@@ -19,64 +19,113 @@ picture is `runs/final.png`.
 
 ## Status
 
-**Release 1.0 is signed off, and so is release 1.1, an ECO on it, both in
-one whole `make signoff` from a clean checkout of `d7d2060`.** Release 1.1
-is described in its own section below, with its figures and what is open.
-The rest of this section and the target table are release 1.0's.
+**Release 1.2 is not signed off yet.** It is a new netlist on the release
+1.0 footprint: `TX_FIFO_DEPTH` 12 and a 200 ps bound on every FIFO pointer
+path close review R26, release 1.1's launch register change is in the RTL,
+and 588 spare cells in 42 groups wait for metal-only fixes. The first whole
+`SIGNOFF_RECORD=1 make signoff` from a clean clone of `dd7d312` (RTL hash
+22aab0966f46) built it to GDS in 11,442 s and gave `SIGNOFF FAIL` with 26
+checks passing. Timing met in both modes at every corner, the frozen check
+held pins, pin order and outline to the 1.0 footprint, and equivalence,
+LVS and DRC passed. Three checks failed, and the project's clock check
+failed on core_clk skew (runs/release_1_2.rst):
 
-The closing run of release 1.0, a whole `SIGNOFF_RECORD=1 make signoff`
-from a clean checkout of commit `94fb1b3` (RTL hash 4c3951234cc3), gave
-`SIGNOFF PASS` with 28 checks passing and the rest not applicable, and
-every project check passed on its final database: the lane table at SS
-and FF, clock insertion and skew, SLVT share, scan shift through every
-chain, X after reset and the floorplan check (runs/route_fifth.rst). Its
-flow repeated, stage for stage, the first run of the same flow at
-`5f161b7`, which had failed only on pending rows with nothing left under
-them. Later commits add release 1.1 and change no file that release 1.0
-builds from, and the closing run of 1.1 at `d7d2060` rebuilt the 1.0
-final database byte for byte and signed it off again.
-`make ci` passed (8 of 8) on clean clones of commit `7845e0c`, the last
-commit that changed anything that CI runs, and of the release commit
-`a89cfaa`, in 13 minutes each.
+- structure: one scan mux input left open by the scan stitching, because
+  placement had buffered that mux's output,
+- crossings: the `tx_started` crossing that release 1.1 listed was not
+  carried over,
+- routing: one M4 spacing violation, left by the ECO's last-resort full
+  route after DRT-1231 stopped its incremental route twice,
+- core_clk skew 81.9 ps at SS against 80, after that full route moved the
+  clock nets too.
 
-The targets are listed below against the measured results of the closing
-run (commit `94fb1b3`, RTL hash 4c3951234cc3, runs/route_fifth.rst).
+Commits `0cef194` and `e4844f9` fix the first two at their cause and give
+the ECO four incremental routes before the full one. Neither has been
+through a whole run yet, and the four misses stand in `signoff/pending`.
+Releases 1.0 (`a89cfaa`) and 1.1 (`d7d2060`) stay signed off at their own
+commits, with their sections below. `make ci` passed (10 of 10) on a clean
+clone of `dd7d312` in 17 minutes.
 
-| Target | Specification | Measured | Check |
-|---|---|---|---|
-| Transmit rate | 2.5 link cycles per store or less | 2.500 | bench `+test=workload` |
-| Receive rate | 2.5 link cycles per store or less | 2.499 | bench `+test=workload` |
-| Release latency | 11.353 ns or less | 11.349 ns (worst of 400) | bench `+test=latency` |
-| Setup, func and shift, SS, TT, FF | met | +12.2 ps worst (func SS) | sign-off `slack` |
-| Hold, func and shift, SS, TT, FF | met | +2.1 ps worst (func and shift FF) | sign-off `slack` |
-| Transmit window, SS, TT, FF | met | setup +8.1 ps, hold +5.2 ps at SS | sign-off `slack` |
-| Transmit outputs against forwarded clock | +/-50 ps | -19.6 ps worst at SS, -11.8 ps at FF | doc/lane_offsets.rst |
-| Receive per-lane offset | +/-150 ps | -94.1 ps worst at SS, -58.8 ps at FF | doc/lane_offsets.rst |
-| Clock insertion | 350 ps | core_clk 309.1 ps at SS; rx_fclk_a 194.3, rx_fclk_b 164.5, tx_clk 123.8 | `make own-checks` |
-| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 58.2 ps, rx_fclk_a 51.8 ps (FF), rx_fclk_b 26.3 ps (FF) | `make own-checks` |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 51.4 ps | sign-off `clocks` |
-| Utilization over the L-shaped core | 53% at start | 53.4% at floorplan (fixed outline), 60.7% placed, 65.9% final | flow reports |
-| Die area | 26,902 um2 or less | 26,902 um2 (200.88 x 133.92 um, notch 66.96 x 54.00 um) | sign-off `goals` |
-| Placed cells | about 50,000 | 42,793 at synthesis, 46,996 placed before the tree, 62,390 logic cells final, of them 11,410 hold buffers | flow reports, `make own-checks` |
-| SLVT share | 32% or less | 3.2% (2,014 of 62,390) | `make own-checks` |
-| Global route overflow | none | 0 | flow reports |
-| DRC after detailed route | none | 0 after the route and after the ECO's route | sign-off `routing`, `drc` |
-| LVS | clean | pass | sign-off `lvs` |
-| Static IR drop | 3% per rail | VDD 1.48%, VSS 1.49% | sign-off `ir` |
-| Power (TT, workload) | estimate | 168.8 mW, register files from their typical-only views | sign-off `power` |
-| Scan | 16 chains, shift through every chain | 16 chains, 13,451 elements, pass on the final netlist | `make scan-shift` |
-| No unknown control output after reset | pass | pass on the final netlist | `make x-reset` |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
-| Liberty against the block's timing | within 2.0 ps on the sampled arcs | 0.40 ps | `make views` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | `make signoff` |
+The targets are listed below against the closing run of release 1.2
+(commit `dd7d312`, runs/release_1_2.rst), with release 1.0's figures
+(commit `94fb1b3`, runs/route_fifth.rst) beside them.
+
+| Target | Specification | Release 1.2 | Release 1.0 | Check |
+|---|---|---|---|---|
+| Transmit rate | 2.5 link cycles per store or less | 2.500 under the late synchronizer model | 2.500 | bench `+test=workload` |
+| Receive rate | 2.5 link cycles per store or less | 2.500 under the model | 2.499 | bench `+test=workload` |
+| Release latency | 11.353 ns or less | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns | bench `+test=latency` |
+| Setup, func and shift, SS, TT, FF | met | +11.3 ps worst (func SS) | +12.2 ps | sign-off `slack` |
+| Hold, func and shift, SS, TT, FF | met | +0.03 ps worst (func and shift FF) | +2.1 ps | sign-off `slack` |
+| Transmit window, SS, TT, FF | met | setup +4.5 ps, hold +10.7 ps at SS | +8.1, +5.2 ps | sign-off `slack` |
+| FIFO pointer paths | 200 ps (design specification 9.2) | met in every mode and corner | not bounded | sign-off `slack` |
+| Transmit outputs against forwarded clock | +/-50 ps | -14.4 ps at SS, -9.7 ps at FF | -19.6, -11.8 ps | doc/lane_offsets_1_2.rst |
+| Receive per-lane offset | +/-150 ps | -91.2 ps at SS, -57.8 ps at FF | -94.1, -58.8 ps | doc/lane_offsets_1_2.rst |
+| Clock insertion | 350 ps | core_clk 320.4 ps at SS; rx_fclk_a 193.4, rx_fclk_b 176.8, tx_clk 122.8 | 309.1 ps | `make own-checks` |
+| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | **core_clk 81.9 ps at SS (fails)**, rx_fclk_a 51.5 ps (FF), rx_fclk_b 35.2 ps (FF) | 58.2, 51.8, 26.3 ps | `make own-checks` |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 44.8 ps | 51.4 ps | sign-off `clocks` |
+| Utilization over the L-shaped core | 53% at start | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.5% final | 53.4%, 60.7%, 65.9% | flow reports |
+| Die area and footprint | 26,902 um2 or less; 1.0 pins and outline | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2 | sign-off `goals`, `frozen` |
+| Cells | about 50,000 placed | 43,304 at synthesis, 48,111 placed before the tree, 63,667 logic cells final, of them 11,473 hold buffers and 588 spare cells | 42,793, 46,996, 62,390, 11,410 | flow reports, `make own-checks` |
+| SLVT share | 32% or less | 3.3% (2,086 of 63,667) | 3.2% | `make own-checks` |
+| Global route overflow | none | 0 | 0 | flow reports |
+| DRC after detailed route | none | **1 routing violation (fails)**; the kit's deck: none beyond stock classes | 0 | sign-off `routing`, `drc` |
+| LVS | clean | pass | pass | sign-off `lvs` |
+| Static IR drop | 3% per rail | VDD 1.63%, VSS 1.54% | 1.48%, 1.49% | sign-off `ir` |
+| Power (TT, workload) | estimate | 169.1 mW, register files from their typical-only views | 168.8 mW | sign-off `power` |
+| Scan | 16 chains, shift through every chain | 16 chains, 14,090 elements, pass on the final netlist (one reset flop left off its chain, see above) | 16 chains, 13,451 elements | `make scan-shift` |
+| No unknown control output after reset | pass | pass on the final netlist | pass | `make x-reset` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100%, 98.7%; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 pass; structure, crossings, routing fail | SIGNOFF PASS, 28 pass | `make signoff` |
 
 The planned size stays about 50,000 placed cells (design specification
-9.1). The sign-off configuration's limit of 100,000 cells is a ceiling on
-synthesis growth. The final count is above the plan mainly through hold
-buffers (11,410), which the tree stage's repair of the scan shift paths and
-of the shift-mode receive inputs and the ECO's 7 ps hold margin insert.
+9.1). The final count is above the plan mainly through hold buffers, which
+the tree stage's repair of the scan shift paths and of the shift-mode
+receive inputs and the ECO's 7 ps hold margin insert; recovering them is
+the next change after release 1.2.
+
+## Release 1.2
+
+Release 1.2 closes review R26. Its reason runs are the bench runs under
+the late synchronizer model (runs/late_sync.rst): on the 1.1 RTL every run
+with the model failed about 1 us into a module's stream, and `make
+late-r26` keeps R26's original case as a run that must fail:
+
+    BENCH FAIL 20789.831 ns: module 1: valid low in a link cycle without a STOP before it, 142 link cycles after the first flit of its stream, enabled and out of reset
+
+With `TX_FIFO_DEPTH` 12 and the pointer bound, all twelve sign-off runs
+pass, eleven of them under the model with their own late seeds, and so do
+five more seed sets and one with every change late (72 of 72). The slot
+loop of design specification 9.2 now has rows for each pointer resolving
+late and for each pointer path, 11.9 ns at worst against 12 entries. The
+review of the change (design review section 6) found six more faults; R31
+is fixed, and R27, R28, R29 and R32 are open (section "Closed and open").
+
+The release keeps the 1.0 outline, notch, pins, pin order and macro
+places, so that the chip's top level takes the new LEF in place of the old
+one. `signoff/footprint_1_0.def`, written by `scripts/footprint.tcl` from
+the 1.0 final database (SHA-256 `2229d88c0370a9c4`), is the start of the
+`[frozen]` table that keeps `pins`, `pin_order` and `outline`. A footprint
+without the macros could not be read by the frozen check (`start.v holds no
+cell in lanner_d2d`), so the start also holds the 20 macros, and the
+floorplan check compares their places. The table has no `except =
+["spare*"]`, since the check fails an exception that matches no change and
+none of the kept kinds counts cells. The spare cells are described in
+design specification 11.3 and integration notes section 15. The flow also
+writes the GDS without dates, so one database always streams to the same
+bytes, and its stage report no longer fails on a clock with no path.
+
+Release 1.2 is built by `make signoff` at HEAD. Its `signoff run --release`
+has not been run, since its whole run has not passed.
 
 ## Release 1.1
+
+Release 1.1 is commit `d7d2060`, the commit that says "Release 1.1". Its
+ECO scripts, patches and sign-off configuration named below are in that
+commit and no longer at HEAD, since release 1.2 carries the change in its
+RTL. A clean checkout of it rebuilds and signs off both 1.0 and 1.1:
+
+    git checkout d7d2060 && SIGNOFF_RECORD=1 make signoff
 
 Release 1.1 fixes the functional weakness that release 1.0 listed. A
 module enabled again after its STOP started its launch register with
@@ -144,9 +193,66 @@ the model still fails on 1.1, when stores start on a module (section
 
 ## Release 1.0
 
-Release 1.0 is the commit whose message says so. Its figures come from the
-closing run at `94fb1b3` above, and the commits between change documents
-and records only. On that run's build,
+Release 1.0 is commit `a89cfaa`, the commit whose message says so. A clean
+checkout of it rebuilds and signs it off, as does the release 1.1 commit
+above:
+
+    git checkout a89cfaa && SIGNOFF_RECORD=1 make signoff
+
+The closing run of release 1.0, a whole `SIGNOFF_RECORD=1 make signoff`
+from a clean checkout of commit `94fb1b3` (RTL hash 4c3951234cc3), gave
+`SIGNOFF PASS` with 28 checks passing and the rest not applicable, and
+every project check passed on its final database: the lane table at SS
+and FF, clock insertion and skew, SLVT share, scan shift through every
+chain, X after reset and the floorplan check (runs/route_fifth.rst). Its
+flow repeated, stage for stage, the first run of the same flow at
+`5f161b7`, which had failed only on pending rows with nothing left under
+them. Later commits add release 1.1 and change no file that release 1.0
+builds from, and the closing run of 1.1 at `d7d2060` rebuilt the 1.0
+final database byte for byte and signed it off again.
+`make ci` passed (8 of 8) on clean clones of commit `7845e0c`, the last
+commit that changed anything that CI runs, and of the release commit
+`a89cfaa`, in 13 minutes each.
+
+The target table of release 1.0 is listed below against the closing run at
+`94fb1b3`.
+
+| Target | Specification | Measured | Check |
+|---|---|---|---|
+| Transmit rate | 2.5 link cycles per store or less | 2.500 | bench `+test=workload` |
+| Receive rate | 2.5 link cycles per store or less | 2.499 | bench `+test=workload` |
+| Release latency | 11.353 ns or less | 11.349 ns (worst of 400) | bench `+test=latency` |
+| Setup, func and shift, SS, TT, FF | met | +12.2 ps worst (func SS) | sign-off `slack` |
+| Hold, func and shift, SS, TT, FF | met | +2.1 ps worst (func and shift FF) | sign-off `slack` |
+| Transmit window, SS, TT, FF | met | setup +8.1 ps, hold +5.2 ps at SS | sign-off `slack` |
+| Transmit outputs against forwarded clock | +/-50 ps | -19.6 ps worst at SS, -11.8 ps at FF | doc/lane_offsets.rst |
+| Receive per-lane offset | +/-150 ps | -94.1 ps worst at SS, -58.8 ps at FF | doc/lane_offsets.rst |
+| Clock insertion | 350 ps | core_clk 309.1 ps at SS; rx_fclk_a 194.3, rx_fclk_b 164.5, tx_clk 123.8 | `make own-checks` |
+| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 58.2 ps, rx_fclk_a 51.8 ps (FF), rx_fclk_b 26.3 ps (FF) | `make own-checks` |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 51.4 ps | sign-off `clocks` |
+| Utilization over the L-shaped core | 53% at start | 53.4% at floorplan (fixed outline), 60.7% placed, 65.9% final | flow reports |
+| Die area | 26,902 um2 or less | 26,902 um2 (200.88 x 133.92 um, notch 66.96 x 54.00 um) | sign-off `goals` |
+| Placed cells | about 50,000 | 42,793 at synthesis, 46,996 placed before the tree, 62,390 logic cells final, of them 11,410 hold buffers | flow reports, `make own-checks` |
+| SLVT share | 32% or less | 3.2% (2,014 of 62,390) | `make own-checks` |
+| Global route overflow | none | 0 | flow reports |
+| DRC after detailed route | none | 0 after the route and after the ECO's route | sign-off `routing`, `drc` |
+| LVS | clean | pass | sign-off `lvs` |
+| Static IR drop | 3% per rail | VDD 1.48%, VSS 1.49% | sign-off `ir` |
+| Power (TT, workload) | estimate | 168.8 mW, register files from their typical-only views | sign-off `power` |
+| Scan | 16 chains, shift through every chain | 16 chains, 13,451 elements, pass on the final netlist | `make scan-shift` |
+| No unknown control output after reset | pass | pass on the final netlist | `make x-reset` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+| Liberty against the block's timing | within 2.0 ps on the sampled arcs | 0.40 ps | `make views` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, 6 not applicable | `make signoff` |
+
+The planned size stays about 50,000 placed cells (design specification
+9.1). The sign-off configuration's limit of 100,000 cells is a ceiling on
+synthesis growth. The final count is above the plan mainly through hold
+buffers (11,410), which the tree stage's repair of the scan shift paths and
+of the shift-mode receive inputs and the ECO's 7 ps hold margin insert.
+ Its figures come from the
+closing run at `94fb1b3`, and the commits between change documents and
+records only. On that run's build,
 `signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS` (29 checks pass, 5 not applicable)
 (runs/route_fifth.rst, section 6). The hand-off views (GDS, LEF, Liberty at
 SS, TT and FF, netlists with and without supplies, SPEF, SDC for func and
@@ -159,43 +265,60 @@ rows passed.
 ## Closed and open
 
 Closed: the interface and design specifications, the review table (R1 to
-R26), the RTL of every unit at full size (`TX_FIFO_DEPTH` 10,
+R32), the RTL of every unit at full size (`TX_FIFO_DEPTH` 12,
 `RX_FIFO_DEPTH` 8), the self-checking testbench with the far-die reference
-model (twelve runs), the Murphi models, constraints for the func and shift
-modes, the flow from synthesis to GDS with scan chains, the planned clock
-trees and an ECO that routes only the nets it changed, the fixed outline of
-the locked die area, the hand-off views (`make views`), the integration
-notes (doc/integration.rst), the per-lane tables (doc/lane_offsets.rst for
-1.0, doc/lane_offsets_1_1.rst for 1.1), the sign-off configurations of both
-releases, the project's own checks, and release 1.1's functional ECO with
-its bench case under late synchronizer resolution. The separate bench
-`tests/tag_stops` catches the tracker's tag-compare survivor, which the
-sign-off count still lists since that bench is not one of the twelve runs.
+model (twelve runs, eleven of them under the late synchronizer model), the
+Murphi models, constraints for the func and shift modes with the 200 ps
+FIFO pointer bound, the flow from synthesis to GDS with scan chains, spare
+cells, the planned clock trees and an ECO that routes only the nets it
+changed, the release 1.0 footprint held by the frozen check, the hand-off
+views (`make views`), the integration notes (doc/integration.rst), the
+per-lane tables (doc/lane_offsets.rst for 1.0, doc/lane_offsets_1_1.rst
+for 1.1, doc/lane_offsets_1_2.rst for 1.2), the sign-off configuration, the
+project's own checks, and review R26. The separate bench `tests/tag_stops`
+catches the tracker's tag-compare survivor, which the sign-off count still
+lists since that bench is not one of the twelve runs.
 
-Open: review R26. At `TX_FIFO_DEPTH` 10 the transmit slot loop keeps one
-entry of margin, and a late resolution of both pointers of a transmit FIFO,
-or of the write pointer while the cutter holds a slot for a store still in
-the staging read, drops `tx_*_valid` for one cycle on a joined module. The
-constraints bound each pointer path to one `core_clk` period, which allows
-it. `module_enable` under the late-resolution model fails on 1.1 for this
-reason and stays in `make eco1-late` as a listed miss that must fail. The
-fix is `TX_FIFO_DEPTH` 12, which the plan allows, or a bound on the pointer
-paths with its row in the loop of design specification 9.2; both are a new
-implementation, not a netlist ECO. Estimated: every figure that rests on
-the register files' typical-only views (their timing with a 10% derate,
-power and IR drop).
+Open: the sign-off of release 1.2. Its first whole run failed structure,
+crossings and routing, and the project's clock check failed on core_clk
+skew (81.9 ps at SS). The first two are fixed at HEAD, the ECO route is
+given more incremental attempts against the last two, and the next whole
+run will show the result; each stands in `signoff/pending` until then
+(section "Status"). Also open, each listed in the review table (section 6)
+and none failing a check:
+
+- R27: at a PHY reset the transmit FIFO's read pointer can reach
+  `core_clk` one or two edges before the reset, so the free-slot count is
+  wrong for a cycle or two and the flit writer's assertions fire. Only
+  flits in flight on the module in reset are lost, which the restart
+  covers. `make late-bench` keeps it as a run that must fail, and the five
+  sign-off runs with a PHY reset keep that synchronizer nominal.
+- R28: the release latency budget leaves out the write pointer's path and
+  setup, so at some phases a store leaves up to about 0.21 ns after the
+  limit of 11.353 ns, and one edge later again when the last pointer
+  change resolves late (12.29 ns under the bench's model). The locked
+  figure is the bench's, with no path delay and nominal synchronizers
+  (11.349 ns). The fix takes one receive stage out of the pipeline.
+- R29: the launch register's reset asserts asynchronously, so a reset in
+  mid-cycle changes the transmit pins inside the far end's capture window.
+- R32: the first-cycle counts after each reset assume nominal resolution of
+  the reset synchronizers, which the bench's model does not replace.
+- Estimated: every figure that rests on the register files' typical-only
+  views (their timing with a 10% derate, power and IR drop).
 
 Noticed and left: the LEF's outline polygon sits on an OVERLAP layer that
 the kit's technology LEF lacks, so tools warn and drop it while the covers
-over the L stay. The release 1.0 ECO keeps its margins of 25 ps for setup
-and 7 ps for hold, set for the full reroute that it no longer needs;
-smaller margins would save hold buffers but have not been tried. The final
-GDS differs between two builds of the same database only in the dates of
-its library and cell headers, which KLayout writes (runs/eco1.rst,
-section 1). The tracker's RTL assertion catches the
-tag-compare mutant in every bench run, but the sign-off mutants are made in
-a netlist without assertions. Four mutant survivors stay listed in
-runs/mutants.rst.
+over the L stay. The ECO stage keeps its margins of 25 ps for setup and 7 ps
+for hold, set for a full reroute that it no longer needs; smaller margins
+would save hold buffers but have not been tried. The late synchronizer
+model reaches the sign-off bench as a cell model that Verilator reads ahead
+of the RTL (runs/late_sync.rst), which rests on the order in which the
+sign-off command compiles its files, so `scripts/late_model_used.sh`
+checks every such run's log. The transmit unit bench stays at
+`TX_FIFO_DEPTH` 10, where its planted stop fault shows at the pins. The
+tracker's RTL assertion catches the tag-compare mutant in every bench run,
+but the sign-off mutants are made in a netlist without assertions. Three
+mutant survivors stay listed in runs/mutants.rst.
 
 ## Use
 
@@ -206,20 +329,20 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: unit benches, `signoff run --only lock,design,bench,mutants,coverage`, release 1.1's `lock,design,bench` on the patched copy and `make eco1-late`, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | the landing checks, also run by `.ci/run`: unit benches, `signoff run --only lock,design,bench,mutants,coverage` (the bench runs under the late synchronizer model), the check that the model reached them, `make late`, the flow through global placement, the floorplan check and `signoff run --early` |
 | `make bench` | the top-level testbench through `signoff run --only design,bench` |
-| `make place` | synthesis, floorplan, scan, power grid, placement (`build/flow/`) |
+| `make place` | synthesis, floorplan, scan, power grid, placement with the spare cells (`build/flow/`) |
 | `make tree`, `make cts` | the planned clock trees, then setup and hold repair |
 | `make route`, `make eco`, `make final`, `make gds` | routing, the ECO on the routed database, fill and final views, GDS |
 | `make views` | LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, and the Liberty's comparison with the block's timing |
-| `make signoff` | release 1.0: the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole and the project's own checks; then release 1.1: the ECO, its views, `signoff run signoff/lanner_d2d_eco1.toml` whole and the same checks on its database (hours, outside CI) |
-| `make own-checks` | lane offsets (writes `doc/lane_offsets.rst`), clock insertion and skew, SLVT share |
-| `make check-floorplan` | the floorplan, keep-out, pin, macro, scan and layer check |
+| `make signoff` | release 1.2: the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole, the project's own checks and the late-resolution runs (hours, outside CI) |
+| `make own-checks` | lane offsets (writes `LANE_DOC`), clock insertion and skew, SLVT share |
+| `make check-floorplan` | the floorplan, footprint, keep-out, pin, macro, scan and layer check |
 | `make x-reset`, `make scan-shift` | four-state reset check, scan shift through every chain |
+| `make late-bench` | the twelve bench runs under the late synchronizer model, and the PHY reset case (review R27) that must fail |
+| `make late-r26` | release 1.1's transmit FIFO depth under the model: review R26's failing runs, which must fail |
+| `make footprint` | writes `signoff/footprint_1_0.def` from the release 1.0 final database only |
 | `make model` | the Murphi models (outside CI) |
-| `make eco1` | release 1.1: the ECO on the 1.0 final database, to GDS and views under `build/eco1/` |
-| `make eco1-late` | the bench case `rejoin_late` under late synchronizer resolution, failing on 1.0 and passing on 1.1, and the listed miss of R26 |
-| `make signoff-eco1` | release 1.1 and its sign-off alone, on an existing 1.0 build |
 | `make tag-stops` | the far-die stops after every tag's early flits, with the planted tracker fault that must fail |
 
 `build/` holds every result and is rebuilt by make from committed files.
@@ -235,8 +358,7 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `model/` | Murphi models of the link protocol and the tracker pipeline |
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | the flow, one script per stage |
-| `eco/` | release 1.1's RTL and bench patches, applied to a copy by `make eco1-src` |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration, locked limits, the release 1.0 footprint |
 | `doc/` | specifications, review table, integration notes, protocol models |
 | `runs/` | the run table, run records and the layout picture |
