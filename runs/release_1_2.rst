@@ -178,9 +178,11 @@ X after reset              final netlist                                        
 floorplan check            outline, macro places, pins, chains                         pass
 tag stops                  every tag's early stops, planted tracker fault fails        pass
 late model in sign-off     11 runs delayed changes                                     pass
+late runs                  twelve runs under the model; R26 and R27 cases fail         pass
 =========================  ==========================================================  ======
 
-The core_clk skew was 58.2 ps in release 1.0, whose ECO routed only the
+``scripts/signoff.sh`` ended with 8 steps passed and 2 failed (signoff and
+own_checks). The core_clk skew was 58.2 ps in release 1.0, whose ECO routed only the
 nets it changed. Here the full route of the last resort routed the clock
 nets again. The scan shift and the floorplan check passed because they
 read the chains that the stitch wrote, which leave out the one element of

@@ -98,8 +98,9 @@ pass, eleven of them under the model with their own late seeds, and so do
 five more seed sets and one with every change late (72 of 72). The slot
 loop of design specification 9.2 now has rows for each pointer resolving
 late and for each pointer path, 11.9 ns at worst against 12 entries. The
-review of the change (design review section 6) found six more faults; R31
-is fixed, and R27, R28, R29 and R32 are open (section "Closed and open").
+review of the change (design review section 6) found six more faults; R30
+(the receive count, now in edges) and R31 (a pointer bit the bound missed)
+are fixed, and R27, R28, R29 and R32 are open (section "Closed and open").
 
 The release keeps the 1.0 outline, notch, pins, pin order and macro
 places, so that the chip's top level takes the new LEF in place of the old
