@@ -43,8 +43,10 @@ Commits `0cef194` and `e4844f9` fix the first two at their cause and give
 the ECO four incremental routes before the full one. Neither has been
 through a whole run yet, and the four misses stand in `signoff/pending`.
 Releases 1.0 (`a89cfaa`) and 1.1 (`d7d2060`) stay signed off at their own
-commits, with their sections below. `make ci` passed (10 of 10) on a clean
-clone of `dd7d312` in 17 minutes.
+commits, with their sections below. `make ci` passed (10 of 10) on clean
+clones of `dd7d312` (17 minutes) and of `7e517d8` (18 minutes), which
+holds the fixes of the stitch, the floorplan check and the ECO; later
+commits change records only.
 
 The targets are listed below against the closing run of release 1.2
 (commit `dd7d312`, runs/release_1_2.rst), with release 1.0's figures
