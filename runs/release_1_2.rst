@@ -1,6 +1,6 @@
-=================================================
-Release 1.2: first closing run on the 1.0 footprint
-=================================================
+=========================================================
+Release 1.2: the first two closing runs on the 1.0 footprint
+=========================================================
 
 1. Run
 ======
@@ -220,3 +220,76 @@ run as doc/lane_offsets.rst in its clone and committed under the new name.
   only as described there.
 - The cause of the two DRT-1231 stops, beyond the neighbours of the two
   pins.
+
+7. Second closing run, stopped in its ECO route
+===============================================
+
+``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make signoff`` ran from a clean clone of
+``18a1cc2`` (the fixes of section 5, and ``signoff/pending`` without the
+three rows they close), with ``build/`` on a folder of its own. Its stages
+to the routed database took 4,344 s (synth 75, floorplan 14, scan 15, pdn
+15, gpl 187, place 217, tree 359, cts 766, route 2,408 s; the machine
+carried a ``make ci`` beside it for 21 minutes). Global route had no
+overflow (596,146 um) and the detailed route ended with 0 violations.
+
+The ECO repaired setup at SS from -14.8 to +25.3 ps and hold at FF from
+-12.1 to +7.0 ps on its own estimate (78 cells resized, 301 hold buffers
+reported), and set 5,030 of 65,549 signal nets and 1,379 off-access nets
+to be routed again. Its incremental route then stopped on DRT-1231 in the
+third iteration of each attempt, the first time on a pin that had also
+stopped the first closing run:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_cutter.u_writer_b.tx_flit\[78\]$_DFFE_PP_/D does not have access point
+   [ERROR DRT-1231] Pin u_port_a.u_rx_fifo.storage\[0\]\[67\]$_DFFE_PP_/D does not have access point
+   WARNING: FALLBACK after attempt 1: DRT-1231 on ...; wires of u_cutter.u_writer_b.body\[78\], u_port_a.rx_capture_data\[67\] destroyed, routed again
+   [ERROR DRT-1231] Pin u_port_b.u_tx_fifo.storage\[9\]\[23\]$_DFFE_PP_/SI does not have access point
+   WARNING: FALLBACK after attempt 2: DRT-1231 on ...; wires of net15588 destroyed, routed again
+
+The run was stopped by hand in its third attempt, once the cause below
+was found, since the fourth and last incremental attempt would have been
+followed by the full route that failed the first run.
+
+8. Cause of DRT-1231
+====================
+
+The same pin in two runs with different netlists showed that the stop
+does not come from the ECO's cells. The routed databases of both runs
+(``route.odb``) were read with OpenROAD, and the detailed router's source
+(``FlexDRWorker::initNets_searchRepair`` and ``initNet_term_helper``) was
+read for the rule that raises the error:
+
+- A worker is a box of whole gcells. For a net that keeps its wire, the
+  worker finds the net's pins from the wire's segment ends and via origins
+  inside its box that lie on a pin shape. It then keeps only the pin's
+  access points inside its box, and stops with DRT-1231 if none is left.
+- The gcells are 0.570 um wide, with lines at x = 64.980 um and 88.920 um
+  among others. The M2 wire of ``tx_flit[78]``'s D pin runs along the
+  pin's M2 shape from x = 64.980 to 64.989 um, and the pin's only access
+  point is on M1 at x = 65.097. The wires of the receive FIFO registers'
+  D pins (``storage[7][91]`` in the first run, ``storage[0][67]`` in the
+  second, both at x = 88.614 um) run from x = 88.920 to 88.929 um, where
+  the access point is. A worker whose box ends on the line holds the
+  wire's end on the pin shape but not the access point.
+- Every stop of both runs came in the third iteration of an attempt. The
+  router's worker offsets per iteration, and why the route stage's own
+  iterations never stop on the same wires, were not read.
+
+This also corrects the reading of runs/eco_incremental.rst section 2,
+which took the distance from the access point for the cause: the two D
+pins are met 0.009 and 0.108 um from theirs. That record's test also
+turned each access point with the cell's orientation, while the database
+stores it in the placed cell's frame; a receive FIFO register in MX has
+its M2 access point inside its M2 pin shape only without the turn.
+
+From ``bbd6c88`` the ECO also routes again every net whose kept wire has
+a point on a gcell line, on one of its pins' shapes, with that pin's
+preferred access point on the other side of the line
+(``boundary_access_nets`` in ``flow/eco.tcl``). On the second run's routed
+database that is 68 nets, 57 of them not among the off-access nets, and
+all four stopped pins of the two runs are among them (``tx_flit[78]``,
+``storage[7][91]``, ``storage[0][67]`` and ``storage[9][23]/SI``). The
+off-access test reads the access point in the placed frame from the same
+commit (1,336 nets on that database). Whether the ECO's route then ends
+without a stop is shown only by a whole run.
