@@ -1,6 +1,6 @@
-=========================================================
-Release 1.2: the first two closing runs on the 1.0 footprint
-=========================================================
+===================================================
+Release 1.2: three closing runs on the 1.0 footprint
+===================================================
 
 1. Run
 ======
@@ -293,3 +293,140 @@ all four stopped pins of the two runs are among them (``tx_flit[78]``,
 off-access test reads the access point in the placed frame from the same
 commit (1,336 nets on that database). Whether the ECO's route then ends
 without a stop is shown only by a whole run.
+
+9. Third closing run
+====================
+
+``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make signoff`` ran from a clean clone of
+``bbd6c88`` (the ECO test of section 8), with ``build/`` on a folder of its
+own. The second run's ECO ran beside it for its first 18 minutes, and a
+``make ci`` on a clean clone of the same commit for 23 minutes.
+``scripts/signoff.sh`` took 10,349 s and ended with 8 steps passed and 2
+failed (signoff and own_checks).
+
+=========  ========  ==========================================================
+Stage      Time (s)  Result
+=========  ========  ==========================================================
+synth      60        43,304 cells, 14,145 flops
+gpl        214
+place      211       48,111 cells, 62.2% over the L, 588 spare cells
+tree       360
+cts        737       58,797 cells
+route      2,573     global route 0 overflow (596,146 um), detailed route 0
+                     violations
+eco        3,486     2,536 cells new, moved or resized, 57 threshold swaps;
+                     5,030 changed, 1,334 off-access and 52 gcell-line nets
+                     routed again in one incremental attempt, no DRT-1231,
+                     0 violations (2,927 s, 25.4 GB)
+final      107       61,318 cells, 67.6% over the L before fill
+gds        21
+=========  ========  ==========================================================
+
+The flow took 7,819 s, the views 404 s and ``signoff run`` 1,477 s. The
+ECO's own figures at both corners in one session:
+
+.. code-block:: text
+
+   before ECO: setup_ss -14.84 hold_ss -0.97 setup_ff 116.83 hold_ff -12.08
+   after repair: setup_ss 25.28 hold_ss 17.88 setup_ff 116.83 hold_ff 7.00
+   ECO: 52 more nets meet a pin on a gcell line away from its access point, routed again too
+   after ECO: setup_ss 15.03 hold_ss 17.39 setup_ff 116.72 hold_ff -0.95
+
+Sign-off (signoff 1.6d) ended:
+
+.. code-block:: text
+
+   FAIL  slack        43 of 45 items passed, 414 s
+           fail hold/func/FF: -0.000946 ns (at least 0), u_ingress.store_mask[44]$_DFFE_PP_/QN to u_staging.u_bank_9.u_macro/wdata_in[26]; 1 of 28523 endpoints miss, by 0.000946 ns in all
+           fail hold/shift/FF: -0.000946 ns (at least 0), u_ingress.store_mask[44]$_DFFE_PP_/QN to u_staging.u_bank_9.u_macro/wdata_in[26]; 1 of 28566 endpoints miss, by 0.000946 ns in all
+   SIGNOFF FAIL lanner_d2d (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them structure, crossings and routing,
+which failed the first run, and frozen against the 1.0 footprint, equiv,
+LVS, DRC, IR drop (VDD 1.63%, VSS 1.54%), power (169.2 mW), clocks (clock
+pin slew 43.9 ps at TT), coverage (100% of lines, 98.7% of branches) and
+mutants (28 of 30, 19 of 20). The worst slack of each other class is listed
+below.
+
+=========================  ==========  ===================================================
+Item                       Worst (ps)  Path
+=========================  ==========  ===================================================
+setup/func/SS              +15.0       ``u_cutter.data_group_b[1]`` to
+                                       ``u_cutter.u_writer_b.tx_flit[152]``
+output_setup/func/SS       +6.1        ``tx_a_data[159]``
+output_hold/func/SS        +10.1       ``tx_a_data[110]``
+hold/func/SS, TT           +17.4,      receive FIFO storage to a capture flop's scan input;
+                           +10.8       bank 0's read data to ``u_steer.write_data[185]``
+setup/func/TT              +85.9       ``u_port_b.u_rx_fifo.wr_gray[1]`` into its first
+                                       synchronizer stage, under the 200 ps bound
+=========================  ==========  ===================================================
+
+The hold miss is one register file write data input. Its path at FF:
+
+.. code-block:: text
+
+   147.30 ^ clkbuf_leaf_62__35177_/Y          (launch clock behind an ICG, 4 buffer levels)
+   176.33 ^ u_ingress.store_mask[44]$_DFFE_PP_/QN
+   194.08 ^ hold22833/Y (BUFx2_ASAP7_75t_L)
+   220.98 v u_staging.u_bank_9.u_macro/wdata_in[26]
+   170.74 ^ u_staging.u_bank_9.u_macro/wclk   (capture, behind three delay buffers)
+    50.00   library hold time
+    -0.95   slack (VIOLATED)
+
+The ECO had repaired it to +7.0 ps on its estimate from global routes,
+and the detailed route of its changed nets took 8 ps from it.
+
+The project's checks:
+
+=========================  ==========================================================  ======
+Check                      Figure                                                      Result
+=========================  ==========================================================  ======
+lane offsets, receive      -90.4 ps at SS (``rx_a_data[21]``), -57.3 ps at FF          pass
+lane offsets, transmit     -14.6 ps at SS (``tx_a_data[55]``), -9.4 ps at FF           pass
+clock insertion at SS      core_clk 320.4, rx_fclk_a 191.9, rx_fclk_b 180.4,           pass
+                           tx_clk 122.2 ps
+core_clk skew with macros  83.3 ps at SS, 58.8 ps at FF                                fail
+rx_fclk_a skew             48.8 ps at SS, 50.5 ps at FF                                pass
+rx_fclk_b skew             37.9 ps at SS, 38.3 ps at FF                                pass
+SLVT share                 3.3% (2,076 of 63,821 logic cells)                          pass
+scan shift                 16 chains, 14,091 elements                                  pass
+X after reset              final netlist                                               pass
+floorplan check            outline, macro places, pins, chains                         pass
+tag stops, late model,     as in section 4                                             pass
+late runs
+=========================  ==========================================================  ======
+
+The core_clk skew comes from the register file clocks. At SS the earliest
+eight core_clk sinks are the write and read clocks of banks 6 to 9
+(237.1 to 244.1 ps), while the flops reach 320.4 ps (``u_tracker`` and
+``u_link`` at the latest); the 1st percentile of all 10,698 sinks is
+259.2 ps. The same spread was in the first run (81.9 ps), so it is the
+tree of release 1.2, not the full route, that sets it; it was 58.2 ps in
+release 1.0. The lane table is doc/lane_offsets_1_2.rst, written by this
+run. It names its commit as ``bbd6c88`` with uncommitted changes: the
+clone held only the run's own ``runs/signoff.csv`` and that table by then.
+The final netlist has 63,821 logic cells, 11,627 of them hold buffers and
+588 spare cells.
+
+``runs/signoff.csv`` is not committed, since the run failed, and
+``signoff run --release`` was not run on this build.
+
+10. A second ECO round
+======================
+
+From ``5f8ec3e`` the ECO stage runs up to two rounds: the second starts on
+the first one's extracted result when a slack still fails, repairs hold
+with the same 7 ps margin, repairs setup only where it fails, and routes
+its changed nets as the first round does. It was tried on the third run's
+``eco.odb`` and ``eco.spef`` alone (a copy of the stage starting at round
+2, ``/var/cache/lanner_d2d/h_eco2``):
+
+.. code-block:: text
+
+   before ECO round 2: setup_ss 15.03 hold_ss 17.39 setup_ff 116.72 hold_ff -0.95
+   [INFO RSZ-0032] Inserted 154 hold buffers.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   after repair: setup_ss 15.03 hold_ss 17.39 setup_ff 116.72 hold_ff 7.00
+   ECO: 177 cells new, moved or resized, 0 threshold swaps in place, 353 of 65726 signal nets to route
+   ECO: 1333 more nets meet a pin over 0.3 um from its access point, routed again too
+   ECO: 45 more nets meet a pin on a gcell line away from its access point, routed again too

@@ -55,6 +55,10 @@ eco1                   c37301cd1d3e  ECO on 1.0 to   +12.2    0         +2.1    
                                      GDS, sign-off
 release_1_2            22aab0966f46  GDS, whole      +11.3    0         +0.03   0         1      9972    63,667
                                      sign-off (fails)
+release_1_2 second     22aab0966f46  ECO route       -14.8    \-        -12.1   0         0      \-      58,797
+                                     (stopped)
+release_1_2 third      22aab0966f46  GDS, whole      +15.0    0         -0.95   0         0      9983    63,821
+                                     sign-off (fails)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -131,10 +135,15 @@ miss of ``route_third`` (``rx_write_path.rst``).
   synchronizer model, their failures on the 1.1 RTL (R26), the results on
   1.2, the faults that the model found (R27, R28) and the runs that must
   fail.
-- ``release_1_2.rst``: the first whole ``make signoff`` of release 1.2 at
-  ``dd7d312``, its ECO route (DRT-1231 twice, then the full route), the
-  three sign-off failures and the core_clk skew miss, and the changes made
-  at their causes.
+- ``release_1_2.rst``: the three whole ``make signoff`` runs of release
+  1.2. The first, at ``dd7d312``: its ECO route (DRT-1231 twice, then the
+  full route), three sign-off failures and the core_clk skew miss, and the
+  changes made at their causes. The second, at ``18a1cc2``, stopped in its
+  ECO route, and the cause of DRT-1231 read from both routed databases and
+  the router's source. The third, at ``bbd6c88``: one ECO route attempt
+  with no stop, sign-off failing only on 0.95 ps of hold at FF, the
+  core_clk skew set by the register file branches, and the ECO's second
+  round tried on its result.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
@@ -154,4 +163,7 @@ before fill. ``runs/signoff.csv`` holds the figures of the closing
 (``SIGNOFF_RECORD=1 make signoff``), and those of the ``eco1`` sign-off
 run under its configuration's name. The ``eco1`` row's state is the hash
 of the patched copy's RTL, and its slack is sign-off's on the ECO's final
-database.
+database. The ``release_1_2`` and ``release_1_2 third`` rows give sign-off's
+register setup at SS and hold at FF on the final database, and the
+``release_1_2 second`` row the routed database's figures before its ECO,
+at both corners in one session.

@@ -22,34 +22,40 @@ picture is `runs/final.png`.
 **Release 1.2 is not signed off yet.** It is a new netlist on the release
 1.0 footprint: `TX_FIFO_DEPTH` 12 and a 200 ps bound on every FIFO pointer
 path close review R26, release 1.1's launch register change is in the RTL,
-and 588 spare cells in 42 groups wait for metal-only fixes. The first whole
-`SIGNOFF_RECORD=1 make signoff` from a clean clone of `dd7d312` (RTL hash
-22aab0966f46) built it to GDS in 11,442 s and gave `SIGNOFF FAIL` with 26
-checks passing. Timing met in both modes at every corner, the frozen check
-held pins, pin order and outline to the 1.0 footprint, and equivalence,
-LVS and DRC passed. Three checks failed, and the project's clock check
-failed on core_clk skew (runs/release_1_2.rst):
+and 588 spare cells in 42 groups wait for metal-only fixes. Three whole
+`SIGNOFF_RECORD=1 make signoff` runs from clean clones have built it
+(runs/release_1_2.rst):
 
-- structure: one scan mux input left open by the scan stitching, because
-  placement had buffered that mux's output,
-- crossings: the `tx_started` crossing that release 1.1 listed was not
-  carried over,
-- routing: one M4 spacing violation, left by the ECO's last-resort full
-  route after DRT-1231 stopped its incremental route twice,
-- core_clk skew 81.9 ps at SS against 80, after that full route moved the
-  clock nets too.
+- `dd7d312`: `SIGNOFF FAIL`, 26 passed; structure (an open scan mux
+  input), crossings (the `tx_started` crossing not carried over) and
+  routing (one violation left by the ECO's last-resort full route after
+  DRT-1231) failed. Fixed in `0cef194` and `e4844f9`.
+- `18a1cc2`: stopped in its ECO route after DRT-1231 stopped two
+  incremental attempts. The cause is a kept wire that starts on a gcell
+  line on a pin shape, with the pin's access point on the other side of
+  the line; from `bbd6c88` the ECO routes such nets again (68 on that
+  database, every stopped pin of both runs among them).
+- `bbd6c88`: `SIGNOFF FAIL` with 28 checks passing and only `slack`
+  failing, on one endpoint: hold at FF -0.95 ps (func and shift) into
+  register file bank 9's write data, after the ECO's route took 8 ps from
+  its repair. Its ECO routed in one attempt with no DRT-1231 and 0
+  violations, and structure, crossings, routing, frozen, equivalence, LVS
+  and DRC passed. The project's checks passed but for core_clk skew, 83.3
+  ps at SS against 80, where register file banks 6 to 9 are clocked 11 to
+  19 ps before the earliest flop.
 
-Commits `0cef194` and `e4844f9` fix the first two at their cause and give
-the ECO four incremental routes before the full one. Neither has been
-through a whole run yet, and the four misses stand in `signoff/pending`.
+From `5f8ec3e` the ECO runs a second round of repair and route on its own
+extracted result when a slack still fails; it has not been through a whole
+run. The core_clk skew needs the register file branches of the tree
+balanced, which is not done. The three misses stand in `signoff/pending`.
 Releases 1.0 (`a89cfaa`) and 1.1 (`d7d2060`) stay signed off at their own
 commits, with their sections below. `make ci` passed (10 of 10) on clean
-clones of `dd7d312` (17 minutes) and of `7e517d8` (18 minutes), which
-holds the fixes of the stitch, the floorplan check and the ECO; later
-commits change records only.
+clones of `18a1cc2` (21 minutes) and of `bbd6c88` (23 minutes, beside the
+third closing run); later commits change the ECO stage, which CI does not
+run, and records.
 
-The targets are listed below against the closing run of release 1.2
-(commit `dd7d312`, runs/release_1_2.rst), with release 1.0's figures
+The targets are listed below against the third closing run of release 1.2
+(commit `bbd6c88`, runs/release_1_2.rst section 9), with release 1.0's figures
 (commit `94fb1b3`, runs/route_fifth.rst) beside them.
 
 | Target | Specification | Release 1.2 | Release 1.0 | Check |
@@ -57,28 +63,28 @@ The targets are listed below against the closing run of release 1.2
 | Transmit rate | 2.5 link cycles per store or less | 2.500 under the late synchronizer model | 2.500 | bench `+test=workload` |
 | Receive rate | 2.5 link cycles per store or less | 2.500 under the model | 2.499 | bench `+test=workload` |
 | Release latency | 11.353 ns or less | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns | bench `+test=latency` |
-| Setup, func and shift, SS, TT, FF | met | +11.3 ps worst (func SS) | +12.2 ps | sign-off `slack` |
-| Hold, func and shift, SS, TT, FF | met | +0.03 ps worst (func and shift FF) | +2.1 ps | sign-off `slack` |
-| Transmit window, SS, TT, FF | met | setup +4.5 ps, hold +10.7 ps at SS | +8.1, +5.2 ps | sign-off `slack` |
+| Setup, func and shift, SS, TT, FF | met | +15.0 ps worst (func SS) | +12.2 ps | sign-off `slack` |
+| Hold, func and shift, SS, TT, FF | met | **-0.95 ps at FF, func and shift, one endpoint (fails)** | +2.1 ps | sign-off `slack` |
+| Transmit window, SS, TT, FF | met | setup +6.1 ps, hold +10.1 ps at SS | +8.1, +5.2 ps | sign-off `slack` |
 | FIFO pointer paths | 200 ps (design specification 9.2) | met in every mode and corner | not bounded | sign-off `slack` |
-| Transmit outputs against forwarded clock | +/-50 ps | -14.4 ps at SS, -9.7 ps at FF | -19.6, -11.8 ps | doc/lane_offsets_1_2.rst |
-| Receive per-lane offset | +/-150 ps | -91.2 ps at SS, -57.8 ps at FF | -94.1, -58.8 ps | doc/lane_offsets_1_2.rst |
-| Clock insertion | 350 ps | core_clk 320.4 ps at SS; rx_fclk_a 193.4, rx_fclk_b 176.8, tx_clk 122.8 | 309.1 ps | `make own-checks` |
-| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | **core_clk 81.9 ps at SS (fails)**, rx_fclk_a 51.5 ps (FF), rx_fclk_b 35.2 ps (FF) | 58.2, 51.8, 26.3 ps | `make own-checks` |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 44.8 ps | 51.4 ps | sign-off `clocks` |
-| Utilization over the L-shaped core | 53% at start | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.5% final | 53.4%, 60.7%, 65.9% | flow reports |
+| Transmit outputs against forwarded clock | +/-50 ps | -14.6 ps at SS, -9.4 ps at FF | -19.6, -11.8 ps | doc/lane_offsets_1_2.rst |
+| Receive per-lane offset | +/-150 ps | -90.4 ps at SS, -57.3 ps at FF | -94.1, -58.8 ps | doc/lane_offsets_1_2.rst |
+| Clock insertion | 350 ps | core_clk 320.4 ps at SS; rx_fclk_a 191.9, rx_fclk_b 180.4, tx_clk 122.2 | 309.1 ps | `make own-checks` |
+| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | **core_clk 83.3 ps at SS (fails)**, rx_fclk_a 50.5 ps (FF), rx_fclk_b 38.3 ps (FF) | 58.2, 51.8, 26.3 ps | `make own-checks` |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 43.9 ps | 51.4 ps | sign-off `clocks` |
+| Utilization over the L-shaped core | 53% at start | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.6% final | 53.4%, 60.7%, 65.9% | flow reports |
 | Die area and footprint | 26,902 um2 or less; 1.0 pins and outline | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2 | sign-off `goals`, `frozen` |
-| Cells | about 50,000 placed | 43,304 at synthesis, 48,111 placed before the tree, 63,667 logic cells final, of them 11,473 hold buffers and 588 spare cells | 42,793, 46,996, 62,390, 11,410 | flow reports, `make own-checks` |
-| SLVT share | 32% or less | 3.3% (2,086 of 63,667) | 3.2% | `make own-checks` |
+| Cells | about 50,000 placed | 43,304 at synthesis, 48,111 placed before the tree, 63,821 logic cells final, of them 11,627 hold buffers and 588 spare cells | 42,793, 46,996, 62,390, 11,410 | flow reports, `make own-checks` |
+| SLVT share | 32% or less | 3.3% (2,076 of 63,821) | 3.2% | `make own-checks` |
 | Global route overflow | none | 0 | 0 | flow reports |
-| DRC after detailed route | none | **1 routing violation (fails)**; the kit's deck: none beyond stock classes | 0 | sign-off `routing`, `drc` |
+| DRC after detailed route | none | 0; the kit's deck: none beyond stock classes | 0 | sign-off `routing`, `drc` |
 | LVS | clean | pass | pass | sign-off `lvs` |
 | Static IR drop | 3% per rail | VDD 1.63%, VSS 1.54% | 1.48%, 1.49% | sign-off `ir` |
-| Power (TT, workload) | estimate | 169.1 mW, register files from their typical-only views | 168.8 mW | sign-off `power` |
-| Scan | 16 chains, shift through every chain | 16 chains, 14,090 elements, pass on the final netlist (one reset flop left off its chain, see above) | 16 chains, 13,451 elements | `make scan-shift` |
+| Power (TT, workload) | estimate | 169.2 mW, register files from their typical-only views | 168.8 mW | sign-off `power` |
+| Scan | 16 chains, shift through every chain | 16 chains, 14,091 elements, pass on the final netlist | 16 chains, 13,451 elements | `make scan-shift` |
 | No unknown control output after reset | pass | pass on the final netlist | pass | `make x-reset` |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100%, 98.7%; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 pass; structure, crossings, routing fail | SIGNOFF PASS, 28 pass | `make signoff` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 pass; slack fails (hold at FF) | SIGNOFF PASS, 28 pass | `make signoff` |
 
 The planned size stays about 50,000 placed cells (design specification
 9.1). The final count is above the plan mainly through hold buffers, which
@@ -274,7 +280,8 @@ model (twelve runs, eleven of them under the late synchronizer model), the
 Murphi models, constraints for the func and shift modes with the 200 ps
 FIFO pointer bound, the flow from synthesis to GDS with scan chains, spare
 cells, the planned clock trees and an ECO that routes only the nets it
-changed, the release 1.0 footprint held by the frozen check, the hand-off
+changed and avoids the router's DRT-1231 stop at its cause, the release
+1.0 footprint held by the frozen check, the hand-off
 views (`make views`), the integration notes (doc/integration.rst), the
 per-lane tables (doc/lane_offsets.rst for 1.0, doc/lane_offsets_1_1.rst
 for 1.1, doc/lane_offsets_1_2.rst for 1.2), the sign-off configuration, the
@@ -282,11 +289,12 @@ project's own checks, and review R26. The separate bench `tests/tag_stops`
 catches the tracker's tag-compare survivor, which the sign-off count still
 lists since that bench is not one of the twelve runs.
 
-Open: the sign-off of release 1.2. Its first whole run failed structure,
-crossings and routing, and the project's clock check failed on core_clk
-skew (81.9 ps at SS). The first two are fixed at HEAD, the ECO route is
-given more incremental attempts against the last two, and the next whole
-run will show the result; each stands in `signoff/pending` until then
+Open: the sign-off of release 1.2. Its third whole run (`bbd6c88`) failed
+only `slack`, by 0.95 ps of hold at FF on one endpoint, and the project's
+clock check on core_clk skew (83.3 ps at SS), which the register file
+branches of the tree set. The ECO's second round (`5f8ec3e`) is written
+against the first; the tree is not yet changed for the second. Each stands
+in `signoff/pending` until a whole run passes it
 (section "Status"). Also open, each listed in the review table (section 6)
 and none failing a check:
 
