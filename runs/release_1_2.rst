@@ -430,3 +430,37 @@ its changed nets as the first round does. It was tried on the third run's
    ECO: 177 cells new, moved or resized, 0 threshold swaps in place, 353 of 65726 signal nets to route
    ECO: 1333 more nets meet a pin over 0.3 um from its access point, routed again too
    ECO: 45 more nets meet a pin on a gcell line away from its access point, routed again too
+
+11. The register file branches of the tree
+==========================================
+
+The tree stage (``flow/clock.tcl``) hangs each pair of register files that
+face one channel on a branch buffer fed from a tap of the core_clk tree,
+with a target 20 ps (``macro_lead``) before the registers' mean, and then
+runs three measured passes: a branch more than half a pad (10 ps) late
+moves to an earlier tap, one more than half a pad early gets pad buffers
+of an assumed 20 ps each. In release 1.0 the macros ended that stage
+between 280.6 and 294.8 ps; in release 1.2 between 259.3 and 315.9 ps, and
+the third pass still read 22.3 ps of error and added two pads that no pass
+measured.
+
+A trial on the third run's ``place.odb`` (``/var/cache/lanner_d2d/h_tree``,
+6 threads) allowed eight passes that end once every branch is within half
+a pad. The passes did not converge:
+
+.. code-block:: text
+
+   macro pass 1: target 292.7 ps, worst branch error 57.2 ps, 16 pads added
+   macro pass 2: target 292.1 ps, worst branch error 36.6 ps, 0 pads added
+   macro pass 3: target 294.3 ps, worst branch error 22.3 ps, 2 pads added
+   macro pass 4: target 293.4 ps, worst branch error 53.9 ps, 5 pads added
+   macro pass 5: target 293.5 ps, worst branch error 38.9 ps, 3 pads added
+   macro pass 6: target 294.7 ps, worst branch error 35.0 ps, 0 pads added
+   macro pass 7: target 294.2 ps, worst branch error 52.4 ps, 5 pads added
+   macro pass 8: target 294.0 ps, worst branch error 42.1 ps, 0 pads added
+
+The error swings between passes that only move taps and passes that only
+add pads, so a tap move or a pad changes a branch by more than the loop
+assumes. The change was not kept. Which branches swing, the delay of a
+pad as placed, and the arrival of the taps that ``best_tap`` picks were
+not read; the skew stays open.
