@@ -47,7 +47,9 @@ and 588 spare cells in 42 groups wait for metal-only fixes. Three whole
 From `5f8ec3e` the ECO runs a second round of repair and route on its own
 extracted result when a slack still fails; it has not been through a whole
 run. The core_clk skew needs the register file branches of the tree
-balanced, which is not done. The three misses stand in `signoff/pending`.
+balanced: the tree stage's balancing passes do not converge, and a trial
+with more passes swung between 22 and 54 ps of branch error (section 11 of
+that record), so it is not done. The three misses stand in `signoff/pending`.
 Releases 1.0 (`a89cfaa`) and 1.1 (`d7d2060`) stay signed off at their own
 commits, with their sections below. `make ci` passed (10 of 10) on clean
 clones of `18a1cc2` (21 minutes) and of `bbd6c88` (23 minutes, beside the
