@@ -430,6 +430,17 @@ its changed nets as the first round does. It was tried on the third run's
    ECO: 177 cells new, moved or resized, 0 threshold swaps in place, 353 of 65726 signal nets to route
    ECO: 1333 more nets meet a pin over 0.3 um from its access point, routed again too
    ECO: 45 more nets meet a pin on a gcell line away from its access point, routed again too
+   [INFO DRT-0199]   Number of violations = 0.
+   after ECO round 2: setup_ss 16.28 hold_ss 16.90 setup_ff 116.82 hold_ff 3.69
+
+The second round's route took 2,607 s in one attempt, with no DRT-1231
+and 0 violations, and the stage 3,184 s (26.1 GB). Beside it ran the
+third run's sign-off and own checks, the tree trial of section 11 and a
+``make ci``. Its figures are the ECO's own at both corners in one session,
+which in the first and third runs equalled sign-off's hold at FF
+(+0.03 and -0.95 ps); sign-off did not run on
+this database, and the whole flow with two rounds has not run. With a
+second round the flow would take about 11,000 s.
 
 11. The register file branches of the tree
 ==========================================

@@ -45,8 +45,11 @@ and 588 spare cells in 42 groups wait for metal-only fixes. Three whole
   19 ps before the earliest flop.
 
 From `5f8ec3e` the ECO runs a second round of repair and route on its own
-extracted result when a slack still fails; it has not been through a whole
-run. The core_clk skew needs the register file branches of the tree
+extracted result when a slack still fails. Tried alone on the third run's
+ECO result, that round routed in one attempt with 0 violations and
+reached +3.7 ps of hold at FF and +16.3 ps of setup at SS on its own
+estimate (runs/release_1_2.rst section 10); it has not been through a
+whole run. The core_clk skew needs the register file branches of the tree
 balanced: the tree stage's balancing passes do not converge, and a trial
 with more passes swung between 22 and 54 ps of branch error (section 11 of
 that record), so it is not done. The three misses stand in `signoff/pending`.
