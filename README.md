@@ -55,9 +55,9 @@ with more passes swung between 22 and 54 ps of branch error (section 11 of
 that record), so it is not done. The three misses stand in `signoff/pending`.
 Releases 1.0 (`a89cfaa`) and 1.1 (`d7d2060`) stay signed off at their own
 commits, with their sections below. `make ci` passed (10 of 10) on clean
-clones of `18a1cc2` (21 minutes) and of `bbd6c88` (23 minutes, beside the
-third closing run); later commits change the ECO stage, which CI does not
-run, and records.
+clones of `18a1cc2` (21 minutes), of `bbd6c88` (23 minutes, beside the
+third closing run) and of `6005322` (19 minutes), which holds the ECO's
+second round; later commits change records only.
 
 The targets are listed below against the third closing run of release 1.2
 (commit `bbd6c88`, runs/release_1_2.rst section 9), with release 1.0's figures
