@@ -29,7 +29,7 @@ set macro_lead      20.0
 set branch_delay    65.0
 set tap_cost        1.0
 set pad_delay       20.0
-set pad_passes      3
+set pad_passes      8
 set channel_gap     12.0
 
 set block   [ord::get_db_block]
@@ -405,7 +405,9 @@ estimate_parasitics -placement
 # buffer there, fed from a nearby net of the core_clk tree, so the branch
 # splits next to its macro row and its uncommon path stays short. The tap is
 # chosen to arrive early, and pad buffers then bring each branch to its
-# target.
+# target. Passes that moved taps and added pads by an assumed pad delay
+# swung between 22 and 57 ps of error (runs/release_1_2.rst section 11), so
+# the passes below keep each tap once chosen and add or remove pads.
 set target [expr {[pin_mean [register_pins core_clk]] - $macro_lead}]
 set taps   [tree_taps $core_net]
 puts [format "core_clk register mean %.1f ps, macro target %.1f ps, %d taps" [expr {$target + $macro_lead}] $target [dict size $taps]]
@@ -450,30 +452,82 @@ dict for {key pins} $channels {
     incr index
 }
 
-# Measured passes: a late branch moves to an earlier tap, an early one gets
-# pads.
+# Measured passes. Pads are added to an early branch and taken off a late
+# one, so a branch's tap wire stays as it is. A late branch without pads moves
+# to an earlier tap. Each pass counts pads by the pad delay measured on the
+# pads already placed. The passes stop once every branch is within half a pad
+# of its target.
+proc branch_pads {input} {
+    set pads {}
+    set iterm $input
+    while 1 {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "" || ![string match *_pad_* [[$driver getInst] getName]]} break
+        lappend pads [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return $pads
+}
+
+proc remove_pad {input} {
+    global block
+    set net  [$input getNet]
+    set pad  [[$net getFirstOutput] getInst]
+    set upstream [[$pad findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $input connect $upstream
+}
+
+proc measured_pad_delay {branches} {
+    global pad_delay
+    set delays {}
+    dict for {input pins} $branches {
+        foreach pad [branch_pads $input] {
+            set name [$pad getName]
+            lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        }
+    }
+    if {[llength $delays] == 0} { return $pad_delay }
+    expr {[tcl::mathop::+ {*}$delays] / double([llength $delays])}
+}
+
+set step $pad_delay
 for {set pass 1} {$pass <= $pad_passes} {incr pass} {
     read_sdc $sdc_file
     estimate_parasitics -placement
+    set step   [measured_pad_delay $branches]
     set target [expr {[pin_mean [register_pins core_clk]] - $macro_lead}]
     set worst 0.0
     set added 0
+    set removed 0
+    set moved 0
     dict for {input pins} $branches {
         set arrival [pin_mean $pins]
         set error   [expr {$target - $arrival}]
         set worst   [expr {max($worst, abs($error))}]
-        if {$error < -$pad_delay / 2} {
-            set delay [expr {$arrival - [get_property [get_pins [instance_of $input]/A] arrival_max_rise]}]
-            set tap [best_tap $taps $input [expr {$target - $delay - $pad_delay}]]
-            $input disconnect
-            $input connect $tap
-        } elseif {$error > $pad_delay / 2} {
-            set count [expr {round($error / $pad_delay)}]
+        set pads    [branch_pads $input]
+        puts [format "  pass %d %-16s arrival %6.1f error %6.1f pads %d" $pass [instance_of $input] $arrival $error [llength $pads]]
+        if {$error > $step / 2} {
+            set count [expr {max(1, round($error / $step))}]
             pad_input $input $count [instance_of $input]_pad_$pass
             incr added $count
+        } elseif {$error < -$step / 2} {
+            set count [expr {min([llength $pads], max(1, round(-$error / $step)))}]
+            if {$count > 0} {
+                for {set index 0} {$index < $count} {incr index} { remove_pad $input }
+                incr removed $count
+            } else {
+                set delay [expr {$arrival - [get_property [get_pins [instance_of $input]/A] arrival_max_rise]}]
+                $input disconnect
+                $input connect [best_tap $taps $input [expr {$target - $delay - $step}]]
+                incr moved
+            }
         }
     }
-    puts [format "macro pass %d: target %.1f ps, worst branch error %.1f ps, %d pads added" $pass $target $worst $added]
+    puts [format "macro pass %d: target %.1f ps, pad %.1f ps, worst branch error %.1f ps, %d pads added, %d removed, %d moved" $pass $target $step $worst $added $removed $moved]
+    if {$worst <= $step / 2} break
 }
 
 connect_supplies
