@@ -475,3 +475,34 @@ add pads, so a tap move or a pad changes a branch by more than the loop
 assumes. The change was not kept. Which branches swing, the delay of a
 pad as placed, and the arrival of the taps that ``best_tap`` picks were
 not read; the skew stays open.
+
+12. Balancing by pads at a kept tap
+===================================
+
+The per-branch lines of a second trial on the same ``place.odb``
+(``/var/cache/lanner_d2d/h_tree``, 6 threads) showed the cause of the swing.
+After pass 1 added 16 pads of an assumed 20 ps, the early branches came out
+late by 7 to 37 ps: a pad as placed takes 22 to 30 ps at this stage
+(26.7 ps on average), and the pad count was rounded up as well.
+The old loop then moved those branches to other taps, whose wire to the
+branch it does not count, and the next pass padded them again.
+
+From 262d392 the passes keep the tap chosen first. A branch more than half
+a pad early gets pads, a late one has pads taken off (a late branch
+without pads still moves to an earlier tap), and each pass counts pads by
+the mean delay of the pads already placed. The passes end once every branch
+is within half a pad. On the same placement:
+
+.. code-block:: text
+
+   macro pass 1: target 292.7 ps, pad 20.0 ps, worst branch error 57.2 ps, 16 pads added, 0 removed, 0 moved
+   macro pass 2: target 292.1 ps, pad 26.7 ps, worst branch error 36.6 ps, 0 pads added, 4 removed, 0 moved
+   macro pass 3: target 292.1 ps, pad 27.8 ps, worst branch error 13.2 ps, 0 pads added, 0 removed, 0 moved
+
+   group                        pins      min      max     mean
+   core_clk registers          10658    278.3    336.1    312.1
+   core_clk macros                40    283.2    306.1    295.1
+
+The macros now end the tree stage inside the registers' span (release 1.0:
+280.6 to 294.8 ps; the third run: 259.3 to 315.9 ps). Whether the routed
+skew follows is read in the fourth closing run below.
