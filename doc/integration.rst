@@ -548,4 +548,18 @@ scan chains                    16 chains, 14,091 elements
 
 The views are built by ``make views`` under ``build/flow/views/``,
 as for release 1.0. The figures of the 1.2 closing run are in the README
-and runs/release_1_2.rst, and its lane table is doc/lane_offsets_1_2.rst.
+and runs/release_1_2.rst (section 13), and its lane table is
+doc/lane_offsets_1_2.rst. The figures that a top level reads from the
+block moved as below (SS unless named; the 1.0 column from
+runs/route_fifth.rst).
+
+==============================  ============  ============
+Figure                          Release 1.0   Release 1.2
+==============================  ============  ============
+core_clk insertion, latest      309.1 ps      315.9 ps
+core_clk skew with macros       58.2 ps       58.4 ps
+transmit outputs, worst offset  -19.6 ps      -15.1 ps
+receive lanes, worst offset     -94.1 ps      -90.6 ps
+worst setup inside the block    +12.2 ps      +4.1 ps
+worst hold inside the block     +2.1 ps (FF)  +3.1 ps (FF)
+==============================  ============  ============

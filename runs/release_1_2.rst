@@ -1,5 +1,5 @@
 ===================================================
-Release 1.2: three closing runs on the 1.0 footprint
+Release 1.2: four closing runs on the 1.0 footprint
 ===================================================
 
 1. Run
@@ -142,7 +142,8 @@ setup/func/SS              +11.3       ``u_cutter.data_group_a[0]`` to
 output_setup/func/SS       +4.5        ``tx_a_data[130]``
 output_hold/func/SS        +10.7       ``tx_a_data[110]``
 hold/func/FF               +0.03       ``u_ingress.store_data[510]`` to bank 7's write data
-hold/shift/SS, TT          +11.3, +8.9 receive FIFO storage to a capture flop's scan input
+hold/shift/SS, TT          +11.3,      receive FIFO storage to a capture flop's scan input
+                           +8.9
 setup/func/TT              +84.2       ``u_port_b.u_rx_fifo.wr_gray[1]`` into its first
                                        synchronizer stage, under the 200 ps bound
 =========================  ==========  ===================================================
@@ -506,3 +507,120 @@ is within half a pad. On the same placement:
 The macros now end the tree stage inside the registers' span (release 1.0:
 280.6 to 294.8 ps; the third run: 259.3 to 315.9 ps). Whether the routed
 skew follows is read in the fourth closing run below.
+
+13. Fourth closing run: SIGNOFF PASS
+====================================
+
+``SIGNOFF_RECORD=1 SIGNOFF_JOBS=8 make signoff`` ran from a clean clone of
+``262d392`` (the tree of section 12, with the pending rows taken out), with
+``build/`` on a folder of its own and the locked limits beside it. A
+``make ci`` on a clean clone of the same commit ran beside it for its first
+19 minutes. ``scripts/signoff.sh`` took 11,098 s and ended with 10 steps
+passed and none failed.
+
+=========  ========  ==========================================================
+Stage      Time (s)  Result
+=========  ========  ==========================================================
+synth      61        43,304 cells, 14,145 flops
+gpl        178
+place      232       48,111 cells, 62.2% over the L, 588 spare cells
+tree       342       macros 283.2 to 306.1 ps, registers 278.3 to 336.1 ps
+                     (three passes, as in section 12)
+cts        703       59,093 cells
+route      2,543     global route 0 overflow (595,287 um), detailed route 0
+                     violations
+eco        3,944     2,526 cells new, moved or resized, 61 threshold swaps;
+                     5,031 changed, 1,334 off-access and 48 gcell-line nets
+                     routed again in one incremental attempt, no DRT-1231,
+                     0 violations (47 min, 25.5 GB); no second round needed
+final      126       61,600 cells, 67.7% over the L before fill
+gds        23
+=========  ========  ==========================================================
+
+The flow took 8,193 s, the views 455 s and ``signoff run`` 1,685 s. The
+ECO's own figures at both corners in one session:
+
+.. code-block:: text
+
+   before ECO round 1: setup_ss -17.12 hold_ss 1.51 setup_ff 115.61 hold_ff -10.72
+   after repair: setup_ss 25.98 hold_ss 12.60 setup_ff 115.61 hold_ff 7.00
+   after ECO round 1: setup_ss 4.15 hold_ss 12.73 setup_ff 115.54 hold_ff 3.05
+
+Every slack met after the first round, so the second round did not run.
+The detailed route of the changed nets took 21.8 ps of setup at SS and
+4.0 ps of hold at FF from the repair. Sign-off (signoff 1.6d) read the
+same worst setup and hold as the ECO's estimate:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 658 s
+   SIGNOFF PASS lanner_d2d: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=========================  ==========  ===================================================
+Item                       Worst (ps)  Path
+=========================  ==========  ===================================================
+setup/func/SS              +4.1        ``u_cutter.data_group_a[0]`` to
+                                       ``u_cutter.u_writer_a.tx_flit[151]``
+hold/func/FF, shift/FF     +3.1        ``u_ingress.store_data[270]`` to register file
+                                       bank 4's ``wdata_in[14]``
+output_setup/func/SS       +5.4        ``tx_a_data[159]``
+output_hold/func/SS        +9.9        ``tx_a_data[61]``
+hold/func/SS, TT           +12.7,      receive FIFO storage to a capture flop's scan input;
+                           +9.0        bank 8's read data to ``u_steer.write_data[29]``
+setup/func/TT              +85.2       ``u_port_b.u_rx_fifo.rd_gray[0]`` into its first
+                                       synchronizer stage, under the 200 ps bound
+=========================  ==========  ===================================================
+
+The other checks passed: structure, crossings, routing, frozen (pins, pin
+order and outline against the 1.0 footprint, 0 changes each), equiv, LVS,
+DRC, IR drop (VDD 1.52%, VSS 1.54%), power (169.2 mW), clocks (clock pin
+slew 41.2 ps at TT, every port skew item), coverage (100% of lines, 98.7%
+of branches) and mutants (28 of 30, 19 of 20).
+
+The project's checks on the final database:
+
+=========================  ==========================================================  ======
+Check                      Figure                                                      Result
+=========================  ==========================================================  ======
+lane offsets, receive      -90.6 ps at SS (``rx_a_data[36]``), -57.2 ps at FF          pass
+lane offsets, transmit     -15.1 ps at SS (``tx_a_data[61]``), -9.5 ps at FF           pass
+clock insertion at SS      core_clk 315.9, rx_fclk_a 188.8, rx_fclk_b 178.5,           pass
+                           tx_clk 121.3 ps
+core_clk skew with macros  58.4 ps at SS, 44.8 ps at FF                                pass
+rx_fclk_a skew             45.3 ps at SS, 47.4 ps at FF                                pass
+rx_fclk_b skew             35.7 ps at SS, 37.6 ps at FF                                pass
+SLVT share                 3.2% (2,079 of 64,103 logic cells)                          pass
+scan shift                 16 chains, 14,091 elements                                  pass
+X after reset              final netlist                                               pass
+floorplan check            outline, macro places, pins, chains                         pass
+tag stops, late model,     as in section 4                                             pass
+late runs
+=========================  ==========================================================  ======
+
+The register files now sit 15.5 ps before the flops' mean at SS (13.2 ps
+at FF), against the 20 ps that the tree aims for. The same clock check on
+the run's ``cts.odb`` (placement estimate) read 57.8 ps of core_clk skew at
+SS, and on its ``route.odb`` with ``route.spef`` 57.3 ps. The final netlist
+has 64,103 logic cells, 11,914 of them hold buffers (counted by name on
+the final database; 11,627 in the third run) and 588 spare cells. The lane
+table doc/lane_offsets_1_2.rst and ``runs/signoff.csv`` come from this run;
+both name ``262d392`` with uncommitted changes, since the run's record
+file was written before the project's checks ran.
+
+14. Release run
+===============
+
+On the fourth run's build, in the same clone,
+``signoff run signoff/lanner_d2d.toml --release --out build/signoff_release -j 8``
+took 27 minutes and ended:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 109 s
+   PASS  slack        45 of 45 items passed, 622 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS lanner_d2d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the 21 figures of ``runs/signoff.csv`` as the
+whole run had written them, which is the file committed with this record.
+Nothing stands in ``signoff/pending``.

@@ -50,15 +50,21 @@ tree_receive           0e40314a713a  clock tree,     \-       \-        \-      
                                      global route
                                      (trials)
 route_fifth            4c3951234cc3  GDS, whole      +12.2    0         +2.1    0         0      9732    62,390
-                                     sign-off (twice)
+                                     sign-off
+                                     (twice)
 eco1                   c37301cd1d3e  ECO on 1.0 to   +12.2    0         +2.1    0         0      9733    62,404
                                      GDS, sign-off
 release_1_2            22aab0966f46  GDS, whole      +11.3    0         +0.03   0         1      9972    63,667
-                                     sign-off (fails)
+                                     sign-off
+                                     (fails)
 release_1_2 second     22aab0966f46  ECO route       -14.8    \-        -12.1   0         0      \-      58,797
                                      (stopped)
 release_1_2 third      22aab0966f46  GDS, whole      +15.0    0         -0.95   0         0      9983    63,821
-                                     sign-off (fails)
+                                     sign-off
+                                     (fails)
+release_1_2 fourth     22aab0966f46  GDS, whole      +4.1     0         +3.1    0         0      10003   64,103
+                                     sign-off
+                                     (passes)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -135,7 +141,7 @@ miss of ``route_third`` (``rx_write_path.rst``).
   synchronizer model, their failures on the 1.1 RTL (R26), the results on
   1.2, the faults that the model found (R27, R28) and the runs that must
   fail.
-- ``release_1_2.rst``: the three whole ``make signoff`` runs of release
+- ``release_1_2.rst``: the four whole ``make signoff`` runs of release
   1.2. The first, at ``dd7d312``: its ECO route (DRT-1231 twice, then the
   full route), three sign-off failures and the core_clk skew miss, and the
   changes made at their causes. The second, at ``18a1cc2``, stopped in its
@@ -143,12 +149,15 @@ miss of ``route_third`` (``rx_write_path.rst``).
   the router's source. The third, at ``bbd6c88``: one ECO route attempt
   with no stop, sign-off failing only on 0.95 ps of hold at FF, the
   core_clk skew set by the register file branches, and the ECO's second
-  round tried on its result.
+  round tried on its result. Then the tree's balancing by pads at a kept
+  tap, and the fourth run, at ``262d392``: SIGNOFF PASS, core_clk skew
+  58.4 ps, and the ``--release`` run on its build.
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
-closing ``route_fifth`` run by ``make picture-final``, which also draws
-``layout.png`` from it with routing, supply nets and fill hidden. From
+``release_1_2 fourth`` run by ``flow/picture.tcl`` (``make picture-final``
+on that run's build), which also draws ``layout.png`` from it with routing,
+supply nets and fill hidden. From
 ``tree_planned`` on,
 slack comes from extracted or estimated parasitics with propagated clocks.
 The ``route_first`` and ``route_second`` rows give the routed database's
@@ -159,11 +168,12 @@ read on the final database after the ECO (their transmit windows, -31.2 and
 transmit window met with +8.1 ps at SS. Their cells are the
 logic cells of the final netlist, and their area that of the standard cells
 before fill. ``runs/signoff.csv`` holds the figures of the closing
-``route_fifth`` sign-off run, written by ``signoff run --record``
-(``SIGNOFF_RECORD=1 make signoff``), and those of the ``eco1`` sign-off
-run under its configuration's name. The ``eco1`` row's state is the hash
+``release_1_2 fourth`` sign-off run under the name ``lanner_d2d``, written
+by ``signoff run --record`` (``SIGNOFF_RECORD=1 make signoff``), and those
+of the ``eco1`` sign-off run under its configuration's name (release 1.0's
+``route_fifth`` figures are in that file at ``a89cfaa``). The ``eco1`` row's state is the hash
 of the patched copy's RTL, and its slack is sign-off's on the ECO's final
-database. The ``release_1_2`` and ``release_1_2 third`` rows give sign-off's
+database. The ``release_1_2``, ``release_1_2 third`` and ``release_1_2 fourth`` rows give sign-off's
 register setup at SS and hold at FF on the final database, and the
 ``release_1_2 second`` row the routed database's figures before its ECO,
 at both corners in one session.

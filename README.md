@@ -10,8 +10,9 @@ Tcl flow driven by make.
 
 ![Layout](runs/layout.png)
 
-The picture shows the final database of release 1.0's closing run, drawn by
-`make picture-final` with routing, supply nets and fill hidden. The
+The picture shows the final database of release 1.2's closing run
+(runs/release_1_2.rst section 13), drawn by `make picture-final` with
+routing, supply nets and fill hidden. The
 register files are green, in one row across the north half and two rows at
 the west, the logic cells grey, the pins marked on the north, south and
 west edges, and the notch is the empty south-east corner. The routed
@@ -19,83 +20,85 @@ picture is `runs/final.png`.
 
 ## Status
 
-**Release 1.2 is not signed off yet.** It is a new netlist on the release
-1.0 footprint: `TX_FIFO_DEPTH` 12 and a 200 ps bound on every FIFO pointer
-path close review R26, release 1.1's launch register change is in the RTL,
-and 588 spare cells in 42 groups wait for metal-only fixes. Three whole
-`SIGNOFF_RECORD=1 make signoff` runs from clean clones have built it
-(runs/release_1_2.rst):
+**Release 1.2 is signed off.** It is the commit whose message says
+"Release 1.2". It is a new netlist on the release 1.0 footprint:
+`TX_FIFO_DEPTH` 12 and a 200 ps bound on every FIFO pointer path close
+review R26, release 1.1's launch register change is in the RTL, and 588
+spare cells in 42 groups wait for metal-only fixes.
 
-- `dd7d312`: `SIGNOFF FAIL`, 26 passed; structure (an open scan mux
-  input), crossings (the `tx_started` crossing not carried over) and
-  routing (one violation left by the ECO's last-resort full route after
-  DRT-1231) failed. Fixed in `0cef194` and `e4844f9`.
-- `18a1cc2`: stopped in its ECO route after DRT-1231 stopped two
-  incremental attempts. The cause is a kept wire that starts on a gcell
-  line on a pin shape, with the pin's access point on the other side of
-  the line; from `bbd6c88` the ECO routes such nets again (68 on that
-  database, every stopped pin of both runs among them).
-- `bbd6c88`: `SIGNOFF FAIL` with 28 checks passing and only `slack`
-  failing, on one endpoint: hold at FF -0.95 ps (func and shift) into
-  register file bank 9's write data, after the ECO's route took 8 ps from
-  its repair. Its ECO routed in one attempt with no DRT-1231 and 0
-  violations, and structure, crossings, routing, frozen, equivalence, LVS
-  and DRC passed. The project's checks passed but for core_clk skew, 83.3
-  ps at SS against 80, where register file banks 6 to 9 are clocked 11 to
-  19 ps before the earliest flop.
+Its closing run was a whole `SIGNOFF_RECORD=1 make signoff` from a clean
+clone of `262d392`, beside the locked limits, with `build/` empty at the
+start. All 10 of its steps passed in 11,098 s (runs/release_1_2.rst
+section 13). `signoff run` gave `SIGNOFF PASS`, with 29 checks passing and
+5 not applicable, among them `frozen` against the 1.0 footprint. Every
+project check passed on its final database: the lane table at SS and FF,
+clock insertion and skew, SLVT share, scan shift through every chain, X
+after reset and the floorplan check. On that build,
+`signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS`, with
+30 checks passing, 4 not applicable and the record 21 of 21 (section 14 of
+that record). Later commits change documents and records
+only. `make ci` passed (10 of 10) on a clean clone of `262d392` in 19
+minutes.
 
-From `5f8ec3e` the ECO runs a second round of repair and route on its own
-extracted result when a slack still fails. Tried alone on the third run's
-ECO result, that round routed in one attempt with 0 violations and
-reached +3.7 ps of hold at FF and +16.3 ps of setup at SS on its own
-estimate (runs/release_1_2.rst section 10); it has not been through a
-whole run. The core_clk skew needs the register file branches of the tree
-balanced: the tree stage's balancing passes do not converge, and a trial
-with more passes swung between 22 and 54 ps of branch error (section 11 of
-that record), so it is not done. The three misses stand in `signoff/pending`.
-Releases 1.0 (`a89cfaa`) and 1.1 (`d7d2060`) stay signed off at their own
-commits, with their sections below. `make ci` passed (10 of 10) on clean
-clones of `18a1cc2` (21 minutes), of `bbd6c88` (23 minutes, beside the
-third closing run) and of `6005322` (19 minutes), which holds the ECO's
-second round; later commits change records only.
+Three earlier whole runs did not pass, and each miss was fixed at its
+cause (runs/release_1_2.rst sections 1 to 12):
 
-The targets are listed below against the third closing run of release 1.2
-(commit `bbd6c88`, runs/release_1_2.rst section 9), with release 1.0's figures
-(commit `94fb1b3`, runs/route_fifth.rst) beside them.
+- `dd7d312`: structure (an open scan mux input), crossings (the
+  `tx_started` crossing not carried over) and routing (one violation after
+  the ECO's last-resort full route) failed. Fixed in `0cef194` and
+  `e4844f9`.
+- `18a1cc2`: stopped in its ECO route on DRT-1231. A kept wire that
+  starts on a gcell line on a pin shape, with the pin's access point on
+  the other side of the line, stops the router; from `bbd6c88` the ECO
+  routes such nets again.
+- `bbd6c88`: hold at FF missed by 0.95 ps on one endpoint after the ECO's
+  route, and core_clk skew was 83.3 ps at SS, since the tree's balancing
+  of the register file branches did not converge. From `5f8ec3e` the ECO
+  can run a second round on its own extracted result, and from `262d392`
+  the tree balances each branch by adding and removing measured pads at
+  the tap chosen first (macros within the registers' span at the tree
+  stage). In the closing run the first round met every slack, so the
+  second did not run.
+
+The targets are listed below against the closing run of release 1.2
+(commit `262d392`, runs/release_1_2.rst section 13), with release 1.0's
+figures (commit `94fb1b3`, runs/route_fifth.rst) beside them.
 
 | Target | Specification | Release 1.2 | Release 1.0 | Check |
 |---|---|---|---|---|
 | Transmit rate | 2.5 link cycles per store or less | 2.500 under the late synchronizer model | 2.500 | bench `+test=workload` |
 | Receive rate | 2.5 link cycles per store or less | 2.500 under the model | 2.499 | bench `+test=workload` |
 | Release latency | 11.353 ns or less | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns | bench `+test=latency` |
-| Setup, func and shift, SS, TT, FF | met | +15.0 ps worst (func SS) | +12.2 ps | sign-off `slack` |
-| Hold, func and shift, SS, TT, FF | met | **-0.95 ps at FF, func and shift, one endpoint (fails)** | +2.1 ps | sign-off `slack` |
-| Transmit window, SS, TT, FF | met | setup +6.1 ps, hold +10.1 ps at SS | +8.1, +5.2 ps | sign-off `slack` |
+| Setup, func and shift, SS, TT, FF | met | +4.1 ps worst (func SS) | +12.2 ps | sign-off `slack` |
+| Hold, func and shift, SS, TT, FF | met | +3.1 ps worst (func and shift FF) | +2.1 ps | sign-off `slack` |
+| Transmit window, SS, TT, FF | met | setup +5.4 ps, hold +9.9 ps at SS | +8.1, +5.2 ps | sign-off `slack` |
 | FIFO pointer paths | 200 ps (design specification 9.2) | met in every mode and corner | not bounded | sign-off `slack` |
-| Transmit outputs against forwarded clock | +/-50 ps | -14.6 ps at SS, -9.4 ps at FF | -19.6, -11.8 ps | doc/lane_offsets_1_2.rst |
-| Receive per-lane offset | +/-150 ps | -90.4 ps at SS, -57.3 ps at FF | -94.1, -58.8 ps | doc/lane_offsets_1_2.rst |
-| Clock insertion | 350 ps | core_clk 320.4 ps at SS; rx_fclk_a 191.9, rx_fclk_b 180.4, tx_clk 122.2 | 309.1 ps | `make own-checks` |
-| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | **core_clk 83.3 ps at SS (fails)**, rx_fclk_a 50.5 ps (FF), rx_fclk_b 38.3 ps (FF) | 58.2, 51.8, 26.3 ps | `make own-checks` |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 43.9 ps | 51.4 ps | sign-off `clocks` |
-| Utilization over the L-shaped core | 53% at start | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.6% final | 53.4%, 60.7%, 65.9% | flow reports |
+| Transmit outputs against forwarded clock | +/-50 ps | -15.1 ps at SS, -9.5 ps at FF | -19.6, -11.8 ps | doc/lane_offsets_1_2.rst |
+| Receive per-lane offset | +/-150 ps | -90.6 ps at SS, -57.2 ps at FF | -94.1, -58.8 ps | doc/lane_offsets_1_2.rst |
+| Clock insertion | 350 ps | core_clk 315.9 ps at SS; rx_fclk_a 188.8, rx_fclk_b 178.5, tx_clk 121.3 | 309.1 ps | `make own-checks` |
+| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 58.4 ps (SS), rx_fclk_a 47.4 ps (FF), rx_fclk_b 37.6 ps (FF) | 58.2, 51.8, 26.3 ps | `make own-checks` |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 41.2 ps | 51.4 ps | sign-off `clocks` |
+| Utilization over the L-shaped core | 53% at start | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.7% final | 53.4%, 60.7%, 65.9% | flow reports |
 | Die area and footprint | 26,902 um2 or less; 1.0 pins and outline | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2 | sign-off `goals`, `frozen` |
-| Cells | about 50,000 placed | 43,304 at synthesis, 48,111 placed before the tree, 63,821 logic cells final, of them 11,627 hold buffers and 588 spare cells | 42,793, 46,996, 62,390, 11,410 | flow reports, `make own-checks` |
-| SLVT share | 32% or less | 3.3% (2,076 of 63,821) | 3.2% | `make own-checks` |
+| Cells | about 50,000 placed | 43,304 at synthesis, 48,111 placed before the tree, 64,103 logic cells final, of them 11,914 hold buffers and 588 spare cells | 42,793, 46,996, 62,390, 11,410 | flow reports, `make own-checks` |
+| SLVT share | 32% or less | 3.2% (2,079 of 64,103) | 3.2% | `make own-checks` |
 | Global route overflow | none | 0 | 0 | flow reports |
-| DRC after detailed route | none | 0; the kit's deck: none beyond stock classes | 0 | sign-off `routing`, `drc` |
+| DRC after detailed route | none | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | 0 | sign-off `routing`, `drc` |
 | LVS | clean | pass | pass | sign-off `lvs` |
-| Static IR drop | 3% per rail | VDD 1.63%, VSS 1.54% | 1.48%, 1.49% | sign-off `ir` |
+| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.54% | 1.48%, 1.49% | sign-off `ir` |
 | Power (TT, workload) | estimate | 169.2 mW, register files from their typical-only views | 168.8 mW | sign-off `power` |
 | Scan | 16 chains, shift through every chain | 16 chains, 14,091 elements, pass on the final netlist | 16 chains, 13,451 elements | `make scan-shift` |
 | No unknown control output after reset | pass | pass on the final netlist | pass | `make x-reset` |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100%, 98.7%; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 pass; slack fails (hold at FF) | SIGNOFF PASS, 28 pass | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS, 28 pass | `make signoff` |
 
 The planned size stays about 50,000 placed cells (design specification
 9.1). The final count is above the plan mainly through hold buffers, which
 the tree stage's repair of the scan shift paths and of the shift-mode
 receive inputs and the ECO's 7 ps hold margin insert; recovering them is
-the next change after release 1.2.
+the next change after release 1.2. The setup margin at SS is +4.1 ps,
+against +12.2 ps in release 1.0: the ECO's repair reached +26.0 ps on its
+estimate, and the detailed route of its changed nets took 21.8 ps of it.
 
 ## Release 1.2
 
@@ -129,8 +132,18 @@ design specification 11.3 and integration notes section 15. The flow also
 writes the GDS without dates, so one database always streams to the same
 bytes, and its stage report no longer fails on a clock with no path.
 
-Release 1.2 is built by `make signoff` at HEAD. Its `signoff run --release`
-has not been run, since its whole run has not passed.
+Release 1.2 is the commit that says "Release 1.2", and `make signoff` at
+HEAD builds and signs it off. A clean checkout rebuilds it, beside the
+locked limits:
+
+    git checkout <the "Release 1.2" commit> && SIGNOFF_RECORD=1 make signoff
+    signoff run signoff/lanner_d2d.toml --release --out build/signoff_release
+
+The first command takes about three hours on 8 threads and needs about 26
+GB for the ECO's detailed route. Its figures are in the table under
+"Status". The hand-off views are built by `make views` under
+`build/flow/views/` and are not committed; integration notes section 16
+says what changed for the chip against release 1.0.
 
 ## Release 1.1
 
@@ -294,14 +307,11 @@ project's own checks, and review R26. The separate bench `tests/tag_stops`
 catches the tracker's tag-compare survivor, which the sign-off count still
 lists since that bench is not one of the twelve runs.
 
-Open: the sign-off of release 1.2. Its third whole run (`bbd6c88`) failed
-only `slack`, by 0.95 ps of hold at FF on one endpoint, and the project's
-clock check on core_clk skew (83.3 ps at SS), which the register file
-branches of the tree set. The ECO's second round (`5f8ec3e`) is written
-against the first; the tree is not yet changed for the second. Each stands
-in `signoff/pending` until a whole run passes it
-(section "Status"). Also open, each listed in the review table (section 6)
-and none failing a check:
+Also closed: the sign-off of release 1.2 (section "Status"), with
+`signoff/pending` removed once its rows passed in the closing run.
+
+Open, each listed in the review table (section 6) and none failing a
+check:
 
 - R27: at a PHY reset the transmit FIFO's read pointer can reach
   `core_clk` one or two edges before the reset, so the free-slot count is
@@ -322,11 +332,19 @@ and none failing a check:
 - Estimated: every figure that rests on the register files' typical-only
   views (their timing with a 10% derate, power and IR drop).
 
-Noticed and left: the LEF's outline polygon sits on an OVERLAP layer that
+Noticed and left: release 1.2's setup margin at SS is +4.1 ps, since the
+ECO's detailed route took 21.8 ps of its repair. Each ECO round routes
+about 1,330 nets again whose pins lie away from their access points,
+because the router draws the same wires every time. The register files
+end the tree 15.5 ps before the flops' mean at SS, against the 20 ps that
+the tree aims for, since a pad (about 27 ps) is the step of its balancing.
+The sign-off configuration's limit of 100,000 cells is twice the planned
+size. The LEF's outline polygon sits on an OVERLAP layer that
 the kit's technology LEF lacks, so tools warn and drop it while the covers
 over the L stay. The ECO stage keeps its margins of 25 ps for setup and 7 ps
-for hold, set for a full reroute that it no longer needs; smaller margins
-would save hold buffers but have not been tried. The late synchronizer
+for hold; in release 1.2's closing run its route took 21.8 and 4.0 ps of
+them, so smaller margins, which would save hold buffers, have not been
+tried. The late synchronizer
 model reaches the sign-off bench as a cell model that Verilator reads ahead
 of the RTL (runs/late_sync.rst), which rests on the order in which the
 sign-off command compiles its files, so `scripts/late_model_used.sh`
