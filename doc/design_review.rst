@@ -197,28 +197,28 @@ R18    The last flit of a store is loaded into its   high      Steering is empty
        steering-empty test that ignores the                    (design specification 4.1).                   fails on its self-test copy); the
        registers starts the clear in the edge that                                                           tracker's no-write-during-clear
        sets the arrival bit. Either the bit                                                                  assertion in every bench run
-       survives the clear and a later store with                                                             (``far_restart``,
-       the same tag is released with the old DATA3,                                                          ``link_errors``)
+       survives the clear and a later store with                                                             (``far_restart``, ``link_errors``)
+       the same tag is released with the old DATA3,
        or the store is dropped with all five flits
        in.
-R19    The registers take the spare core cycle. With medium    None in the pipeline. The limit counts        bench ``latency`` (11.349 ns, the
-       e1 just after a core edge the release takes             cycles from the capture edge for a store      worst of 400 stores)
-       1.000 + 11 x 0.941 = 11.353 ns, the limit               without contention (interface specification
-       itself, and no cycle is left for later                  4.8), and the pipeline meets it exactly. The
+R19    The registers take the spare core cycle.      medium    None in the pipeline. The limit counts        bench ``latency`` (11.349 ns, the
+       With e1 just after a core edge the release              cycles from the capture edge for a store      worst of 400 stores)
+       takes 1.000 + 11 x 0.941 = 11.353 ns, the               without contention (interface specification
+       limit itself, and no cycle is left for later            4.8), and the pipeline meets it exactly. The
        repair. Read from the pins instead of the               delays from the pins to the capture flops
-       capture edge, the pin delays would exceed it.           and from the egress register to the pins
-                                                               belong to the port budgets (design
+       capture edge, the pin delays would exceed               and from the egress register to the pins
+       it.                                                     belong to the port budgets (design
                                                                specification 9.4). The specification states
                                                                that no cycle is spare (9.3).
 R20    Registers fenced beside their banks leave     medium    No fence. The timing-driven placer puts the   trial placement (runs/
-       the select logic and the 130 um wire in one             registers between the steering logic and the  rx_write_path.rst); sign-off hold
-       cycle, which gains only about 60 ps, and make           banks, so the long wire runs in the           at FF in runs/route_fourth.rst
-       about 720 short flop-to-macro paths that                register's own cycle and adds hold delay.
-       miss the macros' 50 ps hold at FF by about              Hold on the macro inputs is repaired with
-       32 to 35 ps each.                                       the rest at the tree stage.
+       the select logic and the 130 um wire in one             registers between the steering logic and the  rx_write_path.rst); sign-off hold at
+       cycle, which gains only about 60 ps, and                banks, so the long wire runs in the           FF in runs/route_fourth.rst
+       make about 720 short flop-to-macro paths                register's own cycle and adds hold delay.
+       that miss the macros' 50 ps hold at FF by               Hold on the macro inputs is repaired with
+       about 32 to 35 ps each.                                 the rest at the tree stage.
 R21    Under the stream rule of 4.1 a flit of        low       None in the design: the queue keeps its four  receive path unit bench
-       module A never waits, so only one queue slot            slots as specified. The unit bench sends      ``queue_priority`` (two queued
-       is ever full in the top-level bench. The                same-group flits back to back on one module,  flits held at once, with the grant
+       module A never waits, so only one queue slot            slots as specified. The unit bench sends      ``queue_priority`` (two queued flits
+       is ever full in the top-level bench. The                same-group flits back to back on one module,  held at once, with the grant
        rank order of the registered grants and two             which the cutter never does, and so holds     assertions on)
        waiting flits are not reached there, and the            two queued flits at once.
        grant assertion checks only single entries.

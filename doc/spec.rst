@@ -1008,20 +1008,20 @@ and ``AO21x1``, and one ``DFFHQNx1``, all LVT, tied to its own ``TIELOx1``,
 The named groups are listed below, with the centre of each group in um
 from the south-west corner of the die on the placed database.
 
-================================  ==========================================  ==========================
-Group                             Place                                       Centre x, y (um)
-================================  ==========================================  ==========================
-``a_launch``, ``b_launch``        launch register of module A, B              16.5, 5.4; 81.4, 5.4
-``a_read``, ``b_read``            transmit FIFO read multiplexer              22.5, 21.8; 76.1, 16.9
-``a_capture``, ``b_capture``      receive capture register                    54.8, 5.7; 116.5, 5.3
-``a_tx_fifo``, ``b_tx_fifo``      transmit FIFO                               23.2, 25.2; 74.4, 19.4
-``a_rx_fifo``, ``b_rx_fifo``      receive FIFO                                90.1, 45.7; 119.8, 26.5
-``steer``, ``tracker``            receive steering, tracker                   131.4, 80.3; 86.9, 122.1
-``cutter``, ``release``, ``ring`` cutter, release, ring node                  51.8, 46.5; 148.8, 123.5;
-                                                                              60.3, 69.0
-``g01`` to ``g27``                added until no logic cell is more than      spread over the L
-                                  20 um from a group
-================================  ==========================================  ==========================
+==================================  ==========================================  ==========================
+Group                               Place                                       Centre x, y (um)
+==================================  ==========================================  ==========================
+``a_launch``, ``b_launch``          launch register of module A, B              16.5, 5.4; 81.4, 5.4
+``a_read``, ``b_read``              transmit FIFO read multiplexer              22.5, 21.8; 76.1, 16.9
+``a_capture``, ``b_capture``        receive capture register                    54.8, 5.7; 116.5, 5.3
+``a_tx_fifo``, ``b_tx_fifo``        transmit FIFO                               23.2, 25.2; 74.4, 19.4
+``a_rx_fifo``, ``b_rx_fifo``        receive FIFO                                90.1, 45.7; 119.8, 26.5
+``steer``, ``tracker``              receive steering, tracker                   131.4, 80.3; 86.9, 122.1
+``cutter``, ``release``, ``ring``   cutter, release, ring node                  51.8, 46.5; 148.8, 123.5;
+                                                                                60.3, 69.0
+``g01`` to ``g27``                  added until no logic cell is more than      spread over the L
+                                    20 um from a group
+==================================  ==========================================  ==========================
 
 The spares are placed after the scan chains are stitched, so no chain
 reaches them, on free sites of the legal placement, and are fixed there.

@@ -76,19 +76,19 @@ full reroute had moved setup by 23 ps. Its margins stay at 25 ps and 7 ps.
 The command (signoff 1.6d) passed every timing item in both modes at SS,
 TT and FF. The worst of each class is listed below.
 
-=========================  ===========  ===================================================
-Item                       Worst (ps)   Path
-=========================  ===========  ===================================================
-setup/func/SS              +12.2        ``u_link.store_valid_a`` to ``u_steer.slot_payload``
-output_setup/func/SS       +8.1         ``tx_a_data[155]``
-output_hold/func/SS        +5.2         ``tx_b_data[76]``
-output_setup/func/TT, FF   +11.5, +12.6 ``tx_b_data[4]``, ``tx_b_data[155]``
-output_hold/func/TT, FF    +15.3, +20.9 ``tx_b_data[76]``
-hold/func/FF               +2.1         ``u_steer.write_data[79]`` to bank 9's write data
-hold/shift/SS, TT, FF      +15.9, +10.0, receive FIFO storage to capture scan input, and the
-                           +2.1         FF path above
-clock pin slew, TT         51.4         ``u_port_a.rx_capture_data[97]``, 0 of 13,463 over 60
-=========================  ===========  ===================================================
+=========================  =============  ===================================================
+Item                       Worst (ps)     Path
+=========================  =============  ===================================================
+setup/func/SS              +12.2          ``u_link.store_valid_a`` to ``u_steer.slot_payload``
+output_setup/func/SS       +8.1           ``tx_a_data[155]``
+output_hold/func/SS        +5.2           ``tx_b_data[76]``
+output_setup/func/TT, FF   +11.5, +12.6   ``tx_b_data[4]``, ``tx_b_data[155]``
+output_hold/func/TT, FF    +15.3, +20.9   ``tx_b_data[76]``
+hold/func/FF               +2.1           ``u_steer.write_data[79]`` to bank 9's write data
+hold/shift/SS, TT, FF      +15.9, +10.0,  receive FIFO storage to capture scan input, and the
+                           +2.1           FF path above
+clock pin slew, TT         51.4           ``u_port_a.rx_capture_data[97]``, 0 of 13,463 over 60
+=========================  =============  ===================================================
 
 The table below compares the misses of the fourth pass with this one.
 

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Second full pass: clean checkout to sign-off
-===========================================
+============================================
 
 1. Changes
 ==========

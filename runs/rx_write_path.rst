@@ -30,20 +30,20 @@ of commit ``0361766`` (fixed outline), in one build folder, one after the
 other. Slack is at SS with placement parasitics and ideal clocks, hold at
 FF. The variants are listed below.
 
-==============================  ============  ============  ============  ============  ============
-Figure                          old RTL       write         registered    both
-                                (route_third) registers     grants        (adopted)
-==============================  ============  ============  ============  ============  ============
-cells at synthesis              42,186        43,621        42,242        43,621
-cells placed                    46,244        47,163        45,988        47,186
-worst path into the write       \-            +8.0          \-            +90.1
+==============================  ==============  ============  ============  ============  ============
+Figure                          old RTL         write         registered    both
+                                (route_third)   registers     grants        (adopted)
+==============================  ==============  ============  ============  ============  ============
+cells at synthesis              42,186          43,621        42,242        43,621
+cells placed                    46,244          47,163        45,988        47,186
+worst path into the write       \-              +8.0          \-            +90.1
 registers (ps)
-worst path to the macro write   +1.1          +190 or more  +9.6          +267 or more
+worst path to the macro write   +1.1            +190 or more  +9.6          +267 or more
 pins (ps)
-hold at the macro pins, FF      -14.3         -13.9         -14.3         -14.2
+hold at the macro pins, FF      -14.3           -13.9         -14.3         -14.2
 (ps, before the tree)
-release latency (ns)            10.41         11.349        10.409        11.349
-==============================  ============  ============  ============  ============  ============
+release latency (ns)            10.41           11.349        10.409        11.349
+==============================  ==============  ============  ============  ============  ============
 
 With write registers alone, the path into them kept the rank priority and
 the grant fanout, and met by only 8 ps. With registered grants alone, the
