@@ -37,8 +37,8 @@ after reset and the floorplan check. On that build,
 `signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS`, with
 30 checks passing, 4 not applicable and the record 21 of 21 (section 14 of
 that record). Later commits change documents and records
-only. `make ci` passed (10 of 10) on a clean clone of `262d392` in 19
-minutes.
+only. `make ci` passed (10 of 10) on clean clones of `262d392` (19
+minutes) and of the release commit `b87fe48` (21 minutes).
 
 Three earlier whole runs did not pass, and each miss was fixed at its
 cause (runs/release_1_2.rst sections 1 to 12):
