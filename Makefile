@@ -120,3 +120,4 @@ include mk/backend.mk
 include mk/views.mk
 include mk/late.mk
 include mk/footprint.mk
+include mk/hold.mk

@@ -150,3 +150,14 @@ max = 11.353
 [[goal]]
 figure = "die_area_um2"
 max = 26902
+
+# Area and power recovery: no more standard cell area and power than
+# release 1.0 (9,611.9 um2, 168.8 mW), with the deeper transmit FIFOs and
+# the spare cells of later releases
+[[goal]]
+figure = "cell_area_um2"
+max = 9611.9
+
+[[goal]]
+figure = "power_mw"
+max = 168.8
