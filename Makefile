@@ -90,10 +90,14 @@ $(FLOW_BUILD)/tree.hash: $(FLOW_BUILD)/place.odb flow/clock.tcl $(FLOW_COMMON) F
 $(FLOW_BUILD)/tree.odb: $(FLOW_BUILD)/tree.hash
 	$(call run_step,tree,$(OPENROAD) -threads $(THREADS) -no_init -exit flow/clock.tcl)
 
-$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/tree.odb flow/repair.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/tree.odb flow/repair.tcl flow/stitch.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(update_hash)
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.hash
 	$(call run_step,cts,$(OPENROAD) -threads $(THREADS) -no_init -exit flow/repair.tcl)
+
+# The cts stage stitches the chains again in clock tree order
+$(FLOW_BUILD)/chains_tree.txt: $(FLOW_BUILD)/cts.odb
+	@test -f $@ || { echo "$@ missing: the cts stage writes it"; exit 1; }
 
 # Floorplan, keep-out, pin, macro, scan and layer targets on a placed database.
 # The database is not rebuilt here, and a missing one fails the check.

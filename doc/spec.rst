@@ -471,10 +471,11 @@ are BUFx16f in SLVT, which keeps the clock pin slew under 60 ps at TT. The
 gate and its leaf put the storage flops late, so the capture, pointer and
 reset flops hang on three levels and one pad buffer below a root buffer
 beside it, and the two groups stay within the 80 ps skew. The lane inputs
-have no matched delay of their own. The hold repair of shift mode, where
-the inputs count from the tree's mean arrival, adds the delay that their
-hold needs, which also moves the pin-to-flop data delay minus the insertion
-towards zero inside the +/-150 ps window.
+have no matched delay of their own. Each input's port buffer is a hold cell
+(``HB3xp67``), which gives the delay that their hold needs in shift mode,
+where the inputs count from the tree's mean arrival (section 12.4). It also
+moves the pin-to-flop data delay minus the insertion towards zero inside
+the +/-150 ps window.
 
 The ``tx_clk`` tree starts at its pin between the two modules. Each
 module's 161 launch flops and its forwarded clock delay hang on eight SLVT
@@ -538,9 +539,11 @@ strap. No strap enters the notch.
 
 Scan uses 16 chains, each on one clock, so that no chain crosses between
 clock trees. Flops are swapped to SDFH cells after the floorplan and stitched
-in placement order after global placement. Clock gates take ``scan_en`` on
-their test enable, and reset synchronizers stay out of the chains. The chains
-are listed below, with lengths from the sink estimates of section 6.1.
+in placement order after global placement. Once the clock trees are built,
+the cts stage stitches each domain's chains again in clock tree order
+(section 12.2). Clock gates take ``scan_en`` on their test enable, and reset
+synchronizers stay out of the chains. The chains are listed below, with
+lengths from the sink estimates of section 6.1.
 
 ==============  ===============  ==========================
 Chains          Clock            Flops per chain (estimate)
@@ -1027,3 +1030,84 @@ The spares are placed after the scan chains are stitched, so no chain
 reaches them, on free sites of the legal placement, and are fixed there.
 Integration notes section 15 gives their names and how a metal-only change
 uses them.
+
+12. Release 1.3
+===============
+
+12.1 Change
+-----------
+
+Release 1.3 recovers the hold buffers, area and power of release 1.2 with
+the RTL, bench, footprint, macro places and spare cells of release 1.2.
+Release 1.2's final netlist holds 11,914 hold buffers, 18.6% of its cells
+(runs/hold_buffers_1_2.rst). Release 1.3 must hold no more standard cell
+area than release 1.0 (9,611.9 um2) and draw no more power (168.8 mW), and
+the project aims at fewer than 3,000 hold buffers. The constraints, their
+budgets, uncertainties and derates are those of release 1.2.
+
+12.2 Scan chains in clock tree order
+------------------------------------
+
+A chain hop is a hold path in shift mode, and its launch and capture flops
+see the 5% derates on the part of their clock paths that they do not share.
+Two flops that split at the ``core_clk`` root differ by about 27 ps between
+the early launch and the late capture path, against about 30 ps from clock
+to QN at FF, so the hop needs delay even when both clocks arrive together.
+Placement order put two thirds of the hops between branches on separate
+branches, and they took 7,595 of release 1.2's hold buffers.
+
+The cts stage therefore stitches the chains again on the built trees. Each
+domain's elements are ordered depth first along its tree: the registers of
+one leaf in a row, nearest neighbour first, and the branches below each net
+in falling order of the mean arrival of their registers at FF, so that a hop
+between branches is clocked no later at capture than at launch. The order
+is cut into the same number of balanced chains per domain as before, no
+chain ends on a first synchronizer stage, and the spare flops, which are
+plain ``DFFHQNx1`` cells, stay out. Buffers that served only the old order
+are removed. The new order adds about 24 mm of chain wire (50.9 mm between
+neighbours against 27.1 mm), which shift at 100 MHz absorbs. The cts stage
+writes the chains to ``chains_tree.txt``, which the scan shift test reads
+with every later database and the hand-off gives as
+``lanner_d2d_chains.txt``. ``chains.txt`` stays the list of the placed
+database.
+
+12.3 Hold margins
+-----------------
+
+Each repair pads hold to a margin above zero on its own estimate, and the
+margin covers what the following step takes from it. The change per
+endpoint is measured by ``make hold-slacks`` and ``make hold-drift``, one
+corner (FF) a session, with each mode's own case analysis, over the
+endpoints that had under 20 ps at the earlier step.
+
+=====================================  ======  ==============  ==============  =======
+Step (run)                             Median  5th percentile  1st percentile  Worst
+=====================================  ======  ==============  ==============  =======
+Tree stage to route (1.2, fourth run)  -0.26   -5.37           -8.40           -18.35
+Tree stage to route (1.3 trial)        -0.20   -4.87           -8.60           -15.67
+=====================================  ======  ==============  ==============  =======
+
+The tree stage's margin is 5 ps, about the 5th percentile of that change,
+so that the endpoints it pads keep positive slack after the route in 19 of
+20 cases and the ECO repairs the rest on extracted wires. The ECO's margin
+is 7 ps. Its worst endpoint lost 4.0 ps to the ECO's own route in release
+1.2's fourth closing run and 7.95 ps in the third, and the ECO's second
+round, run on the extracted result, takes what the first one leaves below
+zero.
+
+12.4 Hold cells and receive inputs
+----------------------------------
+
+Hold repair chooses the buffer with the most delay per area among those it
+may use. The kit's ``HB1xp67`` to ``HB4xp67`` cells are freed for hold
+repair alone (they stay out of every other optimization), and ``HB4xp67``
+gives 31 to 37 ps at FF for 0.102 um2, against 12 to 15 ps for 0.073 um2
+from ``BUFx2``.
+
+In shift mode the receive inputs count from the mean clock arrival of their
+tree, whose reference register is itself a capture flop, and two capture
+flops share only the root of the tree. The path from the pin must then
+cover the hold time, the 8 ps uncertainty and the derates of two branches,
+about 21 ps at FF, while one ``BUFx2`` gives 14 ps. Each receive input's own
+port buffer is therefore an ``HB3xp67``, about 12 ps slower at FF, in place
+of a hold buffer behind it. The locked shift budget is unchanged.

@@ -56,6 +56,17 @@ if {[info exists ::env(REPORT_CORNER)]} {
 }
 
 set eco_start [clock seconds]
+
+# Hold buffers of an earlier ECO run leave the record
+set record $build/reports/hold_passes.txt
+if {![file exists $record]} { error "$record missing: the cts stage writes it" }
+set handle [open $record]
+set kept [lsearch -all -inline -not [split [string trim [read $handle]] \n] {eco_*}]
+close $handle
+set handle [open $record w]
+if {[llength $kept]} { puts $handle [join $kept \n] }
+close $handle
+
 set ::clock_tree_built 1
 open_stage route
 set block [ord::get_db_block]

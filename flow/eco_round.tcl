@@ -90,10 +90,10 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold eco_$round $eco_hold_margin
 if {[dict get $before shift_hold_ss] < $eco_hold_margin || [dict get $before shift_hold_ff] < $eco_hold_margin} {
     read_repair_constraints shift
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold eco_$round $eco_hold_margin
     read_repair_constraints func
 }
 foreach inst $held {

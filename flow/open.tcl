@@ -55,3 +55,35 @@ proc connect_supplies {} {
     global_connect
     foreach inst $held { $inst setDoNotTouch 1 }
 }
+
+# Hold repair, its buffers recorded by pass in reports/hold_passes.txt. The
+# kit's HB cells give about twice the delay per area of BUFx2 at FF, and
+# repair takes the buffer with the most delay per area that it may use, so
+# they are freed for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc hold_buffer_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^hold[0-9]+$} [$inst getName]]} { dict set names [$inst getName] 1 }
+    }
+    return $names
+}
+
+proc repair_hold {pass margin args} {
+    global hold_cells build
+    set before [hold_buffer_names]
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $margin {*}$args
+    set_dont_use [get_lib_cells $hold_cells]
+    set added 0
+    set handle [open $build/reports/hold_passes.txt a]
+    foreach name [dict keys [hold_buffer_names]] {
+        if {![dict exists $before $name]} {
+            puts $handle "$pass $name"
+            incr added
+        }
+    }
+    close $handle
+    puts "hold repair $pass: $added buffers"
+}

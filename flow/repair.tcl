@@ -17,6 +17,14 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # ------------------------------------------------------------------------------
+# Scan chains in clock tree order
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+set scan_order tree
+source [file join [file dirname [info script]] stitch.tcl]
+file delete $build/reports/hold_passes.txt
+
+# ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
 set launch_slew         60.0
@@ -33,11 +41,9 @@ set forwarded_passes    5
 set forwarded_tolerance 1.0
 set forwarded_lead      7.0
 
-# Scan shift makes every chain neighbour a hold path, and neighbours by place
-# often sit on different leaves. With a 10 ps margin hold repair
-# inserted 10,834 buffers and stopped at its buffer limit (RSZ-0060) with
-# 8,512 endpoints found failing, most by a few ps. The tree stage's margin is
-# 5 ps, and the buffer limit is raised to 40% of the cells.
+# The margin is about the 5th percentile of what the route takes from an
+# endpoint's hold (doc/spec.rst section 12.3). The buffer limit is 40% of
+# the cells, since in placement order the chains took more than the default.
 set tree_hold_margin    5
 set hold_buffer_percent 40
 
@@ -172,6 +178,29 @@ dict for {name pair} $launch_loads {
 }
 puts "launch flops made x2: $stronger"
 
+# ------------------------------------------------------------------------------
+# Receive input buffers
+# ------------------------------------------------------------------------------
+# Shift mode times the receive inputs from one capture flop's clock with no
+# minimum delay, and two capture flops share only the root of their tree.
+# The path from the pin must then cover the hold time, the uncertainty and
+# the derates on both branches, about 21 ps at FF, against 14 ps through a
+# BUFx2. Each input's own port buffer becomes a hold cell about 12 ps slower
+# at FF, in place of a second buffer on every input.
+set receive_input_cell HB3xp67_ASAP7_75t_L
+set swapped 0
+foreach port [get_ports {rx_a_valid rx_a_data[*] rx_b_valid rx_b_data[*]}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match input* [$inst getName]]} {
+            $inst swapMaster [$db findMaster $receive_input_cell]
+            incr swapped
+        }
+    }
+}
+puts "receive input buffers made $receive_input_cell: $swapped"
+
 connect_supplies
 detailed_placement
 estimate_parasitics -placement
@@ -187,15 +216,13 @@ estimate_parasitics -placement
 set transmit [get_ports {tx_a_valid tx_a_data[*] tx_b_valid tx_b_data[*]}]
 set_false_path -to $transmit
 repair_timing -setup -skip_pin_swap -max_passes $repair_passes
-repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold tree_func $tree_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Shift mode times every input against its clock's mean arrival with no
 # minimum delay, while func times the receive inputs at their pins, 300 ps
-# after the forwarded clock. The receive capture flops sit early on their
-# trees, so only the shift constraints ask for hold delay ahead of them
-# (-5.5 to -7.0 ps at sign-off in runs/route_fourth.rst).
+# after the forwarded clock, so shift has hold paths of its own.
 read_repair_constraints shift
-repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold tree_shift $tree_hold_margin -max_buffer_percent $hold_buffer_percent
 read_repair_constraints func
 unset_path_exceptions -to $transmit
 read_sdc $sdc_file

@@ -15,7 +15,9 @@ x-reset:
 # ------------------------------------------------------------------------------
 # Scan shift through every chain
 # ------------------------------------------------------------------------------
-# The chain list is written with the database by global placement
+# Global placement writes chains.txt with gpl.odb. The cts stage stitches the
+# chains again in clock tree order and writes chains_tree.txt, the list of
+# every later database.
 DB     ?= $(or $(FLOW_BUILD),build/flow)/gpl.odb
 CHAINS ?= $(or $(FLOW_BUILD),build/flow)/chains.txt
 

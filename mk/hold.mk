@@ -18,3 +18,19 @@ hold-table:
 	done
 	env HOLD_BUILD=$(HOLD_BUILD) HOLD_OUT=$(HOLD_OUT) HOLD_LABEL=$(HOLD_LABEL) HOLD_EDIT=$(HOLD_EDIT) \
 	  timeout $(HOLD_TIMEOUT) $(OPENROAD) -threads 4 -no_init -exit scripts/hold_buffers.tcl
+
+# ------------------------------------------------------------------------------
+# Hold slack by endpoint, and its change between two stages
+# ------------------------------------------------------------------------------
+# SLACK_SPEF=none times the database on the placement estimate.
+SLACK_DB   ?= $(HOLD_BUILD)/final.odb
+SLACK_SPEF ?= $(HOLD_BUILD)/final.spef
+SLACK_OUT  ?= build/hold/slacks/$(notdir $(basename $(SLACK_DB))).txt
+
+.PHONY: hold-slacks hold-drift
+hold-slacks:
+	env SLACK_DB=$(SLACK_DB) SLACK_SPEF=$(SLACK_SPEF) SLACK_OUT=$(SLACK_OUT) \
+	  timeout $(HOLD_TIMEOUT) $(OPENROAD) -threads 4 -no_init -exit scripts/hold_slacks.tcl
+
+hold-drift:
+	python3 scripts/hold_drift.py $(EARLIER) $(LATER)

@@ -28,15 +28,16 @@ VIEWS_PORTS       := $(foreach corner,$(VIEWS_CORNERS),$(corner)_model $(corner)
 VIEWS_RUN = env VIEWS_DB=$(VIEWS_DB) VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_THREADS=$(VIEWS_THREADS) \
             VIEWS_CORNERS="$(VIEWS_CORNERS)" timeout $(VIEWS_TIMEOUT) $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -exit flow/views.tcl
 
-.PHONY: views views-lef views-netlist views-spef views-sdc views-lib views-compare views-selftest
+.PHONY: views views-lef views-netlist views-spef views-sdc views-lib views-compare views-chains views-selftest
 
-views:         views-lef views-netlist views-spef views-sdc views-lib views-compare
+views:         views-lef views-netlist views-spef views-sdc views-lib views-compare views-chains
 views-lef:     $(FLOW_BUILD)/views_lef.ok
 views-netlist: $(FLOW_BUILD)/views_netlist.ok
 views-spef:    $(FLOW_BUILD)/views_spef.ok
 views-sdc:     $(VIEWS_MODES:%=$(FLOW_BUILD)/views_sdc_%.ok)
 views-lib:     $(FLOW_BUILD)/views_lib.ok
 views-compare: $(FLOW_BUILD)/views_compare.ok
+views-chains:  $(VIEWS_DIR)/lanner_d2d_chains.txt
 
 # A view is rebuilt when the content of its inputs changes, scripts included.
 # Its check leaves an .ok stamp, so a view that failed its check is checked
@@ -45,6 +46,15 @@ $(FLOW_BUILD)/views_settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "parasitics $(VIEWS_PARASITICS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# The cts stage's chain list, which the scan shift test reads with the final
+# database
+$(VIEWS_DIR)/lanner_d2d_chains.txt: $(FLOW_BUILD)/chains_tree.txt $(VIEWS_DB)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 # LEF and netlist
