@@ -122,7 +122,7 @@ proc first_stage {inst element} {
 # that a hop between branches is clocked no later at capture than at launch.
 # Either order is cut into balanced chains. A chain never ends on a first
 # synchronizer stage, whose output would then also reach scan_out.
-proc serpentine_order {insts} {
+proc place_order {insts} {
     global elements scan_band dbu
     set band [expr {int($scan_band * $dbu)}]
     set keyed {}
