@@ -24,6 +24,12 @@ set scan_order tree
 source [file join [file dirname [info script]] stitch.tcl]
 file delete $build/reports/hold_passes.txt
 
+# A hop between subtrees, and each chain's last hop to its scan_out buffer,
+# can be long, and placement's repair has run before them. Left alone, 25
+# pins on chain nets were over the 320 ps slew limit at SS at sign-off.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
