@@ -265,7 +265,10 @@ chained with plain routing.
 
 The block has 16 scan chains, each on one clock, between ``scan_in[n]`` and
 ``scan_out[n]``. The chains of the final database are listed below. Every
-element inverts, since each chain runs through the flops' QN outputs.
+element inverts, since each chain runs through the flops' QN outputs. From
+release 1.3 the order of the elements follows the clock tree (design
+specification 12.2), and the view ``lanner_d2d_chains.txt`` gives it
+(section 12).
 
 ==========  ==============  ==========================
 Chains      Clock           Elements per chain
@@ -386,6 +389,9 @@ SDC             ``lanner_d2d_func.sdc``,        the constraints as signed off, e
                                                 written flat. Their port budgets name register
                                                 clock pins of this netlist as reference pins, so
                                                 they serve this netlist only
+Scan chains     ``lanner_d2d_chains.txt``       the chains of the final database in shift order
+                                                from ``scan_in[n]``, one element a line with its
+                                                cell, as the scan shift test reads them
 ==============  ==============================  ===================================================
 
 The Liberty was compared with the block's own timing of the final database
@@ -562,4 +568,44 @@ transmit outputs, worst offset  -19.6 ps      -15.1 ps
 receive lanes, worst offset     -94.1 ps      -90.6 ps
 worst setup inside the block    +12.2 ps      +4.1 ps
 worst hold inside the block     +2.1 ps (FF)  +3.1 ps (FF)
+==============================  ============  ============
+
+17. Release 1.3
+===============
+
+Release 1.3 is a new netlist with the RTL, footprint, macro places and
+spare cells of release 1.2 (design specification 12). What the chip sees of
+it is listed below.
+
+=============================  ==============================================
+View                           Change against release 1.2
+=============================  ==============================================
+pins, outline, LEF             none: the frozen check holds pins, their order
+                               and the outline to the 1.0 footprint, and the
+                               floorplan check the macro places
+netlist, GDS                   new: 1,718 hold buffers in place of 11,914,
+                               the scan chains in a new order, the receive
+                               inputs' port buffers as ``HB3xp67`` cells
+SDC                            unchanged
+Liberty                        built by the same scripts from the new layout
+scan chains                    16 chains, 14,091 elements, the same
+                               elements per chain in clock tree order,
+                               listed in ``lanner_d2d_chains.txt``
+spare cells                    unchanged: 588 cells in 42 groups (section 15)
+=============================  ==============================================
+
+A top level that stitched the block's chains from the 1.2 netlist must
+take the new order from ``lanner_d2d_chains.txt``. The figures that a top
+level reads from the block moved as below (SS unless named; runs/release_1_3.rst
+section 3).
+
+==============================  ============  ============
+Figure                          Release 1.2   Release 1.3
+==============================  ============  ============
+core_clk insertion, latest      315.9 ps      318.5 ps
+core_clk skew with macros       58.4 ps       59.9 ps
+transmit outputs, worst offset  -15.1 ps      -16.2 ps
+receive lanes, worst offset     -90.6 ps      -85.9 ps
+worst setup inside the block    +4.1 ps       +6.4 ps
+worst hold inside the block     +3.1 ps (FF)  +2.1 ps (FF)
 ==============================  ============  ============

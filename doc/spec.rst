@@ -1065,7 +1065,10 @@ is cut into the same number of balanced chains per domain as before, no
 chain ends on a first synchronizer stage, and the spare flops, which are
 plain ``DFFHQNx1`` cells, stay out. Buffers that served only the old order
 are removed. The new order adds about 24 mm of chain wire (50.9 mm between
-neighbours against 27.1 mm), which shift at 100 MHz absorbs. The cts stage
+neighbours against 27.1 mm), which shift at 100 MHz absorbs. Some hops are
+long, between subtrees and from a chain's last element to its ``scan_out``
+buffer, so ``repair_design`` runs again right after the restitch, with
+placement's margins. The cts stage
 writes the chains to ``chains_tree.txt``, which the scan shift test reads
 with every later database and the hand-off gives as
 ``lanner_d2d_chains.txt``. ``chains.txt`` stays the list of the placed

@@ -65,6 +65,14 @@ release_1_2 third      22aab0966f46  GDS, whole      +15.0    0         -0.95   
 release_1_2 fourth     22aab0966f46  GDS, whole      +4.1     0         +3.1    0         0      10003   64,103
                                      sign-off
                                      (passes)
+release_1_3 trial      22aab0966f46  ECO on 1.2's    +9.9     0         +6.5    0         0      \-      51,378
+                                     tree database
+release_1_3 first      22aab0966f46  GDS, whole      +9.9     0         +6.5    0         0      9307    53,881
+                                     sign-off
+                                     (fails)
+release_1_3            22aab0966f46  GDS, whole      +15.9    0         +2.1    0         0      9312    53,906
+                                     sign-off
+                                     (passes)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -141,6 +149,13 @@ miss of ``route_third`` (``rx_write_path.rst``).
   synchronizer model, their failures on the 1.1 RTL (R26), the results on
   1.2, the faults that the model found (R27, R28) and the runs that must
   fail.
+- ``hold_buffers_1_2.rst``: the hold buffers of release 1.2's final
+  database by class and pass (``make hold-table``), the cause of each class
+  and the fixes taken into release 1.3.
+- ``release_1_3.rst``: the trial of the fixes on release 1.2's tree
+  database, the first whole run of release 1.3 at ``9a5e096`` (slew on
+  chain nets and the goals' pending rows failing), and the closing run at
+  ``770d16a``: SIGNOFF PASS with both goals and 1,718 hold buffers.
 - ``release_1_2.rst``: the four whole ``make signoff`` runs of release
   1.2. The first, at ``dd7d312``: its ECO route (DRT-1231 twice, then the
   full route), three sign-off failures and the core_clk skew miss, and the
@@ -155,7 +170,7 @@ miss of ``route_third`` (``rx_write_path.rst``).
 
 The placement picture ``place.png`` is drawn from the ``place_955b`` run by
 ``make picture``, and ``final.png`` from the final database of the
-``release_1_2 fourth`` run by ``flow/picture.tcl`` (``make picture-final``
+``release_1_3`` run by ``flow/picture.tcl`` (``make picture-final``
 on that run's build), which also draws ``layout.png`` from it with routing,
 supply nets and fill hidden. From
 ``tree_planned`` on,
@@ -168,12 +183,14 @@ read on the final database after the ECO (their transmit windows, -31.2 and
 transmit window met with +8.1 ps at SS. Their cells are the
 logic cells of the final netlist, and their area that of the standard cells
 before fill. ``runs/signoff.csv`` holds the figures of the closing
-``release_1_2 fourth`` sign-off run under the name ``lanner_d2d``, written
+``release_1_3`` sign-off run under the name ``lanner_d2d``, written
 by ``signoff run --record`` (``SIGNOFF_RECORD=1 make signoff``), and those
 of the ``eco1`` sign-off run under its configuration's name (release 1.0's
 ``route_fifth`` figures are in that file at ``a89cfaa``). The ``eco1`` row's state is the hash
 of the patched copy's RTL, and its slack is sign-off's on the ECO's final
-database. The ``release_1_2``, ``release_1_2 third`` and ``release_1_2 fourth`` rows give sign-off's
+database. The ``release_1_2``, ``release_1_2 third``, ``release_1_2 fourth`` and ``release_1_3`` rows give sign-off's
 register setup at SS and hold at FF on the final database, and the
 ``release_1_2 second`` row the routed database's figures before its ECO,
-at both corners in one session.
+at both corners in one session. The ``release_1_3 trial`` row gives the
+ECO's own figures on its extracted result, both corners in one session,
+and cells from the flow's final report.

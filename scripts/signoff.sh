@@ -58,7 +58,7 @@ step views       make -j3 views VIEWS_THREADS=4
 # Sign-off and the project's own checks
 # ------------------------------------------------------------------------------
 step signoff     signoff_whole lanner_d2d
-step own_checks  make own-checks DB=build/flow/final.odb LANE_DOC=doc/lane_offsets_1_2.rst
+step own_checks  make own-checks DB=build/flow/final.odb LANE_DOC=doc/lane_offsets_1_3.rst
 step scan_shift  make scan-shift DB=build/flow/final.odb CHAINS=build/flow/chains_tree.txt
 step x_reset     make x-reset NETLIST=build/flow/final.odb
 step floorplan   make check-floorplan FLOORPLAN_DB=build/flow/final.odb

@@ -10,8 +10,8 @@ Tcl flow driven by make.
 
 ![Layout](runs/layout.png)
 
-The picture shows the final database of release 1.2's closing run
-(runs/release_1_2.rst section 13), drawn by `make picture-final` with
+The picture shows the final database of release 1.3's closing run
+(runs/release_1_3.rst section 3), drawn by `make picture-final` with
 routing, supply nets and fill hidden. The
 register files are green, in one row across the north half and two rows at
 the west, the logic cells grey, the pins marked on the north, south and
@@ -20,7 +20,138 @@ picture is `runs/final.png`.
 
 ## Status
 
-**Release 1.2 is signed off.** It is the commit whose message says
+**Release 1.3 is signed off.** It is the commit whose message says
+"Release 1.3". It recovers the hold buffers, area and power of release 1.2
+with the RTL, bench, footprint, macro places and spare cells of release
+1.2: the scan chains follow the clock tree, hold repair uses the kit's
+hold cells, and the receive inputs' port buffers are hold cells (section
+"Release 1.3"). The final netlist holds 1,718 hold buffers against 11,914,
+its standard cell area is 9,312.0 um2 against at most 9,611.9 (release 1.0),
+and its power 168.64 mW against at most 168.8.
+
+Its closing run was a whole `SIGNOFF_RECORD=1 make signoff` from a clean
+clone of `770d16a`, beside the locked limits, with `build/` empty at the
+start. All 10 of its steps passed in 7,237 s (runs/release_1_3.rst section 3).
+`signoff run` gave `SIGNOFF PASS`, with 29 checks passing and 5 not
+applicable, among them `frozen` against the 1.0 footprint and `goals`
+with both new goals. Every project check passed on its final database: the
+lane table at SS and FF, clock insertion and skew, SLVT share, scan shift
+through every chain, X after reset and the floorplan check. On that build,
+`signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS`, with
+30 checks passing, 4 not applicable and the record 21 of 21. `make ci`
+passed (10 of 10) on a clean clone of `9a5e096`, whose flow up to global
+placement the later commits leave as it is.
+
+The first closing run, from `9a5e096`, failed sign-off on two checks: 25
+pins on chain nets over the 320 ps slew limit, since the new chain order
+made some hops long after placement's `repair_design` had run, and the
+goals' pending rows, which the commit still held though both goals were met.
+The cts stage now runs `repair_design` after the restitch, and
+`signoff/pending` is empty (runs/release_1_3.rst section 2).
+
+The targets are listed below against the closing run of release 1.3
+(commit `770d16a`, runs/release_1_3.rst section 3), with release 1.2's
+(commit `262d392`, runs/release_1_2.rst section 13) and release 1.0's
+(commit `94fb1b3`, runs/route_fifth.rst) beside them.
+
+| Target | Specification | Release 1.3 | Release 1.2 | Release 1.0 | Check |
+|---|---|---|---|---|---|
+| Transmit rate | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the late synchronizer model | 2.500 | bench `+test=workload` |
+| Receive rate | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the model | 2.499 | bench `+test=workload` |
+| Release latency | 11.353 ns or less | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns | bench `+test=latency` |
+| Setup, func and shift, SS, TT, FF | met | +6.4 ps worst (transmit window, func SS); registers +15.9 ps | +4.1 ps worst (func SS) | +12.2 ps | sign-off `slack` |
+| Hold, func and shift, SS, TT, FF | met | +2.1 ps worst (func and shift FF) | +3.1 ps worst (func and shift FF) | +2.1 ps | sign-off `slack` |
+| Transmit window, SS, TT, FF | met | setup +6.4 ps, hold +7.8 ps at SS | setup +5.4 ps, hold +9.9 ps at SS | +8.1, +5.2 ps | sign-off `slack` |
+| FIFO pointer paths | 200 ps (design specification 9.2) | met in every mode and corner | met in every mode and corner | not bounded | sign-off `slack` |
+| Transmit outputs against forwarded clock | +/-50 ps | -16.2 ps at SS, -10.1 ps at FF | -15.1 ps at SS, -9.5 ps at FF | -19.6, -11.8 ps | doc/lane_offsets_1_3.rst |
+| Receive per-lane offset | +/-150 ps | -85.9 ps at SS, -56.8 ps at FF | -90.6 ps at SS, -57.2 ps at FF | -94.1, -58.8 ps | doc/lane_offsets_1_3.rst |
+| Clock insertion | 350 ps | core_clk 318.5 ps at SS; rx_fclk_a 189.7, rx_fclk_b 181.0, tx_clk 124.7 | core_clk 315.9 ps at SS; rx_fclk_a 188.8, rx_fclk_b 178.5, tx_clk 121.3 | 309.1 ps | `make own-checks` |
+| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 59.9 ps (SS), rx_fclk_a 47.8 ps (FF), rx_fclk_b 38.9 ps (FF) | core_clk 58.4 ps (SS), rx_fclk_a 47.4 ps (FF), rx_fclk_b 37.6 ps (FF) | 58.2, 51.8, 26.3 ps | `make own-checks` |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 45.1 ps | 41.2 ps | 51.4 ps | sign-off `clocks` |
+| Utilization over the L-shaped core | 53% at start | 54.4% at floorplan (1.0 outline), 62.2% placed, 64.6% final | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.7% final | 53.4%, 60.7%, 65.9% | flow reports |
+| Die area and footprint | 26,902 um2 or less; 1.0 pins and outline | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2 | sign-off `goals`, `frozen` |
+| Standard cell area | 9,611.9 um2 or less (release 1.0's) | 9,312.0 um2 | 10,003.0 um2 | 9,611.9 um2 | sign-off `goals` |
+| Power (TT, workload) | 168.8 mW or less (release 1.0's) | 168.64 mW, register files from their typical-only views | 169.2 mW | 168.8 mW | sign-off `power`, `goals` |
+| Cells | about 50,000 placed | 43,304 at synthesis, 48,111 placed before the tree, 53,906 logic cells final, of them 588 spare cells | 43,304 at synthesis, 48,111 placed before the tree, 64,103 logic cells final | 42,793, 46,996, 62,390 | flow reports, `make own-checks` |
+| Hold buffers | fewer than 3,000 (the project's aim) | 1,718 (175.3 um2) | 11,914 (868.5 um2) | 11,410 | `make hold-table` |
+| SLVT share | 32% or less | 3.8% (2,048 of 53,906) | 3.2% (2,079 of 64,103) | 3.2% | `make own-checks` |
+| Global route overflow | none | 0 | 0 | 0 | flow reports |
+| DRC after detailed route | none | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | 0 | sign-off `routing`, `drc` |
+| LVS | clean | pass | pass | pass | sign-off `lvs` |
+| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.54% | VDD 1.52%, VSS 1.54% | 1.48%, 1.49% | sign-off `ir` |
+| Scan | 16 chains, shift through every chain | 16 chains, 14,091 elements in clock tree order, pass on the final netlist | 16 chains, 14,091 elements, pass on the final netlist | 16 chains, 13,451 elements | `make scan-shift` |
+| No unknown control output after reset | pass | pass on the final netlist | pass on the final netlist | pass | `make x-reset` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100%, 98.7%; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: RELEASE_RESULT | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS, 28 pass | `make signoff` |
+
+The planned size stays about 50,000 placed cells (design specification
+9.1). Release 1.3's final netlist holds 53,906 logic cells, 1,718 of them
+hold buffers and 588 spare cells, against 64,103 in release 1.2.
+
+## Release 1.3
+
+Release 1.3 recovers the hold buffers, area and power of release 1.2. Its
+reason run is `make hold-table` on release 1.2's final database
+(runs/hold_buffers_1_2.rst), which classifies each of the 11,914 hold
+buffers by the endpoint that it pads and the pass that inserted it. The
+classes, their causes and the fixes are listed below, with the buffers of
+1.2 and of the 1.3 closing run.
+
+| Class | 1.2 tree stage | 1.2 shift pass | 1.2 ECO | 1.2 total | 1.3 total | Cause | Fix |
+|---|---|---|---|---|---|---|---|
+| Chain hop | 5,474 | 2 | 2,119 | 7,595 | 26 | the chains were stitched by placement before the tree, so most hops between branches split at the root, and the 5% derates on the unshared clock path (about 27 ps at FF) outweigh clock to QN less the uncertainty | the cts stage stitches the chains again depth first along the built tree (design specification 12.2); 12,758 of 14,091 hops now share a leaf |
+| Register file input | 2,205 | 0 | 232 | 2,437 | 937 | the macros' 50 ps hold, of which their early branch covers 15.5 ps, padded with `BUFx2` cells of about 13 ps at FF | hold cells by delay per area: `HB4xp67`, 31 to 37 ps at FF for 0.102 um2 (design specification 12.4) |
+| Functional data | 1,006 | 20 | 116 | 1,142 | 595 | short register-to-register paths | as above |
+| Receive capture | 0 | 700 | 40 | 740 | 160 | shift mode times the inputs from a capture flop's clock with no minimum delay, and two capture flops share only the root of their tree | each input's port buffer is an `HB3xp67` |
+| Total | 8,685 | 722 | 2,507 | 11,914 | 1,718 | | |
+
+The margins stay 5 ps at the tree stage and 7 ps in the ECO, now derived
+from the measured change per endpoint between each estimate and the
+extracted result (design specification 12.3, `make hold-slacks` and `make
+hold-drift`). Area recovery by downsizing was not tried, since the area
+goal is met by about 300 um2 without it.
+
+The figures of the closing run (commit `770d16a`, runs/release_1_3.rst
+section 3) are listed below against release 1.2's closing run (`262d392`)
+and release 1.0 (`94fb1b3`).
+
+| Figure | Release 1.3 | Release 1.2 | Release 1.0 |
+|---|---|---|---|
+| Cells at synthesis | 43,304 | 43,304 | 42,793 |
+| Cells placed before the tree | 48,111 | 48,111 | 46,996 |
+| Logic cells final | 53,906 | 64,103 | 62,390 |
+| Hold buffers | 1,718 (1,457 tree stage, 261 ECO) | 11,914 | 11,410 |
+| Spare cells | 588 in 42 groups | 588 in 42 groups | none |
+| Standard cell area | 9,312.0 um2 | 10,003.0 um2 | 9,611.9 um2 |
+| Power (TT, workload) | 168.64 mW | 169.16 mW | 168.82 mW |
+| Utilization over the L, placed and final | 62.2%, 64.6% | 62.2%, 67.7% | 60.7%, 65.9% |
+| Worst register setup (SS) | +15.9 ps | +4.1 ps | +12.2 ps |
+| Worst hold (FF) | +2.1 ps | +3.1 ps | +2.1 ps |
+| Transmit window, setup and hold (SS) | +6.4, +7.8 ps | +5.4, +9.9 ps | +8.1, +5.2 ps |
+| Lanes, receive (SS, FF) | -85.9, -56.8 ps | -90.6, -57.2 ps | -94.1, -58.8 ps |
+| Lanes, transmit (SS, FF) | -16.2, -10.1 ps | -15.1, -9.5 ps | -19.6, -11.8 ps |
+| core_clk insertion and skew (SS) | 318.5, 59.9 ps | 315.9, 58.4 ps | 309.1, 58.2 ps |
+| Static IR drop, VDD and VSS | 1.52%, 1.54% | 1.52%, 1.54% | 1.48%, 1.49% |
+| Cells changed by the ECO | 275 | 2,526 | 2,364 |
+| Flow run time, 8 threads | 5,293 s | 8,193 s | 5,483 s |
+
+Release 1.3 is the commit that says "Release 1.3", and `make signoff` at
+HEAD builds and signs it off. A clean checkout rebuilds it, beside the
+locked limits:
+
+    git checkout <the "Release 1.3" commit> && SIGNOFF_RECORD=1 make signoff
+    signoff run signoff/lanner_d2d.toml --release --out build/signoff_release
+
+The first command takes about two hours on 8 threads and needs about 25 GB
+for the detailed routes. `make hold-table` classifies the hold buffers of
+`build/flow`, and the hand-off views, now with the chain list
+`lanner_d2d_chains.txt`, are built by `make views` under
+`build/flow/views/`; integration notes section 17 says what changed for the
+chip against release 1.2.
+
+## Release 1.2
+
+Release 1.2 was signed off. It is the commit whose message says
 "Release 1.2". It is a new netlist on the release 1.0 footprint:
 `TX_FIFO_DEPTH` 12 and a 200 ps bound on every FIFO pointer path close
 review R26, release 1.1's launch register change is in the RTL, and 588
@@ -59,48 +190,6 @@ cause (runs/release_1_2.rst sections 1 to 12):
   the tap chosen first (macros within the registers' span at the tree
   stage). In the closing run the first round met every slack, so the
   second did not run.
-
-The targets are listed below against the closing run of release 1.2
-(commit `262d392`, runs/release_1_2.rst section 13), with release 1.0's
-figures (commit `94fb1b3`, runs/route_fifth.rst) beside them.
-
-| Target | Specification | Release 1.2 | Release 1.0 | Check |
-|---|---|---|---|---|
-| Transmit rate | 2.5 link cycles per store or less | 2.500 under the late synchronizer model | 2.500 | bench `+test=workload` |
-| Receive rate | 2.5 link cycles per store or less | 2.500 under the model | 2.499 | bench `+test=workload` |
-| Release latency | 11.353 ns or less | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns | bench `+test=latency` |
-| Setup, func and shift, SS, TT, FF | met | +4.1 ps worst (func SS) | +12.2 ps | sign-off `slack` |
-| Hold, func and shift, SS, TT, FF | met | +3.1 ps worst (func and shift FF) | +2.1 ps | sign-off `slack` |
-| Transmit window, SS, TT, FF | met | setup +5.4 ps, hold +9.9 ps at SS | +8.1, +5.2 ps | sign-off `slack` |
-| FIFO pointer paths | 200 ps (design specification 9.2) | met in every mode and corner | not bounded | sign-off `slack` |
-| Transmit outputs against forwarded clock | +/-50 ps | -15.1 ps at SS, -9.5 ps at FF | -19.6, -11.8 ps | doc/lane_offsets_1_2.rst |
-| Receive per-lane offset | +/-150 ps | -90.6 ps at SS, -57.2 ps at FF | -94.1, -58.8 ps | doc/lane_offsets_1_2.rst |
-| Clock insertion | 350 ps | core_clk 315.9 ps at SS; rx_fclk_a 188.8, rx_fclk_b 178.5, tx_clk 121.3 | 309.1 ps | `make own-checks` |
-| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 58.4 ps (SS), rx_fclk_a 47.4 ps (FF), rx_fclk_b 37.6 ps (FF) | 58.2, 51.8, 26.3 ps | `make own-checks` |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 41.2 ps | 51.4 ps | sign-off `clocks` |
-| Utilization over the L-shaped core | 53% at start | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.7% final | 53.4%, 60.7%, 65.9% | flow reports |
-| Die area and footprint | 26,902 um2 or less; 1.0 pins and outline | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2 | sign-off `goals`, `frozen` |
-| Cells | about 50,000 placed | 43,304 at synthesis, 48,111 placed before the tree, 64,103 logic cells final, of them 11,914 hold buffers and 588 spare cells | 42,793, 46,996, 62,390, 11,410 | flow reports, `make own-checks` |
-| SLVT share | 32% or less | 3.2% (2,079 of 64,103) | 3.2% | `make own-checks` |
-| Global route overflow | none | 0 | 0 | flow reports |
-| DRC after detailed route | none | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | 0 | sign-off `routing`, `drc` |
-| LVS | clean | pass | pass | sign-off `lvs` |
-| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.54% | 1.48%, 1.49% | sign-off `ir` |
-| Power (TT, workload) | estimate | 169.2 mW, register files from their typical-only views | 168.8 mW | sign-off `power` |
-| Scan | 16 chains, shift through every chain | 16 chains, 14,091 elements, pass on the final netlist | 16 chains, 13,451 elements | `make scan-shift` |
-| No unknown control output after reset | pass | pass on the final netlist | pass | `make x-reset` |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100%, 98.7%; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS, 28 pass | `make signoff` |
-
-The planned size stays about 50,000 placed cells (design specification
-9.1). The final count is above the plan mainly through hold buffers, which
-the tree stage's repair of the scan shift paths and of the shift-mode
-receive inputs and the ECO's 7 ps hold margin insert; recovering them is
-the next change after release 1.2. The setup margin at SS is +4.1 ps,
-against +12.2 ps in release 1.0: the ECO's repair reached +26.0 ps on its
-estimate, and the detailed route of its changed nets took 21.8 ps of it.
-
-## Release 1.2
 
 Release 1.2 closes review R26. Its reason runs are the bench runs under
 the late synchronizer model (runs/late_sync.rst): on the 1.1 RTL every run
@@ -307,8 +396,10 @@ project's own checks, and review R26. The separate bench `tests/tag_stops`
 catches the tracker's tag-compare survivor, which the sign-off count still
 lists since that bench is not one of the twelve runs.
 
-Also closed: the sign-off of release 1.2 (section "Status"), with
-`signoff/pending` removed once its rows passed in the closing run.
+Also closed: the sign-off of release 1.2 (section "Release 1.2"), and
+the sign-off of release 1.3 (section "Status") with its two goals, cell
+area and power at release 1.0's figures or less, and the project's aim of
+fewer than 3,000 hold buffers; `signoff/pending` is empty.
 
 Open, each listed in the review table (section 6) and none failing a
 check:
@@ -332,19 +423,22 @@ check:
 - Estimated: every figure that rests on the register files' typical-only
   views (their timing with a 10% derate, power and IR drop).
 
-Noticed and left: release 1.2's setup margin at SS is +4.1 ps, since the
-ECO's detailed route took 21.8 ps of its repair. Each ECO round routes
+Noticed and left: the power goal is met by a small margin (168.64 mW against at most 168.8), since
+the register files draw 142.2 mW of the block's power. Each ECO round routes
 about 1,330 nets again whose pins lie away from their access points,
-because the router draws the same wires every time. The register files
+because the router draws the same wires every time. The new chain order
+puts 894 hops under one clock gate and 439 between branches, and the
+receive inputs still take about 150 hold buffers, where one `HB3xp67` per
+input falls a few ps short. The register files
 end the tree 15.5 ps before the flops' mean at SS, against the 20 ps that
 the tree aims for, since a pad (about 27 ps) is the step of its balancing.
 The sign-off configuration's limit of 100,000 cells is twice the planned
-size. The LEF's outline polygon sits on an OVERLAP layer that
+size, and release 1.3's final netlist holds 53,906 logic cells against the
+planned 50,000. The LEF's outline polygon sits on an OVERLAP layer that
 the kit's technology LEF lacks, so tools warn and drop it while the covers
 over the L stay. The ECO stage keeps its margins of 25 ps for setup and 7 ps
-for hold; in release 1.2's closing run its route took 21.8 and 4.0 ps of
-them, so smaller margins, which would save hold buffers, have not been
-tried. The late synchronizer
+for hold; in release 1.3's closing run its route took 9.8 and 4.9 ps of
+them, and smaller margins have not been tried. The late synchronizer
 model reaches the sign-off bench as a cell model that Verilator reads ahead
 of the RTL (runs/late_sync.rst), which rests on the order in which the
 sign-off command compiles its files, so `scripts/late_model_used.sh`
@@ -369,10 +463,12 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make tree`, `make cts` | the planned clock trees, then setup and hold repair |
 | `make route`, `make eco`, `make final`, `make gds` | routing, the ECO on the routed database, fill and final views, GDS |
 | `make views` | LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, and the Liberty's comparison with the block's timing |
-| `make signoff` | release 1.2: the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole, the project's own checks and the late-resolution runs (hours, outside CI) |
+| `make signoff` | release 1.3: the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole, the project's own checks and the late-resolution runs (hours, outside CI) |
 | `make own-checks` | lane offsets (writes `LANE_DOC`), clock insertion and skew, SLVT share |
 | `make check-floorplan` | the floorplan, footprint, keep-out, pin, macro, scan and layer check |
 | `make x-reset`, `make scan-shift` | four-state reset check, scan shift through every chain |
+| `make hold-table` | every hold buffer of a final database (`HOLD_BUILD`) by the endpoint that it pads and the pass that inserted it, with the clock relation of each chain hop |
+| `make hold-slacks`, `make hold-drift` | hold slack of every endpoint at FF on a database, and its change between two such lists |
 | `make late-bench` | the twelve bench runs under the late synchronizer model, and the PHY reset case (review R27) that must fail |
 | `make late-r26` | release 1.1's transmit FIFO depth under the model: review R26's failing runs, which must fail |
 | `make footprint` | writes `signoff/footprint_1_0.def` from the release 1.0 final database only |
