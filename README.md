@@ -167,8 +167,8 @@ clock insertion and skew, SLVT share, scan shift through every chain, X
 after reset and the floorplan check. On that build,
 `signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS`, with
 30 checks passing, 4 not applicable and the record 21 of 21 (section 14 of
-that record). Later commits change documents and records
-only. `make ci` passed (10 of 10) on clean clones of `262d392` (19
+that record). The commits after `262d392` up to the release commit
+changed documents and records only. `make ci` passed (10 of 10) on clean clones of `262d392` (19
 minutes) and of the release commit `b87fe48` (21 minutes).
 
 Three earlier whole runs did not pass, and each miss was fixed at its
@@ -221,16 +221,18 @@ design specification 11.3 and integration notes section 15. The flow also
 writes the GDS without dates, so one database always streams to the same
 bytes, and its stage report no longer fails on a clock with no path.
 
-Release 1.2 is the commit that says "Release 1.2", and `make signoff` at
-HEAD builds and signs it off. A clean checkout rebuilds it, beside the
-locked limits:
+Release 1.2 is commit `b87fe48`, the commit that says "Release 1.2", and
+stays buildable from it. A clean checkout rebuilds it, beside the locked
+limits:
 
     git checkout <the "Release 1.2" commit> && SIGNOFF_RECORD=1 make signoff
     signoff run signoff/lanner_d2d.toml --release --out build/signoff_release
 
 The first command takes about three hours on 8 threads and needs about 26
 GB for the ECO's detailed route. Its figures are in the table under
-"Status". The hand-off views are built by `make views` under
+"Status". The limits committed at `b87fe48` are those it was signed off
+against; the locked limits of release 1.3 add the area and power goals,
+which release 1.2 misses. The hand-off views are built by `make views` under
 `build/flow/views/` and are not committed; integration notes section 16
 says what changed for the chip against release 1.0.
 
@@ -391,7 +393,8 @@ changed and avoids the router's DRT-1231 stop at its cause, the release
 1.0 footprint held by the frozen check, the hand-off
 views (`make views`), the integration notes (doc/integration.rst), the
 per-lane tables (doc/lane_offsets.rst for 1.0, doc/lane_offsets_1_1.rst
-for 1.1, doc/lane_offsets_1_2.rst for 1.2), the sign-off configuration, the
+for 1.1, doc/lane_offsets_1_2.rst for 1.2, doc/lane_offsets_1_3.rst for
+1.3), the hold buffer classification (`make hold-table`), the sign-off configuration, the
 project's own checks, and review R26. The separate bench `tests/tag_stops`
 catches the tracker's tag-compare survivor, which the sign-off count still
 lists since that bench is not one of the twelve runs.
