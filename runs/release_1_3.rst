@@ -190,3 +190,17 @@ At ``770d16a`` the run's own-checks step still wrote the lane table to
 doc/lane_offsets_1_2.rst in its clone. The table was committed as
 doc/lane_offsets_1_3.rst, and from the release commit ``make signoff``
 writes that file, the one change to a script after the closing run.
+
+4. Release run
+==============
+
+``signoff run signoff/lanner_d2d.toml --release --out build/signoff_release``
+ran on the closing run's build, after its sign-off step::
+
+    PASS  frozen       3 of 3 items passed, 65 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS lanner_d2d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It gave the same figures as the closing run (cell area 9,312 um2, power
+168.64 mW), and the record check found all 21 recorded figures unchanged.

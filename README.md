@@ -38,7 +38,8 @@ with both new goals. Every project check passed on its final database: the
 lane table at SS and FF, clock insertion and skew, SLVT share, scan shift
 through every chain, X after reset and the floorplan check. On that build,
 `signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS`, with
-30 checks passing, 4 not applicable and the record 21 of 21. `make ci`
+30 checks passing, 4 not applicable, goals 6 of 6 and the record 21 of
+21 (runs/release_1_3.rst section 4). `make ci`
 passed (10 of 10) on a clean clone of `9a5e096`, whose flow up to global
 placement the later commits leave as it is.
 
@@ -82,7 +83,7 @@ The targets are listed below against the closing run of release 1.3
 | Scan | 16 chains, shift through every chain | 16 chains, 14,091 elements in clock tree order, pass on the final netlist | 16 chains, 14,091 elements, pass on the final netlist | 16 chains, 13,451 elements | `make scan-shift` |
 | No unknown control output after reset | pass | pass on the final netlist | pass on the final netlist | pass | `make x-reset` |
 | Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100%, 98.7%; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: RELEASE_RESULT | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS, 28 pass | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS, 28 pass | `make signoff` |
 
 The planned size stays about 50,000 placed cells (design specification
 9.1). Release 1.3's final netlist holds 53,906 logic cells, 1,718 of them
