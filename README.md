@@ -40,8 +40,8 @@ through every chain, X after reset and the floorplan check. On that build,
 `signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS`, with
 30 checks passing, 4 not applicable, goals 6 of 6 and the record 21 of
 21 (runs/release_1_3.rst section 4). `make ci`
-passed (10 of 10) on a clean clone of `9a5e096`, whose flow up to global
-placement the later commits leave as it is.
+passed (10 of 10) on clean clones of `9a5e096` and of `648d505` (16
+minutes), after which the release commit changes records only.
 
 The first closing run, from `9a5e096`, failed sign-off on two checks: 25
 pins on chain nets over the 320 ps slew limit, since the new chain order
