@@ -6,11 +6,15 @@
 # Control outputs after reset, four-state
 # ------------------------------------------------------------------------------
 # RTL by default. NETLIST takes a Verilog netlist or an OpenROAD database.
-NETLIST ?=
+# TX_ASSERT_EDGES leaves the transmit valids unsampled in their first edges
+# with the reset low, which release 1.4's synchronized assertion needs (four,
+# design specification 13.3).
+NETLIST         ?=
+TX_ASSERT_EDGES ?=
 
 .PHONY: x-reset scan-shift
 x-reset:
-	scripts/x_after_reset.sh $(if $(NETLIST),--netlist $(NETLIST))
+	scripts/x_after_reset.sh $(if $(NETLIST),--netlist $(NETLIST)) $(if $(TX_ASSERT_EDGES),--tx-assert-edges $(TX_ASSERT_EDGES))
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain

@@ -45,16 +45,9 @@ for file in "$database" "$chains" "$bench" tests/scan/write_netlist.tcl "${macro
   [ -f "$file" ] || fail "$file missing"
 done
 
-[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME not set"
-kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-kit_models=()
-for group in AO INVBUF OA SEQ SIMPLE; do
-  found=("$kit"/asap7sc7p5t_${group}_RVT_TT_*.v)
-  [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] || fail "no single $group cell model under $kit"
-  kit_models+=("${found[0]}")
-done
-[ -f "$kit/empty.v" ] || fail "$kit/empty.v missing"
-kit_models+=("$kit/empty.v")
+[ -f scripts/kit_models.sh ] || fail "scripts/kit_models.sh missing"
+source scripts/kit_models.sh
+find_kit_models
 
 label=$(basename "$database" .odb)_$(basename "$chains" .txt)${edit:+_$(basename "$edit" .tcl)}
 out=build/checks/scan/$label

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # Usage: scripts/x_after_reset.sh [--netlist FILE.v|FILE.odb] [--patch FILE]
-#                                 [--run-ns NS] [--timeout S]
+#                                 [--run-ns NS] [--timeout S] [--tx-assert-edges N]
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -19,6 +19,7 @@ netlist=""
 patch_file=""
 run_ns=2000
 time_limit=""
+tx_assert_edges=0
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -26,11 +27,13 @@ while [ $# -gt 0 ]; do
     --patch)   patch_file=${2:-}; shift 2 || fail "--patch needs a file" ;;
     --run-ns)  run_ns=${2:-}; shift 2 || fail "--run-ns needs a value" ;;
     --timeout) time_limit=${2:-}; shift 2 || fail "--timeout needs a value" ;;
+    --tx-assert-edges) tx_assert_edges=${2:-}; shift 2 || fail "--tx-assert-edges needs a value" ;;
     *)         fail "unknown argument $1" ;;
   esac
 done
 
 [[ $run_ns =~ ^[0-9]+$ ]] && [ "$run_ns" -ge 200 ] || fail "--run-ns must be a whole number of at least 200"
+[[ $tx_assert_edges =~ ^[0-9]+$ ]] && [ "$tx_assert_edges" -le 8 ] || fail "--tx-assert-edges must be a whole number up to 8"
 [ -n "$netlist" ] && [ -n "$patch_file" ] && fail "--patch applies to the RTL only"
 
 # ------------------------------------------------------------------------------
@@ -50,7 +53,7 @@ if [ -z "$netlist" ]; then
   label=rtl${patch_file:+_$(basename "$patch_file" .patch)}
 else
   [ -f "$netlist" ] || fail "$netlist missing"
-  label=$(basename "$netlist")
+  label=$(basename "$(dirname "$netlist")")_$(basename "$netlist")
   label=${label//./_}
 fi
 out=build/checks/xreset/$label
@@ -89,18 +92,10 @@ else
   fi
   grep -q '^module lanner_d2d\b' "$gate_netlist" || fail "$gate_netlist holds no module lanner_d2d"
 
-  # Kit cell models, renamed to each flavour of the netlist. The kit ships
-  # RVT models only, and the function is the same in every flavour.
-  [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME not set"
-  kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
-  kit_models=()
-  for group in AO INVBUF OA SEQ SIMPLE; do
-    found=("$kit"/asap7sc7p5t_${group}_RVT_TT_*.v)
-    [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] || fail "no single $group cell model under $kit"
-    kit_models+=("${found[0]}")
-  done
-  [ -f "$kit/empty.v" ] || fail "$kit/empty.v missing"
-  kit_models+=("$kit/empty.v")
+  # Kit cell models, renamed to each flavour of the netlist
+  [ -f scripts/kit_models.sh ] || fail "scripts/kit_models.sh missing"
+  source scripts/kit_models.sh
+  find_kit_models
 
   flavours=$(grep -oE '_ASAP7_75t_[A-Z]+\b' "$gate_netlist" | sort -u | sed 's/_ASAP7_75t_//')
   [ -n "$flavours" ] || fail "$gate_netlist holds no ASAP7 cells"
@@ -130,7 +125,7 @@ if [ $status -ne 0 ]; then
   fail "iverilog exit $status"
 fi
 
-timeout "$time_limit" vvp -n "$out/xreset.vvp" +run_ns=$run_ns > "$out/sim.log" 2>&1
+timeout "$time_limit" vvp -n "$out/xreset.vvp" +run_ns=$run_ns +tx_assert_edges=$tx_assert_edges > "$out/sim.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "simulation timed out after $time_limit s"
 [ $status -eq 0 ] || { tail -20 "$out/sim.log"; fail "vvp exit $status"; }
@@ -180,5 +175,8 @@ done
 
 echo "design: $source_note"
 echo "run: resets at their minimum length, then $run_ns ns, $seconds s, log $out/sim.log"
+if [ "$tx_assert_edges" -gt 0 ]; then
+  echo "transmit valids: not sampled in their first $tx_assert_edges tx_clk edges with the module reset low"
+fi
 [ $problems -eq 0 ] || fail "$problems problems"
 echo "x_after_reset: PASS"

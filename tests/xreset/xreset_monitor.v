@@ -6,7 +6,8 @@
 `timescale 1ns/1ps
 
 module xreset_monitor #(
-  parameter SETTLE = 3
+  parameter SETTLE      = 3,
+  parameter SYNC_ASSERT = 0
 ) (
   input clk,
   input released,
@@ -21,6 +22,24 @@ module xreset_monitor #(
   integer settle_edges   = 0;
   real    first_unknown  = -1.0;
 
+  // An output whose reset asserts through a synchronizer may be unknown for
+  // the first edges with its reset low (+tx_assert_edges)
+  integer assert_edges   = 0;
+  integer reset_edges    = 0;
+
+  initial begin
+    if (SYNC_ASSERT != 0 && !$value$plusargs("tx_assert_edges=%d", assert_edges))
+      assert_edges = 0;
+  end
+
+  always @(posedge clk) begin
+    if (released === 1'b0) begin
+      reset_edges = reset_edges + 1;
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
   // Settling edges after release
   always @(posedge clk) begin
     if (released !== 1'b1) begin
@@ -34,7 +53,7 @@ module xreset_monitor #(
   // edge at which the receiver takes it. The simulation has no cell delays,
   // so this value is settled and free of races with the clock tree.
   always @(negedge clk) begin
-    if (released === 1'b0) begin
+    if (released === 1'b0 && reset_edges >= assert_edges) begin
       reset_samples = reset_samples + 1;
       if (value !== 1'b0 && value !== 1'b1) begin
         reset_unknown = reset_unknown + 1;

@@ -183,8 +183,8 @@ module xreset_tb;
 
   xreset_monitor u_mesh_in_ready  (.clk (core_clk), .released (core_rst_n),        .value (mesh_in_ready));
   xreset_monitor u_mesh_out_valid (.clk (core_clk), .released (core_rst_n),        .value (mesh_out_valid));
-  xreset_monitor u_tx_a_valid     (.clk (tx_clk),   .released (module_a_released), .value (tx_a_valid));
-  xreset_monitor u_tx_b_valid     (.clk (tx_clk),   .released (module_b_released), .value (tx_b_valid));
+  xreset_monitor #(.SYNC_ASSERT (1)) u_tx_a_valid (.clk (tx_clk), .released (module_a_released), .value (tx_a_valid));
+  xreset_monitor #(.SYNC_ASSERT (1)) u_tx_b_valid (.clk (tx_clk), .released (module_b_released), .value (tx_b_valid));
   xreset_monitor u_ring_out_valid (.clk (ring_clk), .released (ring_rst_n),        .value (ring_out_valid));
 
   // --------------------------------------------------------------------------
