@@ -52,6 +52,14 @@ step signoff_front signoff_partial "$out/signoff_front.txt" signoff/lanner_d2d.t
 step late_model    scripts/late_model_used.sh design.json "$out/signoff_front/bench"
 step late          make late
 
+# Release 1.4's RTL: the transmit pins under resets at every phase of
+# tx_clk, which release 1.3's RTL must fail, and the twelve bench runs and
+# review R27's case on the relaxed bench copy under the late model
+step eco14_src     make eco14-src eco14-relaxed
+step reset_phase   make reset-phase SRC=build/eco14/src
+step reset_reason  make reset-phase-reason
+step eco14_late    make eco14-late
+
 # Flow through global placement, then the floorplan check and the early sign-off
 step flow_gpl      make gpl THREADS=8
 step floorplan     make check-floorplan FLOORPLAN_DB=build/flow/gpl.odb
