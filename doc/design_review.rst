@@ -360,7 +360,85 @@ R32    The first-cycle counts of interface           low       Not made in relea
        fourth cycle.
 =====  ============================================  ========  ============================================  ====================================
 
-7. Checked and found sound
+7. Release 1.4
+==============
+
+Release 1.4 closes R29 with a metal-only change (design specification 13).
+A review given only the requirements and the changed specification worked
+its first form through at reset assertion and release, mode changes and
+power-up, and the project's own path report found one more fault. The
+findings are listed below against the form that they were found on, with the
+fix now in the specification.
+
+=====  ============================================  ========  ============================================  ====================================
+No.    Failing case                                  Severity  Fix                                           Covered by
+=====  ============================================  ========  ============================================  ====================================
+R33    A core reset cleared the transmit FIFO's      medium    u_phy_rst_sync takes the module reset as      make reset-phase on the 1.4 RTL and
+       write side at once, while the read side ran             data, so mod_down follows a core reset two    final netlist; make eco14-late
+       on for two or three edges. With the write               core_clk edges late, and the write side is    (twelve runs and R27's case on the
+       pointer's zero through its synchronizer                 cleared at a core_clk edge by mod_down        relaxed bench)
+       before the reset's late first stage, a                  (design specification 13.1). Release 1.4.
+       module idle at read position 5 saw a level
+       of 3, raised valid at e3 and sent the old
+       word at position 5.
+R34    The same clear could reach the write          medium    As R33: the write pointers and tx_wr's        sign-off equiv and rtl on 1.4; make
+       position before tx_wr on another branch of              position have no clear, so a cut write        reset-phase
+       the reset tree, so a core_clk edge in                   changes only a free entry and one Gray bit.
+       between wrote position 3's flit into entry              Release 1.4.
+       0, which the read side was about to launch,
+       and the launch data's D could change
+       between edges.
+R35    The stale read of R33 needs no late           low       Moot with R33's fix: the write side is        as R33
+       resolution where the zero's path, through               cleared at least 1.88 ns after the arrival.
+       two clear arcs and an untimed reset tree, is
+       shorter than the module reset's path to the
+       first stage.
+R36    The figures of 13.2 were counted from the     low       Counted from the arrival at the first         document only
+       first stage's D pin. With the 941 ps input              stages, with the pin figures beside them
+       bound valid can fall 3.94 ns after the pin,             (3.94 ns, 4.94 ns late).
+       4.94 ns with a late first stage.
+R37    13.3 said the data pins become known at the   low       The data is unknown until the first flit      make x-reset on the 1.4 final
+       fourth edge, but the launch data has no                 after the release; the core reset's 160 ns    netlist
+       clear. It also gave 16 edges for the core               holds 160 edges.
+       reset.
+R38    13.2 said that a store cut off by the reset   low       Told apart by reset: after a core reset the   document only
+       restarts from its header, which holds for a             far end performs a link reset and such
+       PHY reset only.                                         stores are discarded and counted.
+R39    Design specification 6.3 and integration      low       Both updated for 1.4.                         document only
+       notes section 6 still said that every
+       domain asserts its reset asynchronously.
+R40    scan_mode reaches tx_rst_n through the OR     low       Not changed: scan_mode is a static test       document only (integration notes
+       after the synchronizer, so a change of                  input, changed only with the block in         section 8)
+       scan_mode while a reset is held changes                 reset and its clocks stopped. Listed.
+       tx_rst_n, and the read side's clears,
+       between edges.
+R41    With the clears kept and only the assertion   high      The registers that the launch register        make reset-paths at SS and FF on the
+       at a tx_clk edge, the path from u_tx_rst                reads are cleared at an edge through spare    1.4 final database; on the 1.3 final
+       through the read pointers' clear arcs and               ANDs, and none keeps a clear pin on           database it fails as found
+       tx_read's buffer tree to the launch data's              tx_rst_n (design specification 13.1).
+       enable took 1,269 ps at SS against 1,059:               Release 1.4.
+       the launch register would sample an input
+       still settling. Sign-off's timing does not
+       search through clear arcs and did not show
+       it.
+=====  ============================================  ========  ============================================  ====================================
+
+R29 is closed by release 1.4 (``make reset-phase``: on release 1.3's RTL
+and final netlist 88 transmit pin changes off the ``tx_clk`` edge in 69
+cases, on 1.4's none). R27 is closed in release 1.4: the read pointer's zero
+now leaves ``tx_clk`` at e3 at the earliest and reaches ``core_clk`` no
+earlier than the third ``core_clk`` edge after the assertion, when
+``mod_down`` has risen even with a late first stage, and R27's case passes
+on the 1.4 RTL under the model (``make eco14-late``). It stays open in
+release 1.3's RTL, where ``make late-bench`` keeps it as a run that must
+fail. R28 and R32 do not move. The review also found these parts of the
+change sound: the edge counts of 13.2 against the RTL, a PHY reset's write
+side clear, which leaves about 0.9 ns of margin, the release, resets at
+their minimum length with the clocks stopped part of the time and repeated
+soon after a release, power-up with the resets held, and the launch valid's
+place on its chain.
+
+8. Checked and found sound
 ==========================
 
 The reviewers also worked the following parts through and found no fault:

@@ -207,10 +207,14 @@ clock insertion, are at most -94.1 ps at SS and -58.8 ps at FF against
 6. Resets
 =========
 
-The four resets are independent, low active and asserted asynchronously.
-Each is released through a synchronizer in every clock domain that it
-reaches. They are listed below with their minimum length (interface
-specification, section 5.2) and what each does when applied alone.
+The four resets are independent and low active. Each is released through
+a synchronizer in every clock domain that it reaches. Each is asserted
+asynchronously, except that from release 1.4 a module's reset (``core_rst_n``
+and its PHY reset together) reaches ``tx_clk`` and the module's core-side
+down state through synchronizers on both edges, so that the transmit pins
+change only at a rising edge of ``tx_clk`` (section 18). They are listed
+below with their minimum length (interface specification, section 5.2) and
+what each does when applied alone.
 
 ===============  ========  ===========================================================
 Reset            Minimum   Alone
@@ -225,7 +229,10 @@ Reset            Minimum   Alone
 ===============  ========  ===========================================================
 
 A minimum counts only time in which every clock that the reset reaches is
-running. A normal start is as follows.
+running. From release 1.4 ``tx_clk`` and ``core_clk`` must run while a reset
+is held, and the transmit valids are unknown from power-up until four
+``tx_clk`` edges have passed with a reset low (section 18). A normal start
+is as follows.
 
 1. Start the clocks and hold all resets low.
 2. Release ``ring_rst_n`` and ``core_rst_n``, in either order. Both modules
@@ -285,6 +292,8 @@ The 13,451 elements shift through every chain on the final netlist
 must be tied or driven low. In shift mode both are high, every clock pin
 runs at 100 MHz, all ports are budgeted at 5.0 ns against their own
 domain, and ``scan_mode`` holds the block's synchronized resets inactive.
+``scan_mode`` acts after the reset synchronizers, so it must change only
+while the block is held in reset with its clocks stopped.
 The longest chain shifts in 10.02 us.
 
 9. Supply pins and grid
@@ -430,12 +439,13 @@ The items that the chip team should know about are listed below.
   for one cycle on a joined module. The far end counts a link error and
   restarts the link. No store is lost or released partly, but the restart
   costs throughput. Release 1.2 fixes this.
-- Open in release 1.2 (design review section 6): the release latency can
-  exceed 11.353 ns by up to about 0.21 ns at some phases of the write
-  pointer (R28), a reset asserted in mid-cycle changes the transmit pins
-  inside the far end's capture window (R29), and at a PHY reset the free
-  count of the transmit FIFO can be wrong for one or two cycles, which
-  loses only flits in flight on that module (R27).
+- Open in releases 1.2 and 1.3 (design review section 6): the release
+  latency can exceed 11.353 ns by up to about 0.21 ns at some phases of the
+  write pointer (R28), a reset asserted in mid-cycle changes the transmit
+  pins inside the far end's capture window (R29), and at a PHY reset the
+  free count of the transmit FIFO can be wrong for one or two cycles, which
+  loses only flits in flight on that module (R27). Release 1.4 closes R29
+  and R27 (section 18); R28 stays open.
 
 14. Release 1.1
 ===============

@@ -380,9 +380,13 @@ plus one ``rx_fclk`` cycle (11.353 ns).
 5.1 Reset behaviour
 -------------------
 
-Each reset is asserted asynchronously and released through a synchronizer in
-every clock domain that it reaches. The table below gives what each reset
-clears and what the other end sees when it is applied alone in traffic.
+Each reset is released through a synchronizer in every clock domain that it
+reaches. Each is asserted asynchronously in every domain except ``tx_clk``,
+where a module's reset (``core_rst_n`` and its PHY reset together) is
+asserted through a synchronizer too, so that the transmit pins change only
+at a rising edge of ``tx_clk`` (section 5.4). The table below gives what
+each reset clears and what the other end sees when it is applied alone in
+traffic.
 
 ===============  ===========================================  ===============================================
 Reset            Clears                                        Alone, in traffic
@@ -403,7 +407,8 @@ Reset            Clears                                        Alone, in traffic
 
 The PHY resets reach the core clock domain through a synchronizer on both
 edges, so the core logic sees a module go down and come back at a clock
-edge, never part way.
+edge, never part way. "Valid low" in the table above means from the third
+rising edge of ``tx_clk`` after the assertion, or the fourth (section 5.4).
 
 5.2 Minimum lengths
 -------------------
@@ -424,7 +429,9 @@ Reset            Minimum      Clocks reached
 The minimum counts only time in which every clock that the reset reaches is
 running. A far die may stop ``rx_fclk_*`` while its PHY retrains. The PHY
 reset of that module must then stay low until the clock has run for 16 of
-its cycles.
+its cycles. In the same way ``tx_clk`` must run while a reset that reaches
+it is held: the transmit domain is cleared, and its valid pins are low,
+only after four rising edges of ``tx_clk`` with the reset low.
 
 5.3 First cycles after a reset
 ------------------------------
@@ -448,6 +455,31 @@ Reset            Ports after the rising edge of the reset
                  first valid word is a command word even if a command word was
                  dropped in the cycle before.
 ===============  ===============================================================
+
+5.4 Transmit pins at a reset
+----------------------------
+
+A module's transmit pins (``tx_*_valid``, ``tx_*_data``) change only in the
+time step of a rising edge of ``tx_clk``, at every phase of a reset's
+assertion or release. After the module's reset asserts, the module
+launches two more flits, or three when the reset's first synchronizer stage
+resolves late, each whole and at an edge, and sends valid low from the
+third rising edge of ``tx_clk`` after the assertion (the fourth). Valid
+therefore falls at most 3 ns after the assertion, or 4 ns.
+
+After a PHY reset these flits are the module's next flits in sequence.
+After a core reset the third one can instead repeat a flit sent twelve
+flits earlier on that module, with its sequence number. The far end takes
+the flits before the valid low as it takes any flit: a repeated sequence
+number and the valid low are both link errors (section 4.3).
+
+From power-up until the fourth rising edge of ``tx_clk`` with a reset
+held, both modules' ``tx_*_valid`` and ``tx_*_data`` are unknown. The
+forwarded clocks ``tx_fclk_*`` follow ``tx_clk`` from its first edge.
+
+Release 1.3 and earlier asserted the transmit domain's reset
+asynchronously: valid fell in the time step of the assertion, without a
+flit after it, and a reset was cleared without ``tx_clk`` running.
 
 6. Configuration ring
 =====================

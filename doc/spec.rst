@@ -1114,3 +1114,208 @@ cover the hold time, the 8 ps uncertainty and the derates of two branches,
 about 21 ps at FF, while one ``BUFx2`` gives 14 ps. Each receive input's own
 port buffer is therefore an ``HB3xp67``, about 12 ps slower at FF, in place
 of a hold buffer behind it. The locked shift budget is unchanged.
+
+13. Release 1.4
+===============
+
+13.1 Change
+-----------
+
+Release 1.4 makes each module's transmit pins change only at a rising edge
+of ``tx_clk``, whatever the phase of a core or PHY reset's assertion or
+release, and keeps every input of the launch register on timed paths
+(review R29). In release 1.3 ``u_tx_rst`` asserted ``tx_rst_n``
+asynchronously. ``tx_rst_n`` cleared the launch valid directly and, through
+the clear pins of the transmit FIFO's read side and of ``tx_started``,
+changed ``tx_read``, which the launch register's D and enable read, between
+edges. A core reset also cleared the FIFO's write side at once. In release
+1.4, in each module:
+
+- ``u_tx_rst`` takes the module reset as data on both edges
+  (``reset_sync`` with ``ASSERT_SYNC`` 1), so ``tx_rst_n`` is the output of a
+  ``tx_clk`` register.
+- ``u_phy_rst_sync`` takes the module reset (``core_rst_n`` and the PHY
+  reset together) as data and has no reset of its own, so ``mod_down``
+  rises two ``core_clk`` edges after a core reset as after a PHY reset.
+- The transmit FIFO (``cdc_fifo`` with ``SYNC_RESET`` 1) clears its write
+  side at a ``core_clk`` edge with ``mod_down`` and its read side at a
+  ``tx_clk`` edge with ``tx_rst_n``. Its two pointer synchronizers have no
+  reset and take the other side's zero while it is held.
+- ``tx_started`` is cleared at an edge with ``tx_rst_n``.
+- The launch valid has no clear and takes ``tx_read & tx_rst_n``. The launch
+  data still loads with ``tx_read``, so while ``tx_rst_n`` is low it can take
+  a word with valid low.
+
+.. code-block:: text
+
+   release 1.3:  tx_launch_valid <= tx_read, cleared by tx_rst_n
+                 cleared through clear pins by tx_rst_n: tx_started, the read
+                 pointers and the write pointer's synchronizer; by
+                 core_rst_n_sync: the write pointers and the read pointer's
+                 synchronizer
+   release 1.4:  tx_launch_valid <= tx_read & tx_rst_n
+                 cleared at an edge: tx_started and the read pointers while
+                 tx_rst_n is low, the write pointers while mod_down is high;
+                 no clear on the synchronizers
+
+Two earlier forms were rejected. The first moved only the assertion of
+``tx_rst_n`` to a ``tx_clk`` edge and kept the clears. Its path from
+``u_tx_rst`` through the clear arcs and ``tx_read``'s buffer tree to the
+launch data's enable missed setup at SS by 210 ps on the 1.3 layout (section
+13.5). The second kept the core reset's asynchronous clear of the write
+side. The review of the change found that the read side, still running for
+two or three edges, could then read a stale word on an idle module, or a
+word that the clear let the writer overwrite in mid-cycle (design review
+R33, R34).
+
+At release 1.4 the RTL and bench of release 1.3 stay as they are, and the
+change is the patch ``eco/eco14_rtl.patch``, applied to a copy by ``make
+eco14-src``.
+
+13.2 Transmit pins at a reset
+-----------------------------
+
+The events after a reset's assertion are counted from its arrival at the
+first stages of ``u_tx_rst`` and ``u_phy_rst_sync``, which the SDC bounds to
+941 ps after the pin. With e1 the first rising edge of ``tx_clk`` after that
+arrival, the transmit domain behaves as listed below. A late resolution of
+the first stage moves every step after it by one edge.
+
+===========================  ==================  ==================
+Event                        Nominal             First stage late
+===========================  ==================  ==================
+first stage takes the reset  e1                  e2
+``tx_rst_n`` low             after e2            after e3
+last flit launched           e2                  e3
+``tx_*_valid`` low           from e3             from e4
+===========================  ==================  ==================
+
+So the far end receives two more whole flits after the assertion, or three,
+each launched at an edge, and then valid low. At the pins valid falls at
+most 3.94 ns after the assertion, or 4.94 ns with a late first stage.
+
+The write side is cleared at the third ``core_clk`` edge after the arrival
+(``mod_down`` after the second, the clear at the next), at least 1.88 ns
+after it, and its zero reaches ``tx_clk`` through ``u_wr_gray_sync`` two
+``tx_clk`` edges later. That is after e3, so the read side is cleared before
+it sees the write position fall, and the flits are the module's next flits
+in sequence, for a core reset as for a PHY reset. A core reset also clears
+the flit writer at once, so the write of the cycle in which it arrives can
+be cut short. Its pointer step is either made or not, since a Gray step
+changes one bit, and only a read that a late first stage lets through at
+e3 can launch that word. The far end then sees a CRC error.
+
+The far end takes these flits in sequence like any other. The valid low that
+follows on a joined module is a link error, so the far end restarts
+(interface specification 4.3), releases the complete stores at the head of
+its tracker and drops the rest, counting them. A store whose last flit left
+before the valid fell is released whole. After a PHY reset, a store of this
+end that the reset cut off restarts from its header once the module has
+joined again. After a core reset this end's staging buffer is cleared, and
+the far end performs a link reset when this end's first INIT arrives
+(interface specification 4.6), so such stores are discarded and counted.
+
+The release is unchanged: ``tx_rst_n`` rises two ``tx_clk`` edges after the
+reset's release (three with a late first stage), and the first cycles of
+interface specification 5.3 hold as before.
+
+13.3 Reset length and power-up
+------------------------------
+
+``u_tx_rst`` and ``u_phy_rst_sync`` act only at clock edges, so ``tx_clk``
+and ``core_clk`` must run while a reset is held. Four rising edges of
+``tx_clk`` with the reset low bring valid low and clear the read side, and
+four of ``core_clk`` clear the write side, late first stages included. The
+minimum lengths of interface specification 5.2, counted only while every
+clock that the reset reaches is running, hold 16 of them for a PHY reset
+and 160 for the core reset.
+
+From power-up each module's ``tx_*_valid`` is unknown until the fourth
+rising edge of ``tx_clk`` with a reset held, and ``tx_*_data`` until the
+first flit after the reset's release, since the launch data has no clear.
+The forwarded clocks follow ``tx_clk`` from its first edge, since nothing
+resets them.
+
+``scan_mode`` holds ``tx_rst_n`` high through an OR after the synchronizer,
+as in every domain, so a change of ``scan_mode`` while a reset is held
+changes ``tx_rst_n`` between edges. ``scan_mode`` is a static test input and
+changes only while the block is held in reset with its clocks stopped
+(integration notes section 8).
+
+13.4 Mapping onto the 1.3 layout
+--------------------------------
+
+Every changed register keeps its cell, a ``DFFASRHQNx1``, whose set pin is
+tied high by a tie cell of its own. ``flow/eco_metal.tcl`` (``make eco14``)
+makes the change on release 1.3's final database by queries, in each module,
+as listed below.
+
+=================================================  ================================================
+Registers                                          Edit
+=================================================  ================================================
+``u_tx_rst.release_meta``                          D from its tie-high to ``module_rst_n``, and its
+                                                   clear from ``module_rst_n`` to that tie-high
+``u_tx_rst.release_out``                           clear to its set pin's tie-high
+``u_phy_rst_sync`` (2)                             functional input of the first stage's scan mux
+                                                   to ``module_rst_n``; clears to their tie-highs
+``u_tx_fifo`` write pointers and read pointer      clears to their tie-highs
+synchronizer (20)
+the 22 registers on ``tx_rst_n``'s buffer tree     clears to their tie-highs
+the launch valid, ``tx_started``,                  D through a spare AND with the ``tx_rst_n`` net
+``u_tx_fifo.rd_position[4:0]``, ``rd_gray[4:0]``   that cleared it, after the scan mux
+=================================================  ================================================
+
+Each AND is a spare ``AO21x1`` (``A1 & A2``, with ``B`` left on the group's
+tie-low) or ``AO32x1`` (``A1 & A2 & A3``, with ``A3`` joined to ``A2``), the
+nearest free one to its register. That is 12 spare gates in each module, 24
+of the 168 spare ``AO21x1`` and ``AO32x1`` cells, and 202 pin moves. In
+shift mode ``scan_mode`` holds ``tx_rst_n`` high, so the ANDs after the scan
+muxes pass the chains. A clear tied high leaves a plain D flop, which is
+what the new synthesis maps these registers to (``DFFHQNx1``), and
+sign-off's equivalence check proves the two netlists equal register by
+register. The nets whose pins change are routed again on the 1.3 final
+database, and every other wire is kept. No cell, fill cell or decap is
+added, moved, resized or removed.
+
+13.5 Timing
+-----------
+
+The constraints, budgets, uncertainties and derates are those of release
+1.3, and no exception is added. The new paths are the following.
+
+- The module reset into the first stages of ``u_tx_rst`` and
+  ``u_phy_rst_sync`` is an asynchronous input into a first synchronizer
+  stage. It keeps the 941 ps bound that the SDC sets on the reset inputs,
+  and sign-off's crossing check takes each as a synchronizer.
+- From ``release_out`` through the ANDs to the D pins of the launch valid,
+  ``tx_started`` and the read pointers, in one ``tx_clk`` cycle, and from
+  ``mod_down`` to the write pointers in one ``core_clk`` cycle, as before.
+  These are ordinary paths, which sign-off times.
+- No path from ``u_tx_rst`` passes a clear arc into the launch register.
+  OpenSTA leaves clear arcs out of its path search unless told to, and
+  sign-off's timing does so too. ``make reset-paths`` searches from
+  ``release_out`` to the launch register's 161 D pins at SS and FF, one
+  corner a session, without clear arcs and with them, and fails where a
+  search finds no path, where a slack is negative, or where the two worst
+  paths differ. On the 1.3 layout, where the clears stand, the search
+  without clear arcs finds no path and the one with them misses setup at SS
+  by 209.8 ps.
+
+13.6 Targets
+------------
+
+The targets of the change are held as goals on the figures of the frozen
+check of its sign-off configuration.
+
+=============================  ======  =====================================================
+Figure                         Goal    Basis
+=============================  ======  =====================================================
+cells added, removed, moved    0       a metal-only change
+nets rerouted                  400     the nets whose pins change, and the neighbours that
+                                       the detailed router moves to clear its conflicts
+                                       with them
+=============================  ======  =====================================================
+
+The frozen layout keeps the base layers (every cell and fill cell in its
+place), the clock trees, the pins, their order and the outline of release
+1.3's final database. The used spares join no clock tree.
