@@ -318,6 +318,18 @@ foreach net [$block getNets] {
 set changed_nets [lsort [dict keys $dirty]]
 puts "ECO: [llength $changed_nets] nets changed: [join $changed_nets]"
 
+# Kept nets whose wire meets a pin on a gcell line away from its access point
+# stop the router with DRT-1231 when a worker next to them is routed. On the
+# 1.3 database the ANDs' nets brought that on net12654, a scan enable net, in
+# the second iteration, and the route had to start again without its wire.
+# Such nets are routed again from the start. The far larger set of nets that
+# only meet a pin away from its access point (1,332 there) is left, and a
+# DRT-1231 on one of them is met by the retry below.
+source [file join [file dirname [info script]] route_access.tcl]
+set boundary_access [boundary_access_nets $block $dirty]
+puts "ECO: [dict size $boundary_access] kept nets meet a pin on a gcell line away from its access point, routed again too"
+set dirty [dict merge $dirty $boundary_access]
+
 proc destroy_wire {net} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -328,6 +340,20 @@ global_route -end_incremental -congestion_report_file $reports/eco_metal_congest
 # ------------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ------------------------------------------------------------------------------
+# The fill stage placed filler and decap cells after the release was routed,
+# and the router, given them, reports spacing faults between their supply
+# shapes and the kept clock wires (265 on the 1.3 database) that it cannot
+# clear. They are taken out for the route, as at the release's own route,
+# and put back under the same names, masters and places after it.
+set fill_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} continue
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                            [$inst getOrient] [$inst getPlacementStatus]]
+    odb::dbInst_destroy $inst
+}
+puts "ECO: [llength $fill_cells] filler and decap cells out for the route"
+
 set drt1231 {}
 set route_start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
@@ -357,19 +383,31 @@ for {set attempt 1} {1} {incr attempt} {
     puts "WARNING: DRT-1231 on [join $pins {, }]; their nets are routed again"
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
+set drc_count [drt::detailed_route_num_drvs]
+
+foreach cell $fill_cells {
+    lassign $cell name master x y orient status
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} { error "fill cell $name not created again" }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
+connect_supplies
+check_placement -verbose
 
 # ------------------------------------------------------------------------------
 # Checks and database
 # ------------------------------------------------------------------------------
 set problems {}
-set drc_count [drt::detailed_route_num_drvs]
 if {$drc_count > 0} { lappend problems "$drc_count DRC violations after the route" }
 if {![design_is_routed -verbose]} { lappend problems "unrouted nets" }
+# The fill cells come back last, so the cells are compared by name
 set places_after [cell_places]
-if {$places_after ne $places_before} {
-    set moved [lmap name [dict keys $places_after] {
-        expr {[dict exists $places_before $name] && [dict get $places_before $name] eq [dict get $places_after $name] ? [continue] : $name}
-    }]
+set moved [lmap name [dict keys $places_after] {
+    expr {[dict exists $places_before $name] && [dict get $places_before $name] eq [dict get $places_after $name] ? [continue] : $name}
+}]
+if {[llength $moved]} {
     lappend problems "cells added, moved or changed: [lrange $moved 0 9]"
 }
 if {[dict size $places_after] != [dict size $places_before]} {
@@ -387,6 +425,7 @@ foreach {key value} [list \
     eco_pin_moves       [llength $edits] \
     eco_spares_used     [llength $spares_used] \
     eco_nets_changed    [llength $changed_nets] \
+    eco_nets_boundary   [dict size $boundary_access] \
     eco_nets_routed     [dict size $dirty] \
     eco_route_attempts  $attempt \
     drt1231_pins        [llength $drt1231] \

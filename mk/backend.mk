@@ -38,7 +38,7 @@ $(FLOW_BUILD)/reports/route_%.txt: $(FLOW_BUILD)/route.odb
 # ------------------------------------------------------------------------------
 # ECO on the routed database
 # ------------------------------------------------------------------------------
-$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_round.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb flow/eco.tcl flow/eco_round.tcl flow/route_access.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(update_hash)
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash
 	$(call backend_step,eco,$(STAGE_TOOL) flow/eco.tcl)

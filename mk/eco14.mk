@@ -17,7 +17,7 @@ ECO14_RTL      = $(sort $(wildcard $(ECO14_SRC)/rtl/*.v))
 
 .PHONY: eco14 eco14-src eco14-synth eco14-change eco14-final eco14-gds eco14-views
 
-eco14:        eco14-gds eco14-views
+eco14:        eco14-final eco14-gds eco14-views
 eco14-src:    $(ECO14_BUILD)/src.ok
 eco14-synth:  $(ECO14_BUILD)/synth.v
 eco14-change: $(ECO14_BUILD)/eco.odb
@@ -76,7 +76,7 @@ $(ECO14_BUILD)/synth.v: $(ECO14_BUILD)/synth.hash
 # into the reports, for the record of the run.
 ECO14_START ?= $(FLOW_BUILD)/final.odb
 
-$(ECO14_BUILD)/eco.hash: $(ECO14_START) $(ECO14_BUILD)/synth.v flow/eco_metal.tcl flow/report.tcl $(FLOW_COMMON) FORCE
+$(ECO14_BUILD)/eco.hash: $(ECO14_START) $(ECO14_BUILD)/synth.v flow/eco_metal.tcl flow/route_access.tcl flow/report.tcl $(FLOW_COMMON) FORCE
 	$(update_hash)
 $(ECO14_BUILD)/eco.odb: $(ECO14_BUILD)/eco.hash
 	@mkdir -p $(ECO14_BUILD)/reports
@@ -104,9 +104,12 @@ endif
 # ------------------------------------------------------------------------------
 # Hand-off views of the changed database
 # ------------------------------------------------------------------------------
-eco14-views: $(ECO14_BUILD)/final.odb
-	$(MAKE) -j3 views ECO14_VIEWS=1 FLOW_BUILD=$(ECO14_BUILD)/handoff VIEWS_DB=$(ECO14_BUILD)/final.odb \
-	  VIEWS_THREADS=$(or $(VIEWS_THREADS),4)
+# The change keeps every chain, so the chain list is release 1.3's, copied
+# here: in the second make the chain rule would lead to the flow's stages.
+eco14-views: $(ECO14_BUILD)/final.odb $(FLOW_BUILD)/chains_tree.txt
+	$(MAKE) -j3 views-lef views-netlist views-spef views-sdc views-lib views-compare ECO14_VIEWS=1 \
+	  FLOW_BUILD=$(ECO14_BUILD)/handoff VIEWS_DB=$(ECO14_BUILD)/final.odb VIEWS_THREADS=$(or $(VIEWS_THREADS),4)
+	cp $(FLOW_BUILD)/chains_tree.txt $(ECO14_BUILD)/handoff/views/lanner_d2d_chains.txt
 
 # ------------------------------------------------------------------------------
 # The bench with the specification's valid timing at a reset
