@@ -489,6 +489,46 @@ proc check_all {} {
         return 0
     }
 
+    # A gate after a scan mux keeps the chain in shift mode when each of its
+    # other inputs is held by scan_mode there: release 1.4's ANDs with a
+    # synchronized reset, which scan_mode forces inactive through the gate
+    # after the synchronizer, and whose OR terms are tied low.
+    proc driver_gate {net} {
+        for {set depth 0} {$depth < 6} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} { return "" }
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $inst }
+            set net [[$inst findITerm A] getNet]
+        }
+        return ""
+    }
+    proc held_by_scan_mode {net} {
+        set gate [driver_gate $net]
+        if {$gate eq ""} { return 0 }
+        if {[string match TIELO* [[$gate getMaster] getName]]} { return 1 }
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set input [$iterm getNet]
+            for {set depth 0} {$depth < 4 && $input ne "NULL"} {incr depth} {
+                if {[lsearch -exact [lmap bterm [$input getBTerms] {$bterm getName}] scan_mode] >= 0} { return 1 }
+                set driver [$input getFirstOutput]
+                if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} break
+                set input [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        return 0
+    }
+    proc chain_gate_output {iterm} {
+        set inst [$iterm getInst]
+        if {![regexp {^(AO21|AO32)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A1"} { return "" }
+        foreach other [$inst getITerms] {
+            if {![$other isInputSignal] || $other eq $iterm} continue
+            if {[$other getNet] eq "NULL" || ![held_by_scan_mode [$other getNet]]} { return "" }
+        }
+        return [[$inst findITerm Y] getNet]
+    }
+
     set expected {}
     foreach {clock count} $scan_chains {
         for {set index 0} {$index < $count} {incr index} { lappend expected $clock }
@@ -516,7 +556,14 @@ proc check_all {} {
                     if {$pin eq "SI" && [string match SDFH* $master]} { set next $inst }
                     # Hold repair can put buffers between a scan mux and its flop.
                     if {$pin eq "B1" && [string match AO22* $master] && [dict exists $enable_nets [[$inst findITerm B2] getNet]]} {
-                        foreach muxed [through_buffers [[$inst findITerm Y] getNet] 8] {
+                        set outputs [through_buffers [[$inst findITerm Y] getNet] 8]
+                        foreach muxed $outputs {
+                            foreach load [$muxed getITerms] {
+                                set gated [chain_gate_output $load]
+                                if {$gated ne ""} { lappend outputs {*}[through_buffers $gated 8] }
+                            }
+                        }
+                        foreach muxed $outputs {
                             foreach load [$muxed getITerms] {
                                 if {[[$load getMTerm] getName] eq "D" && [string match DFF* [[[$load getInst] getMaster] getName]]} { set next [$load getInst] }
                             }

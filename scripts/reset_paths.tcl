@@ -51,17 +51,31 @@ read_spef -corner $corner $spef
 # cycle. OpenSTA leaves clear arcs out of its path search unless
 # sta_preset_clear_arcs_enabled is set, as sign-off does, so each search is
 # made without them and with them. Both must find a path that meets, and the
-# same worst one, so that no path through a clear arc is left untimed.
+# same worst path, pin by pin, so that no path through a clear arc is left
+# untimed. Their slacks can differ by a few tenths of a ps, since the clear
+# arcs take part in the slew of a register's output.
 proc worst {from to delay} {
     set ends [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} { return none }
     return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
+# The pins of the worst path, from its report
+proc worst_pins {from to delay} {
+    utl::teeStringBegin
+    report_checks -from $from -to $to -path_delay $delay -format full -digits 1
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)\s+\(} $line -> pin]} { lappend pins $pin }
+    }
+    return [list $pins $text]
+}
+
 set report  $out/reset_paths_$corner.txt
 set summary {}
 set problems {}
-file delete $report
+set handle [open $report w]
 foreach module {a b} {
     set from [get_pins -quiet u_port_$module.u_tx_rst.release_out*/CLK]
     set to   [get_pins -quiet [list u_port_$module.tx_launch_valid*/D u_port_$module.tx_launch_data*/D]]
@@ -69,29 +83,31 @@ foreach module {a b} {
     if {[llength $to] != 161} { error "module $module: [llength $to] launch register D pins, expected 161" }
 
     foreach delay {max min} {
-        set slacks {}
+        set paths {}
         foreach arcs {0 1} {
             set ::sta_preset_clear_arcs_enabled $arcs
+            set search [expr {$arcs ? "with clear arcs" : "without clear arcs"}]
             set slack [worst $from $to $delay]
-            lappend slacks $slack
-            lappend summary [format "%-8s %-4s %-20s %s" $module $delay \
-                                 [expr {$arcs ? "with clear arcs" : "without clear arcs"}] \
+            lappend summary [format "%-8s %-4s %-20s %s" $module $delay $search \
                                  [expr {$slack eq "none" ? "none" : [format %.1f $slack]}]]
             if {$slack eq "none"} {
-                lappend problems "module $module: no $delay path [expr {$arcs ? "with" : "without"}] clear arcs"
-            } elseif {$slack < 0} {
-                lappend problems "module $module: $delay slack [format %.1f $slack] ps [expr {$arcs ? "with" : "without"}] clear arcs"
+                lappend problems "module $module: no $delay path $search"
+                lappend paths {}
+                continue
             }
-            puts [open $report a] "\n# module $module, $delay, clear arcs [expr {$arcs ? "on" : "off"}]"
-            report_checks -from $from -to $to -path_delay $delay -format full_clock_expanded \
-                -fields {slew capacitance} -digits 1 >> $report
+            if {$slack < 0} { lappend problems "module $module: $delay slack [format %.1f $slack] ps $search" }
+            lassign [worst_pins $from $to $delay] pins text
+            if {![llength $pins]} { error "module $module: no pin read from the $delay report $search" }
+            lappend paths $pins
+            puts $handle "# module $module, $delay, $search"
+            puts $handle $text
         }
-        lassign $slacks plain with_arcs
-        if {$plain ne "none" && $with_arcs ne "none" && abs($plain - $with_arcs) > 0.05} {
-            lappend problems "module $module: a $delay path through a clear arc differs from the timed one"
+        if {[llength [lindex $paths 0]] && [llength [lindex $paths 1]] && [lindex $paths 0] ne [lindex $paths 1]} {
+            lappend problems "module $module: the worst $delay path with clear arcs is another path"
         }
     }
 }
+close $handle
 set ::sta_preset_clear_arcs_enabled 0
 
 set handle [open $out/summary_$corner.txt w]
