@@ -123,6 +123,13 @@ of its own. The cts stage's ``repair_design`` after the restitch reported::
     [INFO RSZ-0039] Resized 10 instances.
     [INFO RSZ-0038] Inserted 31 buffers in 16 nets.
 
+The final database of that run has the SHA-256 below, which release 1.4
+starts from (runs/release_1_4.rst), with its GDS and netlist beside it::
+
+    6256ef07ff2b97afa5c0566bbd8821cbd90636de0e04941238f1ad0be075e956  final.odb
+    042aea61e990a1176a8a66cd90091e4c7e91b2535cef4c9ccff09784a219b3d7  final.gds
+    3b19a46f114184adcb910417303ff9f568c5dbd952586821ed2183909463dd91  final.v
+
 The flow's stage times are listed below.
 
 =========  ========  ==========================================================

@@ -73,6 +73,9 @@ release_1_3 first      22aab0966f46  GDS, whole      +9.9     0         +6.5    
 release_1_3            22aab0966f46  GDS, whole      +15.9    0         +2.1    0         0      9312    53,906
                                      sign-off
                                      (passes)
+release_1_4 dev        ad2b45e47821  metal-only      +15.3    0         +2.1    \-        0      9312    53,906
+                                     change on 1.3,
+                                     sign-off open
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -156,6 +159,12 @@ miss of ``route_third`` (``rx_write_path.rst``).
   database, the first whole run of release 1.3 at ``9a5e096`` (slew on
   chain nets and the goals' pending rows failing), and the closing run at
   ``770d16a``: SIGNOFF PASS with both goals and 1,718 hold buffers.
+- ``release_1_4.rst``: release 1.4, the transmit reset at a ``tx_clk``
+  edge: the reset-phase check failing on 1.3, the first form's clear-arc
+  path (-209.8 ps at SS), the second form's equivalence failure and the
+  review, and the development run of the metal-only change on 1.3's final
+  database (two routes stopped, then 0 violations) with its sign-off, open
+  on the locked bench's six runs.
 - ``release_1_2.rst``: the four whole ``make signoff`` runs of release
   1.2. The first, at ``dd7d312``: its ECO route (DRT-1231 twice, then the
   full route), three sign-off failures and the core_clk skew miss, and the
@@ -193,4 +202,8 @@ register setup at SS and hold at FF on the final database, and the
 ``release_1_2 second`` row the routed database's figures before its ECO,
 at both corners in one session. The ``release_1_3 trial`` row gives the
 ECO's own figures on its extracted result, both corners in one session,
-and cells from the flow's final report.
+and cells from the flow's final report. The ``release_1_4 dev`` row's
+state is the hash of the patched copy's RTL, its setup and hold are the
+final stage's at SS and FF on the changed database (sign-off: transmit
+window +6.4 ps), and it has no overflow figure, since the change routes
+globally only the nets it changed.
