@@ -619,3 +619,56 @@ receive lanes, worst offset     -90.6 ps      -85.9 ps
 worst setup inside the block    +4.1 ps       +6.4 ps
 worst hold inside the block     +3.1 ps (FF)  +2.1 ps (FF)
 ==============================  ============  ============
+
+18. Release 1.4
+===============
+
+Release 1.4 is a metal-only change on release 1.3's final database (design
+specification 13). Each module's transmit pins now change only at a rising
+edge of ``tx_clk``, whatever the phase of a core or PHY reset, so the far
+end's capture register never sees them move inside its window. What the
+chip sees of it is listed below.
+
+=============================  ==============================================
+View                           Change against release 1.3
+=============================  ==============================================
+pins, outline, LEF             none (frozen check: pins, their order, outline)
+clock trees                    none (frozen check: cells, places and sinks)
+base layers, fill              none: every cell, fill cell and decap in its
+                               place (frozen check ``base_layers``)
+netlist                        24 spare cells used as ANDs and 202 pins
+                               moved between nets, 92 of them clear pins
+                               tied high
+GDS                            the metal and via layers of the rerouted nets
+Liberty, SDC                   built by the same scripts; the SDC is unchanged
+scan chains                    none (16 chains, 14,091 elements)
+=============================  ==============================================
+
+18.1 Reset behaviour
+--------------------
+
+A module's reset is ``core_rst_n`` and its PHY reset together. Its
+assertion reaches the transmit domain and the module's core-side down state
+through two-flop synchronizers, so it acts at clock edges. After the reset
+arrives at the block's first synchronizer stage (at most 941 ps after the
+pin, the SDC's bound on the reset inputs), the module sends two more whole
+flits, in sequence, at the next two rising edges of ``tx_clk``, and valid is
+low from the third. A first stage that resolves late adds one flit and one
+edge. Valid therefore falls within 3.94 ns of the pin's assertion, or 4.94
+ns. The far end takes the extra flits like any others and then counts the
+valid low as a link error, as before, and restarts. The release is as in
+release 1.3: the first cycles of interface specification 5.3 hold.
+
+18.2 Clocks during reset and power-up
+-------------------------------------
+
+The chip must run ``tx_clk`` and ``core_clk`` while a reset is held. Four
+rising edges of each, with the reset low, clear the transmit domain and the
+transmit FIFO, and the minimum lengths of section 6 hold 16 of them for a
+PHY reset and 160 for the core reset. From power-up, each module's
+``tx_*_valid`` is unknown until the fourth rising edge of ``tx_clk`` with a
+reset held, and ``tx_*_data`` until the first flit after the release. The
+forwarded clocks follow ``tx_clk`` from its first edge. The PHY must
+therefore ignore the transmit pins until the block's resets have been held
+with ``tx_clk`` running, as the normal start of section 6 does. ``scan_mode``
+must not change while a reset is held with the clocks running (section 8).

@@ -463,19 +463,19 @@ A module's transmit pins (``tx_*_valid``, ``tx_*_data``) change only in the
 time step of a rising edge of ``tx_clk``, at every phase of a reset's
 assertion or release. After the module's reset asserts, the module
 launches two more flits, or three when the reset's first synchronizer stage
-resolves late, each whole and at an edge, and sends valid low from the
-third rising edge of ``tx_clk`` after the assertion (the fourth). Valid
-therefore falls at most 3 ns after the assertion, or 4 ns.
+resolves late, each whole, in sequence and at an edge, and sends valid low
+from the third rising edge of ``tx_clk`` after the reset reaches that stage
+(the fourth). Valid therefore falls at most 3.94 ns after the assertion at
+the pin, or 4.94 ns, since the reset may take up to 941 ps to reach the
+stage. While valid is low in reset the data pins may still change at an
+edge. The far end takes the flits before the valid low as it takes any
+flit, and the valid low that follows on a joined module is a link error
+(section 4.3).
 
-After a PHY reset these flits are the module's next flits in sequence.
-After a core reset the third one can instead repeat a flit sent twelve
-flits earlier on that module, with its sequence number. The far end takes
-the flits before the valid low as it takes any flit: a repeated sequence
-number and the valid low are both link errors (section 4.3).
-
-From power-up until the fourth rising edge of ``tx_clk`` with a reset
-held, both modules' ``tx_*_valid`` and ``tx_*_data`` are unknown. The
-forwarded clocks ``tx_fclk_*`` follow ``tx_clk`` from its first edge.
+From power-up both modules' ``tx_*_valid`` are unknown until the fourth
+rising edge of ``tx_clk`` with a reset held, and ``tx_*_data`` until the
+first flit after the release. The forwarded clocks ``tx_fclk_*`` follow
+``tx_clk`` from its first edge.
 
 Release 1.3 and earlier asserted the transmit domain's reset
 asynchronously: valid fell in the time step of the assertion, without a

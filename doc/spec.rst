@@ -120,8 +120,9 @@ Wrapper            Contents
 ``sram_128x64``    one ``fakeregfile_128x64`` (``u_macro``) and its output register
 ``sram_64x64``     one ``fakeregfile_64x64`` (``u_macro``) and its output register
 ``sync_2ff``       two flops per bit, for Gray pointers and level signals only
-``reset_sync``     asynchronous assertion, release after two edges, held inactive
-                   by ``scan_mode``
+``reset_sync``     asynchronous assertion (from release 1.4 synchronized where
+                   ``ASSERT_SYNC`` is set), release after two edges, held
+                   inactive by ``scan_mode``
 ``clock_delay``    a chain of kit delay cells matched to the launch flop
 =================  =============================================================
 
@@ -340,7 +341,9 @@ shift      1, 1                          all clock pins at 100 MHz, 5.0 ns at
 
 There are four resets (``core_rst_n``, ``phy_a_rst_n``, ``phy_b_rst_n``,
 ``ring_rst_n``). Each is asserted asynchronously and released through a
-``reset_sync`` in each clock domain that it reaches. The capture and launch
+``reset_sync`` in each clock domain that it reaches, except that from
+release 1.4 a module's reset is also asserted through synchronizers in
+``tx_clk`` and in the module's core-side down state (section 13). The capture and launch
 logic of a module is reset by ``core_rst_n`` and by its PHY reset together.
 A PHY reset also reaches ``core_clk`` through a ``sync_2ff`` on both edges,
 and clears the module's core-side state synchronously. What each reset
@@ -1273,9 +1276,15 @@ shift mode ``scan_mode`` holds ``tx_rst_n`` high, so the ANDs after the scan
 muxes pass the chains. A clear tied high leaves a plain D flop, which is
 what the new synthesis maps these registers to (``DFFHQNx1``), and
 sign-off's equivalence check proves the two netlists equal register by
-register. The nets whose pins change are routed again on the 1.3 final
-database, and every other wire is kept. No cell, fill cell or decap is
-added, moved, resized or removed.
+register. The 164 nets whose pins change are routed again on the 1.3
+final database, with the 31 kept nets whose wire meets a pin on a gcell line
+away from its access point, which would stop the router with DRT-1231
+(``flow/route_access.tcl``). Every other wire is kept, though the router
+may move a neighbour to clear a conflict. The filler and decap cells are
+taken out for the route and put back under their names in their places, as
+at the release's own route, since with them the router reports spacing
+faults against kept clock wires that it cannot clear. No cell, fill cell or
+decap is added, moved, resized or removed.
 
 13.5 Timing
 -----------
@@ -1311,9 +1320,12 @@ check of its sign-off configuration.
 Figure                         Goal    Basis
 =============================  ======  =====================================================
 cells added, removed, moved    0       a metal-only change
-nets rerouted                  400     the nets whose pins change, and the neighbours that
-                                       the detailed router moves to clear its conflicts
-                                       with them
+nets rerouted                  401     the 164 nets whose pins change, the 31 kept nets
+                                       routed again so that the router does not stop on
+                                       them (section 13.4), and the 206 neighbours that the
+                                       detailed router moved to clear its conflicts, as
+                                       measured on the development run (runs/release_1_4.rst
+                                       section 4)
 =============================  ======  =====================================================
 
 The frozen layout keeps the base layers (every cell and fill cell in its

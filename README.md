@@ -20,6 +20,25 @@ picture is `runs/final.png`.
 
 ## Status
 
+**Release 1.4 is built and not signed off.** It makes each module's
+transmit pins change only at a rising edge of `tx_clk`, whatever the phase
+of a core or PHY reset, and keeps every input of the launch register on a
+timed path (review R29). It is a metal-only change on release 1.3's final
+database: 24 spare cells and 202 pin moves, no cell added, moved or removed
+(section "Release 1.4"). Its sign-off on the development build, the 1.4
+stages of this repository on the final database of release 1.3's closing
+run, gave `SIGNOFF OPEN`: 25 checks passed, among them `frozen`, `goals`
+(10 of 10), `equiv`, `rtl` and `slack`, and four are open. Six of the twelve locked bench runs
+fail one check of the locked bench, which wants a module's valid low at
+the first falling edge of its forwarded clock after its reset asserts,
+while release 1.4 holds valid until the third `tx_clk` edge, as its
+specification says; coverage, mutants and gate-level runs cannot pass while
+those runs fail. They stand in `tb/pending`, so the verdict is `SIGNOFF
+OPEN`, and a relaxed copy of the bench, changed in that one check and in
+the far die's view of the pins at power-up, stands in for them. The whole
+`make signoff` from a clean checkout, which rebuilds 1.3 and makes and
+signs off 1.4 in one run, has not run yet.
+
 **Release 1.3 is signed off.** It is the commit whose message says
 "Release 1.3". It recovers the hold buffers, area and power of release 1.2
 with the RTL, bench, footprint, macro places and spare cells of release
@@ -88,6 +107,120 @@ The targets are listed below against the closing run of release 1.3
 The planned size stays about 50,000 placed cells (design specification
 9.1). Release 1.3's final netlist holds 53,906 logic cells, 1,718 of them
 hold buffers and 588 spare cells, against 64,103 in release 1.2.
+
+## Release 1.4
+
+Release 1.4 closes review R29 with a change in the metal layers alone, made
+on release 1.3's final database with the spare cells that release 1.2
+placed (design specification 13). The RTL change is the patch
+`eco/eco14_rtl.patch`, which `make eco14-src` applies to a copy, so that
+`rtl/` and the flow stay release 1.3's and make rebuilds it. In each module:
+
+- the transmit domain's reset synchronizer takes the module reset as data
+  on both edges, so `tx_rst_n` changes only at a `tx_clk` edge;
+- the launch valid, `tx_started` and the transmit FIFO's read pointers are
+  cleared at a `tx_clk` edge, and the launch valid takes `tx_read & tx_rst_n`
+  without a clear of its own;
+- the module reset enters `core_clk` as data too, so that a core reset
+  clears the transmit FIFO's write side at a `core_clk` edge, two edges
+  late, as a PHY reset does, and the write pointer's zero reaches `tx_clk`
+  only after the read side is cleared (review R33, R34).
+
+After a reset asserts, a module sends two more whole flits in sequence, or
+three with a late first stage, and then valid low, at most 3.94 ns (4.94
+ns) after the pin. `tx_clk` and `core_clk` must run while a reset is held,
+and the transmit valids are unknown from power-up until the fourth
+`tx_clk` edge with a reset held (integration notes section 18).
+
+Two earlier forms were dropped (runs/release_1_4.rst sections 2 and 3).
+Moving only the assertion to a `tx_clk` edge left a path from the
+synchronizer through the read pointers' clear arcs to the launch data's
+enable 209.8 ps short at SS, which sign-off's timing, searching no clear
+arc, does not show (review R41). A gate on `tx_read` at the gate that
+computes it left part of `tx_read` ungated, since synthesis had buffered
+that gate's inputs to other consumers, and sign-off's equivalence check
+failed 168 registers.
+
+`flow/eco_metal.tcl` (`make eco14`) finds the registers by query and makes
+202 pin moves: 92 clear pins to their own set pin's tie-high, the
+synchronizers' inputs to `module_rst_n`, and 24 ANDs after the scan muxes,
+each on the nearest free spare `AO21x1` or `AO32x1`, as listed below.
+
+| Spare | Cell | Serves | Distance (um) |
+|---|---|---|---|
+| `spare_a_launch_4` | AO21x1 | `u_port_a.tx_launch_valid` | 1.5 |
+| `spare_g21_2` | AO32x1 | `u_port_a.tx_started` | 12.5 |
+| `spare_g21_4`, `spare_g21_3`, `spare_g21_1`, `spare_cutter_1`, `spare_cutter_4` | AO21x1, AO21x1, AO32x1, AO32x1, AO21x1 | `u_port_a.u_tx_fifo.rd_position[0]` to `[4]` | 16.8, 15.6, 16.8, 14.1, 14.8 |
+| `spare_g27_3`, `spare_g18_3`, `spare_g27_4`, `spare_cutter_3`, `spare_cutter_2` | AO21x1, AO21x1, AO21x1, AO21x1, AO32x1 | `u_port_a.u_tx_fifo.rd_gray[0]` to `[4]` | 25.9, 26.9, 25.9, 13.2, 12.2 |
+| `spare_b_launch_3` | AO21x1 | `u_port_b.tx_launch_valid` | 1.8 |
+| `spare_a_rx_fifo_1` | AO32x1 | `u_port_b.tx_started` | 15.8 |
+| `spare_g20_3`, `spare_g20_1`, `spare_b_tx_fifo_4`, `spare_a_rx_fifo_2`, `spare_a_rx_fifo_4` | AO21x1, AO32x1, AO21x1, AO32x1, AO21x1 | `u_port_b.u_tx_fifo.rd_position[0]` to `[4]` | 19.3, 20.1, 19.8, 19.6, 19.8 |
+| `spare_b_read_4`, `spare_b_tx_fifo_1`, `spare_a_rx_fifo_3`, `spare_b_tx_fifo_3`, `spare_b_tx_fifo_2` | AO21x1, AO32x1, AO21x1, AO21x1, AO32x1 | `u_port_b.u_tx_fifo.rd_gray[0]` to `[4]` | 16.6, 21.4, 21.1, 22.1, 17.3 |
+
+The route kept every other wire. It routed the 164 nets whose pins changed
+and 31 kept nets whose wire meets a pin on a gcell line away from its
+access point, one of which had stopped a first route with DRT-1231, and
+the router moved 206 neighbours: 401 nets rerouted. The filler and decap
+cells were taken out for the route and put back under their names in
+their places, since with them the router reported 265 spacing faults
+against kept clock wires that it could not clear. The route ended with 0
+violations in 24 min.
+
+`make reset-phase` asserts each reset at 23 phases of `tx_clk` on both
+modules and fails where a transmit pin changes outside the time step of a
+rising `tx_clk` edge, with the locked edge monitor's "reset clears" count
+required to be 0. On release 1.3's RTL and final netlist it fails, with 88
+pin changes off the edge in 69 cases (44 reset clears per module); `make
+reset-phase-reason` keeps that as a run that must fail, and CI runs it and
+the 1.4 RTL run. On release 1.4's RTL and final netlist: 0 changes off the
+edge, 0 reset clears. `make reset-paths` searches from the synchronizer's
+second stage to the launch register's 161 D pins without and with clear
+arcs, one corner a session; on 1.4's final database both searches find the
+same worst paths, with setup at least +647.7 ps at SS and hold at least
++66.4 ps at FF, and on 1.3's it fails (no path without clear arcs, -209.8
+ps at SS with them).
+
+The figures of release 1.4's development run are listed below against
+release 1.3's closing run. The development run is the 1.4 stages of commit
+`c178641` on the final database of release 1.3's closing run at `770d16a`
+(SHA-256 `6256ef07ff2b97af`), with sign-off by the configuration
+`signoff/lanner_d2d_1_4.toml` of commit `b2e7c59`, its frozen start
+pointed at that database (runs/release_1_4.rst sections 4 and 5).
+
+| Figure | Release 1.4 (development run) | Release 1.3 |
+|---|---|---|
+| Cells added, removed, moved, resized | 0, 0, 0, 0 (frozen: base layers, clock trees, pins, pin order, outline) | |
+| Nets rerouted | 401 | |
+| Setup (worst, func SS): transmit window, registers | +6.4 ps, +15.3 ps | +6.4 ps, +15.9 ps |
+| Hold (worst, FF) | +2.1 ps | +2.1 ps |
+| Lanes, receive (SS, FF) | -85.9, -56.8 ps | -85.9, -56.8 ps |
+| Lanes, transmit (SS, FF) | -16.2, -10.1 ps | -16.2, -10.1 ps |
+| core_clk insertion and skew (SS) | 318.3, 59.1 ps | 318.5, 59.9 ps |
+| Clock pin slew (TT) | 45.1 ps | 45.1 ps |
+| Standard cell area | 9,312.0 um2 | 9,312.0 um2 |
+| Power (TT, workload) | 168.66 mW | 168.64 mW |
+| Wire length | 491,883 um | 490,980 um |
+| Static IR drop | 1.54% | 1.54% |
+| SLVT share | 3.8% (2,048 of 53,906) | 3.8% |
+| Coverage, mutants | on the relaxed bench copy: 100% lines, 98.8% branches; 28 of 30, 19 of 20 | 100%, 98.7%; 28 of 30, 19 of 20 |
+| Bench runs (locked bench) | 6 of 12 pass; all 12 on the relaxed copy, and all 24 gate-level runs there | 12 of 12 |
+| Scan shift, X after reset, floorplan check | pass (X after reset with the transmit valids unsampled in their first 4 edges of reset) | pass |
+| Sign-off | `SIGNOFF OPEN` (section "Status") | `SIGNOFF PASS` |
+
+Review R27 closes in release 1.4 as well: the read pointer's zero now
+reaches `core_clk` no earlier than `mod_down`, and R27's case passes on the
+1.4 RTL under the late model (`make eco14-late`, 13 of 13 runs on the
+relaxed bench copy). R28 and R32 do not move. The review of the change
+found R33 to R40, and the project's path report R41 (design review section
+7).
+
+A clean checkout builds release 1.3 and then release 1.4 on its final
+database and signs both off, beside the locked limits:
+
+    SIGNOFF_RECORD=1 make signoff
+
+`make eco14` alone builds 1.4 on an existing 1.3 build (`build/flow`), and
+its views are under `build/eco14/handoff/views/`.
 
 ## Release 1.3
 
@@ -384,7 +517,7 @@ rows passed.
 ## Closed and open
 
 Closed: the interface and design specifications, the review table (R1 to
-R32), the RTL of every unit at full size (`TX_FIFO_DEPTH` 12,
+R41), the RTL of every unit at full size (`TX_FIFO_DEPTH` 12,
 `RX_FIFO_DEPTH` 8), the self-checking testbench with the far-die reference
 model (twelve runs, eleven of them under the late synchronizer model), the
 Murphi models, constraints for the func and shift modes with the 200 ps
@@ -395,7 +528,8 @@ changed and avoids the router's DRT-1231 stop at its cause, the release
 views (`make views`), the integration notes (doc/integration.rst), the
 per-lane tables (doc/lane_offsets.rst for 1.0, doc/lane_offsets_1_1.rst
 for 1.1, doc/lane_offsets_1_2.rst for 1.2, doc/lane_offsets_1_3.rst for
-1.3), the hold buffer classification (`make hold-table`), the sign-off configuration, the
+1.3, doc/lane_offsets_1_4.rst for 1.4's development run), the hold buffer
+classification (`make hold-table`), the sign-off configurations, the
 project's own checks, and review R26. The separate bench `tests/tag_stops`
 catches the tracker's tag-compare survivor, which the sign-off count still
 lists since that bench is not one of the twelve runs.
@@ -403,15 +537,38 @@ lists since that bench is not one of the twelve runs.
 Also closed: the sign-off of release 1.2 (section "Release 1.2"), and
 the sign-off of release 1.3 (section "Status") with its two goals, cell
 area and power at release 1.0's figures or less, and the project's aim of
-fewer than 3,000 hold buffers; `signoff/pending` is empty.
+fewer than 3,000 hold buffers. In release 1.4: review R29 and R27, the
+metal-only mapping with its frozen check and goals, `make reset-phase`,
+`make reset-paths`, and review R33 to R41 (section "Release 1.4").
 
-Open, each listed in the review table (section 6) and none failing a
-check:
+Open in release 1.4, each in `tb/pending` with its figure and cause:
 
-- R27: at a PHY reset the transmit FIFO's read pointer can reach
-  `core_clk` one or two edges before the reset, so the free-slot count is
-  wrong for a cycle or two and the flit writer's assertions fire. Only
-  flits in flight on the module in reset are lost, which the restart
+- Six locked bench runs (`reset_each`, `reset_min` twice, `module_enable`,
+  `far_restart`, `ring`) fail the locked bench's check that a module's
+  valid is low at the first falling edge of its forwarded clock after its
+  reset asserts. A valid that changes only at a rising `tx_clk` edge
+  cannot meet it when the reset asserts in the clock's high phase, so the
+  check contradicts R29's requirement. With that check at the
+  specification's 3 ns, all twelve runs pass (`make eco14-late`).
+- Coverage, mutants and the gate-level runs of the locked bench, which need
+  every run to pass. On 1.4's netlists every gate-level run also fails at
+  its start, since the far die model reads the transmit pins from the first
+  edge, while they are unknown until the fourth `tx_clk` edge with a reset
+  held (integration notes section 18.2). `signoff/lanner_d2d_1_4_relaxed.toml`
+  runs these checks on the bench copy relaxed in those two places
+  (`tests/cases/bench_valid_low_1_4.patch`).
+- The whole `make signoff` from a clean checkout: release 1.4's figures
+  come from the development run (section "Release 1.4").
+- `signoff run signoff/lanner_d2d_1_4.toml --release`, whose bars allow no
+  open item, cannot pass while the rows above stand.
+
+Open in release 1.3 and, apart from R27 and R29, in 1.4, each listed in the
+review table (section 6) and none failing a check:
+
+- R27 (release 1.3): at a PHY reset the transmit FIFO's read pointer can
+  reach `core_clk` one or two edges before the reset, so the free-slot
+  count is wrong for a cycle or two and the flit writer's assertions fire.
+  Only flits in flight on the module in reset are lost, which the restart
   covers. `make late-bench` keeps it as a run that must fail, and the five
   sign-off runs with a PHY reset keep that synchronizer nominal.
 - R28: the release latency budget leaves out the write pointer's path and
@@ -420,8 +577,9 @@ check:
   change resolves late (12.29 ns under the bench's model). The locked
   figure is the bench's, with no path delay and nominal synchronizers
   (11.349 ns). The fix takes one receive stage out of the pipeline.
-- R29: the launch register's reset asserts asynchronously, so a reset in
-  mid-cycle changes the transmit pins inside the far end's capture window.
+- R29 (release 1.3): the launch register's reset asserts asynchronously,
+  so a reset in mid-cycle changes the transmit pins inside the far end's
+  capture window.
 - R32: the first-cycle counts after each reset assume nominal resolution of
   the reset synchronizers, which the bench's model does not replace.
 - Estimated: every figure that rests on the register files' typical-only
@@ -461,16 +619,20 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: unit benches, `signoff run --only lock,design,bench,mutants,coverage` (the bench runs under the late synchronizer model), the check that the model reached them, `make late`, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | the landing checks, also run by `.ci/run`: unit benches, `signoff run --only lock,design,bench,mutants,coverage` (the bench runs under the late synchronizer model), the check that the model reached them, `make late`, release 1.4's RTL under `make reset-phase` and `make eco14-late` with release 1.3's failing case, the flow through global placement, the floorplan check and `signoff run --early` |
 | `make bench` | the top-level testbench through `signoff run --only design,bench` |
 | `make place` | synthesis, floorplan, scan, power grid, placement with the spare cells (`build/flow/`) |
 | `make tree`, `make cts` | the planned clock trees, then setup and hold repair |
 | `make route`, `make eco`, `make final`, `make gds` | routing, the ECO on the routed database, fill and final views, GDS |
 | `make views` | LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, and the Liberty's comparison with the block's timing |
-| `make signoff` | release 1.3: the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole, the project's own checks and the late-resolution runs (hours, outside CI) |
+| `make signoff` | release 1.3: the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole, the project's own checks and the late-resolution runs; then release 1.4 on 1.3's final database, its sign-off, the relaxed bench's sign-off checks and its own checks (hours, outside CI) |
+| `make eco14` | release 1.4 on an existing 1.3 build: the patched copy, its synthesis, the metal-only change, final views, GDS and hand-off views under `build/eco14/` |
+| `make eco14-late` | the twelve bench runs and review R27's case under the late model on the relaxed bench copy of 1.4 |
+| `make reset-phase`, `make reset-phase-reason` | resets at every phase of `tx_clk` on a source folder (`SRC`) or netlist (`NETLIST`); the second must fail on release 1.3 |
+| `make reset-paths` | the paths from the transmit reset synchronizer to the launch register, with and without clear arcs, on a final database (`PATHS_DB`) |
 | `make own-checks` | lane offsets (writes `LANE_DOC`), clock insertion and skew, SLVT share |
 | `make check-floorplan` | the floorplan, footprint, keep-out, pin, macro, scan and layer check |
-| `make x-reset`, `make scan-shift` | four-state reset check, scan shift through every chain |
+| `make x-reset`, `make scan-shift` | four-state reset check (`TX_ASSERT_EDGES=4` for release 1.4), scan shift through every chain |
 | `make hold-table` | every hold buffer of a final database (`HOLD_BUILD`) by the endpoint that it pads and the pass that inserted it, with the clock relation of each chain hop |
 | `make hold-slacks`, `make hold-drift` | hold slack of every endpoint at FF on a database, and its change between two such lists |
 | `make late-bench` | the twelve bench runs under the late synchronizer model, and the PHY reset case (review R27) that must fail |
@@ -493,6 +655,7 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | the flow, one script per stage |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configuration, locked limits, the release 1.0 footprint |
+| `signoff/` | sign-off configurations, locked limits, the release 1.0 footprint |
+| `eco/` | release 1.4's RTL change, applied to a copy by `make eco14-src` |
 | `doc/` | specifications, review table, integration notes, protocol models |
 | `runs/` | the run table, run records and the layout picture |
