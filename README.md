@@ -37,7 +37,9 @@ those runs fail. They stand in `tb/pending`, so the verdict is `SIGNOFF
 OPEN`, and a relaxed copy of the bench, changed in that one check and in
 the far die's view of the pins at power-up, stands in for them. The whole
 `make signoff` from a clean checkout, which rebuilds 1.3 and makes and
-signs off 1.4 in one run, has not run yet.
+signs off 1.4 in one run, has not run yet. `make ci` passed (14 of 14) on
+a clean clone of `ec7e236` in 17 minutes, with release 1.4's RTL under the
+reset-phase check and the late model, and release 1.3's failing case.
 
 **Release 1.3 is signed off.** It is the commit whose message says
 "Release 1.3". It recovers the hold buffers, area and power of release 1.2
