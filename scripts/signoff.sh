@@ -74,6 +74,7 @@ step late        make late
 # reported as failed, as above. The relaxed bench copy stands in for
 # coverage, mutants and the gate-level runs, which need every run to pass.
 signoff_relaxed() {
+  make eco14-relaxed || return 1
   signoff run signoff/lanner_d2d_1_4_relaxed.toml --only lock,design,bench,coverage,mutants,gatesim \
     --out build/signoff/lanner_d2d_1_4_relaxed -j "${SIGNOFF_JOBS:-8}" > "$out/lanner_d2d_1_4_relaxed.txt" 2>&1
   local status=$?
