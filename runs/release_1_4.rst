@@ -179,12 +179,69 @@ reset phases               pass on the final netlist: 69 cases, 0 changes off th
                            0 reset clears
 =========================  ==============================================================
 
-6. Not run
+6. Closing run
+==============
+
+``SIGNOFF_RECORD=1 make signoff`` ran from a clean clone of ``c07d1ea``
+with ``build/`` empty at the start, eight threads for the flow and eight
+jobs for sign-off. It rebuilt release 1.3 to GDS, signed it off, made
+release 1.4 on its final database and signed that off. The script's
+lines::
+
+    PASS  flow  5376 s
+    PASS  views  271 s
+    PASS  signoff  1041 s
+    ...
+    PASS  eco14  2257 s
+    FAIL  signoff_1_4  1225 s
+    FAIL  relaxed_1_4  1 s
+    ...
+    PASS  late_1_4  119 s
+    release 1.3 final database: 6256ef07ff2b97afa5c0566bbd8821cbd90636de0e04941238f1ad0be075e956  build/flow/final.odb
+    20 passed, 2 failed
+
+The rebuilt 1.3 final database has the SHA-256 of the 1.3 closing run's
+(``6256ef07ff2b97af``, runs/release_1_3.rst), and its sign-off gave
+``SIGNOFF PASS`` with 29 checks passing. Under ``--record`` the record
+check writes its figures instead of comparing them, and runs/signoff.csv
+came out unchanged, so all 19 equal those of the 1.3 closing run. The 1.4
+final database has the SHA-256 of the development run's
+(``4df6071ebdbd257e``), so the figures of section 5 are this run's too,
+and its 21 rows in runs/signoff.csv came out unchanged as well.
+
+The step ``signoff_1_4`` gave ``SIGNOFF OPEN``, 25 checks passing, with
+bench, coverage, mutants and gate-level runs open under tb/pending. The
+script counts anything but ``SIGNOFF PASS`` as a failed step. The step
+``relaxed_1_4`` failed on the script's order: it reads
+``build/eco14/relaxed.json``, which only the later ``eco14-late`` step
+made::
+
+    ERROR design       0 of 1 items passed, 0 s
+            error run: design: there is no file build/eco14/relaxed.json
+
+Commit ``f7f02cb`` makes that step build the copy first. The same command
+then ran on the same build, after ``make eco14-relaxed``, and gave
+``SIGNOFF PARTIAL`` with bench 19 of 19, coverage 100% of lines and 98.8%
+of branches, gate-level runs 24 of 24 and mutants 28 of 30 and 19 of 20,
+as in section 5. The whole run has not been repeated with that commit.
+
+``signoff run signoff/lanner_d2d_1_4.toml --release`` on the same build
+gave ``SIGNOFF FAIL``: 26 checks passed, the record check among them (21
+of 21 figures), and bench (13 of 19), coverage, mutants and gate-level
+runs (0 of 24) failed for the causes of section 5, since a release admits
+no open item::
+
+    PASS  frozen       5 of 5 items passed, 90 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL lanner_d2d_1_4 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
+Every project check of the run passed on the 1.4 final database with the
+figures of section 5. ``make own-checks`` rewrote doc/lane_offsets_1_4.rst
+with the same figures under this run's name.
+
+7. Not run
 ==========
 
-- The whole ``make signoff`` from a clean checkout, which rebuilds release
-  1.3 and makes release 1.4 on it in one run. The figures above come from
-  the development run, on the database of 1.3's closing run, whose rebuild
-  from HEAD has not been compared with it byte for byte.
 - The hand-off views of 1.4 were built, and not compared with 1.3's beyond
   the sign-off's own checks.

@@ -76,6 +76,10 @@ release_1_3            22aab0966f46  GDS, whole      +15.9    0         +2.1    
 release_1_4 dev        ad2b45e47821  metal-only      +15.3    0         +2.1    \-        0      9312    53,906
                                      change on 1.3,
                                      sign-off open
+release_1_4            ad2b45e47821  metal-only      +15.3    0         +2.1    \-        0      9312    53,906
+                                     change on 1.3,
+                                     whole sign-off
+                                     (open)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -164,7 +168,9 @@ miss of ``route_third`` (``rx_write_path.rst``).
   path (-209.8 ps at SS), the second form's equivalence failure and the
   review, and the development run of the metal-only change on 1.3's final
   database (two routes stopped, then 0 violations) with its sign-off, open
-  on the locked bench's six runs.
+  on the locked bench's six runs, and the closing run from a clean clone
+  of ``c07d1ea``, which rebuilt both databases byte for byte (1.4 open,
+  ``--release`` failing on the same four checks).
 - ``release_1_2.rst``: the four whole ``make signoff`` runs of release
   1.2. The first, at ``dd7d312``: its ECO route (DRT-1231 twice, then the
   full route), three sign-off failures and the core_clk skew miss, and the
@@ -202,8 +208,9 @@ register setup at SS and hold at FF on the final database, and the
 ``release_1_2 second`` row the routed database's figures before its ECO,
 at both corners in one session. The ``release_1_3 trial`` row gives the
 ECO's own figures on its extracted result, both corners in one session,
-and cells from the flow's final report. The ``release_1_4 dev`` row's
-state is the hash of the patched copy's RTL, its setup and hold are the
+and cells from the flow's final report. The ``release_1_4 dev`` and ``release_1_4``
+rows' state is the hash of the patched copy's RTL, their setup and hold are the
 final stage's at SS and FF on the changed database (sign-off: transmit
-window +6.4 ps), and it has no overflow figure, since the change routes
-globally only the nets it changed.
+window +6.4 ps), and they have no overflow figure, since the change routes
+globally only the nets it changed. The two final databases are the same
+file (SHA-256 ``4df6071ebdbd257e``).

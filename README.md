@@ -25,21 +25,30 @@ transmit pins change only at a rising edge of `tx_clk`, whatever the phase
 of a core or PHY reset, and keeps every input of the launch register on a
 timed path (review R29). It is a metal-only change on release 1.3's final
 database: 24 spare cells and 202 pin moves, no cell added, moved or removed
-(section "Release 1.4"). Its sign-off on the development build, the 1.4
-stages of this repository on the final database of release 1.3's closing
-run, gave `SIGNOFF OPEN`: 25 checks passed, among them `frozen`, `goals`
-(10 of 10), `equiv`, `rtl` and `slack`, and four are open. Six of the twelve locked bench runs
-fail one check of the locked bench, which wants a module's valid low at
-the first falling edge of its forwarded clock after its reset asserts,
-while release 1.4 holds valid until the third `tx_clk` edge, as its
-specification says; coverage, mutants and gate-level runs cannot pass while
-those runs fail. They stand in `tb/pending`, so the verdict is `SIGNOFF
-OPEN`, and a relaxed copy of the bench, changed in that one check and in
-the far die's view of the pins at power-up, stands in for them. The whole
-`make signoff` from a clean checkout, which rebuilds 1.3 and makes and
-signs off 1.4 in one run, has not run yet. `make ci` passed (14 of 14) on
-a clean clone of `ec7e236` in 17 minutes, with release 1.4's RTL under the
-reset-phase check and the late model, and release 1.3's failing case.
+(section "Release 1.4").
+
+Its closing run was a whole `SIGNOFF_RECORD=1 make signoff` from a clean
+clone of `c07d1ea`, with `build/` empty at the start (runs/release_1_4.rst
+section 6). It rebuilt release 1.3's final database byte for byte (SHA-256
+`6256ef07ff2b97af`), signed it off again with `SIGNOFF PASS`, made release
+1.4 on it, and signed that off: `SIGNOFF OPEN`, with 25 checks passing,
+among them `frozen`, `goals` (10 of 10), `equiv`, `rtl` and `slack`, and
+four open. Six of the twelve locked bench runs fail one check of the
+locked bench, which wants a module's valid low at the first falling edge
+of its forwarded clock after its reset asserts, while release 1.4 holds
+valid until the third `tx_clk` edge, as its specification says; coverage,
+mutants and gate-level runs cannot pass while those runs fail. They stand
+in `tb/pending`, and a relaxed copy of the bench, changed in that one
+check and in the far die's view of the pins at power-up, stands in for
+them. `signoff run signoff/lanner_d2d_1_4.toml --release` on that build
+gave `SIGNOFF FAIL` on the same four checks, since a release admits no
+open item. Of the run's 22 steps, 20 passed. The two that failed are the
+1.4 sign-off, counted as failed since it is not `SIGNOFF PASS`, and the
+relaxed copy's run, which started before the copy was built. Commit
+`f7f02cb` fixes that order, and the run then passed alone on the same
+build. Every project check passed on both final databases.
+`make ci` passed (14 of 14) on a clean clone of `f7f02cb` with an empty
+`HOME`, its steps taking 990 s.
 
 **Release 1.3 is signed off.** It is the commit whose message says
 "Release 1.3". It recovers the hold buffers, area and power of release 1.2
@@ -182,14 +191,15 @@ same worst paths, with setup at least +647.7 ps at SS and hold at least
 +66.4 ps at FF, and on 1.3's it fails (no path without clear arcs, -209.8
 ps at SS with them).
 
-The figures of release 1.4's development run are listed below against
-release 1.3's closing run. The development run is the 1.4 stages of commit
-`c178641` on the final database of release 1.3's closing run at `770d16a`
-(SHA-256 `6256ef07ff2b97af`), with sign-off by the configuration
-`signoff/lanner_d2d_1_4.toml` of commit `b2e7c59`, its frozen start
-pointed at that database (runs/release_1_4.rst sections 4 and 5).
+The figures of release 1.4's closing run are listed below against release
+1.3's closing run. The closing run is the whole `make signoff` from a clean
+clone of `c07d1ea` (runs/release_1_4.rst section 6). Its 1.4 final
+database is the same file as the development run's, the 1.4 stages of
+commit `c178641` on the database of release 1.3's closing run at
+`770d16a` (SHA-256 `6256ef07ff2b97af`), so the two runs' figures are one
+set (runs/release_1_4.rst sections 4 and 5).
 
-| Figure | Release 1.4 (development run) | Release 1.3 |
+| Figure | Release 1.4 (closing run) | Release 1.3 |
 |---|---|---|
 | Cells added, removed, moved, resized | 0, 0, 0, 0 (frozen: base layers, clock trees, pins, pin order, outline) | |
 | Nets rerouted | 401 | |
@@ -530,7 +540,7 @@ changed and avoids the router's DRT-1231 stop at its cause, the release
 views (`make views`), the integration notes (doc/integration.rst), the
 per-lane tables (doc/lane_offsets.rst for 1.0, doc/lane_offsets_1_1.rst
 for 1.1, doc/lane_offsets_1_2.rst for 1.2, doc/lane_offsets_1_3.rst for
-1.3, doc/lane_offsets_1_4.rst for 1.4's development run), the hold buffer
+1.3, doc/lane_offsets_1_4.rst for 1.4), the hold buffer
 classification (`make hold-table`), the sign-off configurations, the
 project's own checks, and review R26. The separate bench `tests/tag_stops`
 catches the tracker's tag-compare survivor, which the sign-off count still
@@ -559,10 +569,12 @@ Open in release 1.4, each in `tb/pending` with its figure and cause:
   held (integration notes section 18.2). `signoff/lanner_d2d_1_4_relaxed.toml`
   runs these checks on the bench copy relaxed in those two places
   (`tests/cases/bench_valid_low_1_4.patch`).
-- The whole `make signoff` from a clean checkout: release 1.4's figures
-  come from the development run (section "Release 1.4").
 - `signoff run signoff/lanner_d2d_1_4.toml --release`, whose bars allow no
-  open item, cannot pass while the rows above stand.
+  open item, gave `SIGNOFF FAIL` on the closing run's build on these four
+  checks, and cannot pass while the rows above stand.
+- The whole `make signoff` with `f7f02cb`, which builds the relaxed copy
+  before its run: the closing run at `c07d1ea` ran that step too early, and
+  it passed alone on the same build.
 
 Open in release 1.3 and, apart from R27 and R29, in 1.4, each listed in the
 review table (section 6) and none failing a check:
