@@ -223,7 +223,21 @@ Commit ``f7f02cb`` makes that step build the copy first. The same command
 then ran on the same build, after ``make eco14-relaxed``, and gave
 ``SIGNOFF PARTIAL`` with bench 19 of 19, coverage 100% of lines and 98.8%
 of branches, gate-level runs 24 of 24 and mutants 28 of 30 and 19 of 20,
-as in section 5. The whole run has not been repeated with that commit.
+as in section 5.
+
+``make signoff`` at ``f7f02cb`` then ran again on the same build, without
+``--record``, so make kept every stage and only the sign-off runs and
+checks ran again. It passed 21 of its 22 steps, and the one failed step is
+the 1.4 sign-off, ``SIGNOFF OPEN`` with 26 checks passing, the record
+check among them (21 of 21 figures)::
+
+    FAIL  signoff_1_4  1172 s
+    SIGNOFF OPEN lanner_d2d_1_4 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+    PASS  relaxed_1_4  368 s
+    ...
+    21 passed, 1 failed
+
+A run from a clean checkout at ``f7f02cb`` has not been made.
 
 ``signoff run signoff/lanner_d2d_1_4.toml --release`` on the same build
 gave ``SIGNOFF FAIL``: 26 checks passed, the record check among them (21

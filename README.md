@@ -45,8 +45,10 @@ gave `SIGNOFF FAIL` on the same four checks, since a release admits no
 open item. Of the run's 22 steps, 20 passed. The two that failed are the
 1.4 sign-off, counted as failed since it is not `SIGNOFF PASS`, and the
 relaxed copy's run, which started before the copy was built. Commit
-`f7f02cb` fixes that order, and the run then passed alone on the same
-build. Every project check passed on both final databases.
+`f7f02cb` fixes that order. `make signoff` at `f7f02cb` on the same build,
+which kept every stage, then passed 21 of 22 steps, failing only the 1.4
+sign-off with `SIGNOFF OPEN`. Every project check passed on both final
+databases.
 `make ci` passed (14 of 14) on a clean clone of `f7f02cb` with an empty
 `HOME`, its steps taking 990 s.
 
@@ -572,9 +574,10 @@ Open in release 1.4, each in `tb/pending` with its figure and cause:
 - `signoff run signoff/lanner_d2d_1_4.toml --release`, whose bars allow no
   open item, gave `SIGNOFF FAIL` on the closing run's build on these four
   checks, and cannot pass while the rows above stand.
-- The whole `make signoff` with `f7f02cb`, which builds the relaxed copy
-  before its run: the closing run at `c07d1ea` ran that step too early, and
-  it passed alone on the same build.
+- The whole `make signoff` from a clean checkout of `f7f02cb`, which
+  builds the relaxed copy before its run: the closing run at `c07d1ea` ran
+  that step too early, and `make signoff` at `f7f02cb` on the same build
+  passed every step but the open 1.4 sign-off.
 
 Open in release 1.3 and, apart from R27 and R29, in 1.4, each listed in the
 review table (section 6) and none failing a check:
