@@ -125,5 +125,4 @@ include mk/views.mk
 include mk/late.mk
 include mk/footprint.mk
 include mk/hold.mk
-include mk/eco14.mk
 include mk/reset_phase.mk

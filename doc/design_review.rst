@@ -421,6 +421,36 @@ R41    With the clears kept and only the assertion   high      The registers tha
        still settling. Sign-off's timing does not
        search through clear arcs and did not show
        it.
+R42    CONTROL disables module B, which sends its    high      The core copy of CONTROL has no reset and     tests/disable_reset (24 cases, fails
+       STOP. A core reset of 160 ns then gives                 follows the ring register through a core      on the earlier ring node);
+       ``cfg_tx_enable`` = 3 for two core cycles               reset (design specification 6.3).             ring_node_tb
+       after the release, since the core copy of
+       CONTROL was reset to "enabled": module B
+       sends INIT, INIT, STOP about 8 ``tx_clk``
+       cycles later, and the far end takes the INIT
+       as a link reset.
+R43    A core reset asserted after the status loop   high      A four-phase request and acknowledge. The     ring_node_tb: hold stable for 15 ns
+       toggled its flag and before the ring copy.              hold loads only while the loop is idle, the   at every copy, and core resets 0 to
+       The reset cleared the flag and the                      acknowledge synchronizer has no reset, and    64 core cycles after a load; both
+       acknowledge synchronizer, so the hold                   a core reset freezes the hold (design         fail on the earlier ring node
+       reloaded the cleared status at every core               specification 6.3).
+       edge while the ring side copied it: a read
+       could return bits of two snapshots.
+R44    A RESTART request whose core copy had risen   medium    The core copy of the request and its edge     ring_node_tb: 25 reset offsets, one
+       when a core reset asserted, before the ring             detector have no reset.                       pulse each; fails on the earlier
+       saw the acknowledge. The reset cleared the                                                            ring node
+       copy, the ring's request stayed high, and
+       the release gave a second ``cfg_restart``.
+R45    With R43's first form, which gated the        medium    The request rises one cycle after the load,   analysis only, since a zero-delay
+       hold's load with the synchronized reset, a              and the reset clears the load mark before     simulation cannot tear a register
+       core reset asserted inside the setup window             it does, so a torn hold is never copied.
+       of a load edge could tear the hold, and the
+       flag's reset then made the ring copy it.
+R46    Interface specification 6.3 gives STATUS      low       6.3 says that a read in a core reset          document only
+       [7:6] as a module in its PHY reset or                   returns a snapshot from before it, in which
+       ``core_rst_n``, while a read in a core                  [7:6] shows PHY resets only.
+       reset returns a snapshot taken before it,
+       so [7:6] never shows the core reset.
 =====  ============================================  ========  ============================================  ====================================
 
 R29 is closed by release 1.4 (``make reset-phase``: on release 1.3's RTL
@@ -429,9 +459,9 @@ cases, on 1.4's none). R27 is closed in release 1.4: the read pointer's zero
 now leaves ``tx_clk`` at e3 at the earliest and reaches ``core_clk`` no
 earlier than the third ``core_clk`` edge after the assertion, when
 ``mod_down`` has risen even with a late first stage, and R27's case passes
-on the 1.4 RTL under the model (``make eco14-late``). It stays open in
-release 1.3's RTL, where ``make late-bench`` keeps it as a run that must
-fail. R28 and R32 do not move. The review also found these parts of the
+on the 1.4 RTL under the model (``make late-bench``). ``make late-r27``
+restores release 1.3's reset timing on a copy and keeps R27's case there as
+a run that must fail. R28 and R32 do not move. The review also found these parts of the
 change sound: the edge counts of 13.2 against the RTL, a PHY reset's write
 side clear, which leaves about 0.9 ns of margin, the release, resets at
 their minimum length with the clocks stopped part of the time and repeated

@@ -222,7 +222,8 @@ Reset            Minimum   Alone
 ``core_rst_n``   160 ns    clears the bridge. Both modules send valid low, and the far
                            end restarts and performs a link reset
 ``phy_a_rst_n``  16 ns     module A sends valid low and ignores its receive pins. The
-                           link stays up on module B, and A joins when the reset ends
+                           far end restarts on the valid low, the link comes up again
+                           on module B, and A joins when the reset ends
 ``phy_b_rst_n``  16 ns     as ``phy_a_rst_n`` for module B
 ``ring_rst_n``   160 ns    clears the ring node, CONTROL (both modules enabled) and a
                            pending restart request. Traffic continues
@@ -243,9 +244,9 @@ is as follows.
    module joins when it is ready.
 
 A module that retrains is held in its PHY reset for the whole retrain, and
-the link stays up on the other module without losing a store. The first
-cycles after each release are given in section 5.3 of the interface
-specification. In the Liberty the resets and ``ring_node_id`` appear as
+the link restarts once and comes up again on the other module without
+losing a store. The first cycles after each release are given in section
+5.3 of the interface specification. In the Liberty the resets and ``ring_node_id`` appear as
 setup arcs derived from the block's 941 ps bound on asynchronous inputs.
 The chip treats them as asynchronous and keeps its own bound.
 
@@ -672,3 +673,21 @@ forwarded clocks follow ``tx_clk`` from its first edge. The PHY must
 therefore ignore the transmit pins until the block's resets have been held
 with ``tx_clk`` running, as the normal start of section 6 does. ``scan_mode``
 must not change while a reset is held with the clocks running (section 8).
+
+19. Release 1.5
+===============
+
+Release 1.5 is laid out again from its RTL, with the pins, their order and
+the outline of release 1.0 (design specification 14), so every view is new
+and the LEF's pins and outline are unchanged. The reset behaviour and the
+clocks during reset are those of section 18. Two things change in what the
+ring node shows across a core reset:
+
+- CONTROL is followed through a core reset. A module that CONTROL disables
+  stays silent through and after a core reset, and only enabled modules
+  start INIT after it.
+- A STATUS or counter read during a core reset returns a whole snapshot
+  taken before the reset, and the first snapshot after the release reaches
+  the ring within four ``ring_clk`` cycles (interface specification 6.3).
+  A RESTART request in flight across a core reset gives one restart at most.
+

@@ -210,7 +210,8 @@ well.
 The kind and fields of an IDLE or INIT flit are fixed when the flit enters
 the transmit FIFO. Up to 14 flits written before a restart can therefore
 leave after it has begun, with the release count and joined mask of that
-time.
+time. Store flits selected before a restart are still sent, and can follow
+its first INIT.
 
 4.3 Receiving
 -------------
@@ -238,7 +239,8 @@ follows.
   receive banks under their tag. When both modules deliver a joined mask
   in one cycle, which one is taken last is free.
 
-A link error is counted in LINK_ERRORS and starts a restart.
+A link error is counted in LINK_ERRORS and starts a restart. Link errors of
+both modules in one ``core_clk`` cycle count as two.
 
 4.4 Restart numbers and the handshake
 -------------------------------------
@@ -369,10 +371,18 @@ release, so the release read of a tag never meets a write to the same tag.
 --------------------------
 
 Each direction sustains one store per 2.5 link cycles, which keeps every
-lane of both modules busy. From the ``rx_fclk`` edge that captures the last
-flit of a store to ``mesh_out_valid`` high for that store, with no other
-store waiting and the egress ready, takes at most 11 ``core_clk`` cycles
-plus one ``rx_fclk`` cycle (11.353 ns).
+lane of both modules busy, while the two modules deliver flits at most 130
+link cycles apart. A store keeps its staging slot until the far end reports
+its release, which the far end can do only after the store's flits on the
+lagging module have arrived. A slot is therefore held for the lag plus 25
+to 27 ns, while the 64 slots cover 160 ns at the full rate. At 200 link
+cycles apart each direction carries one store per 3.5 link cycles (design
+specification, section 9.2).
+
+From the ``rx_fclk`` edge that captures the last flit of a store to
+``mesh_out_valid`` high for that store, with no other store waiting and the
+egress ready, takes at most 11 ``core_clk`` cycles plus one ``rx_fclk``
+cycle (11.353 ns).
 
 5. Resets
 =========
@@ -437,7 +447,8 @@ only after four rising edges of ``tx_clk`` with the reset low.
 ------------------------------
 
 The behaviour of each port in the first cycles after a reset ends is given
-below.
+below. The first cycle ends at the first rising edge of the clock after the
+release.
 
 ===============  ===============================================================
 Reset            Ports after the rising edge of the reset
@@ -528,11 +539,13 @@ Address   Name         Access  Reset    Fields
 0x00      ID           RO      0x0D2D   identification
 0x01      CONTROL      RW      0x0003   [0] module A transmit enable, [1] module B transmit enable
 0x02      RESTART      RW      0x0000   [0] write 1 to request one restart; reads 1 from that write
-                                        until the request is complete; a write while it reads 1
-                                        has no effect
-0x03      STATUS       RO      -        [1:0] link state (4.5), [3:2] receive joined (A, B),
-                                        [5:4] far end's joined mask, [7:6] module in PHY reset,
-                                        [15:8] restart number N
+                                        until the request is complete and its handshake into the
+                                        core clock domain has ended; a write while it reads 1 has
+                                        no effect
+0x03      STATUS       RO      -        [1:0] link state (4.5), [3:2] receive joined, [5:4] far
+                                        end's joined mask, [7:6] module in reset (its PHY reset
+                                        or ``core_rst_n``), [15:8] restart number N; bit 2, 4
+                                        and 6 are module A
 0x04      CRC_ERRORS   RO      0        flits with a CRC error, any module
 0x05      LINK_ERRORS  RO      0        link errors
 0x06      RESTARTS     RO      0        restarts begun
@@ -543,11 +556,19 @@ Address   Name         Access  Reset    Fields
 
 The counters saturate at 0xFFFF and are cleared by ``core_rst_n`` only.
 STATUS and the counters are kept in the core clock domain. The ring reads a
-copy that is refreshed continuously, so a value read is at most 1 us old.
-A change of CONTROL reaches the core clock domain within 4 ``core_clk``
-cycles of the response's data word. A restart request starts a restart
-within 4 ``core_clk`` cycles in the HANDSHAKE and UP states, and is dropped
-in the FRESH and DRAIN states.
+copy that is refreshed continuously while ``core_rst_n`` is released, so a
+value read then is at most 1 us old. A read while ``core_rst_n`` is
+asserted returns a whole snapshot taken before the reset, in which [7:6]
+shows PHY resets only, or an unknown value in the reset at power-up. The first snapshot after the release
+reaches the ring within four ``ring_clk`` cycles.
+
+A core reset clears neither CONTROL nor a pending restart request, and the
+core clock domain follows both through the reset. A change of CONTROL
+reaches the core clock domain within 4 ``core_clk`` cycles of the
+response's data word. A restart request starts a restart within 4
+``core_clk`` cycles in the HANDSHAKE and UP states, and is dropped in the
+FRESH and DRAIN states and while ``core_rst_n`` is asserted. A request is
+complete when it starts a restart or is dropped.
 
 7. Where requests meet
 ======================

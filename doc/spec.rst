@@ -26,7 +26,7 @@ Item                            Value
 ==============================  ==========================================
 Core clock                      1.0625 GHz (0.941 ns)
 Link clocks                     1.0 GHz, two modules of 20 lanes
-Store rate, each direction      one store per 2.5 link cycles
+Store rate, each direction      one store per 2.5 link cycles (section 9.2)
 Release latency                 at most 11.353 ns (section 9.3)
 Standard cells                  about 44,000 placed (estimate)
 Memories                        20 two-port register files
@@ -350,6 +350,17 @@ and clears the module's core-side state synchronously. What each reset
 clears, its minimum length and the port behaviour after release are given in
 the interface specification, section 5. In scan mode ``scan_mode`` holds
 the synchronized resets inactive.
+
+In the ring node, the core-side copies of CONTROL and of the RESTART
+request, the request's edge detector and the synchronizer of the status
+acknowledge have no reset, so they follow the ring side through a core
+reset. The status copy is a four-phase handshake. The core side loads its
+hold while the request, the acknowledge and a one-cycle load mark are low,
+and raises the request one cycle after the load. The ring copies the hold
+at the rising request. A core reset clears the load mark and the request
+and stops further loads until one cycle after the release, so a hold that
+the reset's assertion tears is never copied, and the ring keeps the last
+snapshot taken before the reset.
 
 7. Floorplan
 ============
@@ -699,16 +710,27 @@ TX depth    RX depth    FIFO entry cells,       South band        Transmit link 
 12          12          15,600                  82%               2.5
 ==========  ==========  ======================  ================  =========================
 
-The testbench's workload run measures the rate as ``FIGURE
-tx_link_cycles_per_store`` and ``FIGURE rx_link_cycles_per_store``, each
-limited to 2.5. The measured figures are listed below.
+The testbench's workload run measures the rate over 1,000 stores as
+``FIGURE tx_link_cycles_per_store`` and ``FIGURE rx_link_cycles_per_store``,
+each limited to 2.5. The limit applies without lag between the two
+modules, which is the bench's default. With ``+lag_b=N`` the far die
+delivers module B's flits N link cycles late in each direction, which holds
+each staging slot longer (interface specification, section 4.8). The
+figures below come from the bench ``lanner_d2d_tb`` built by Verilator
+5.046 with the late synchronizer model, on the RTL of release 1.5. Each
+run used the plusargs ``+test=workload +seed=1 +late_sync=* +late_seed=1
++period_ns=0.941`` and the lag listed. The runs at 140 link cycles and more fail the bench's
+limit of 2.5.
 
-=================================  =======  ==========
-Figure                             Limit    Measured
-=================================  =======  ==========
-``tx_link_cycles_per_store``       2.5      2.500
-``rx_link_cycles_per_store``       2.5      2.499
-=================================  =======  ==========
+=========================  ============================  ============================
+Lag (link cycles)          ``tx_link_cycles_per_store``  ``rx_link_cycles_per_store``
+=========================  ============================  ============================
+0                          2.500                         2.500
+130                        2.500                         2.500
+140                        2.609                         2.604
+150                        2.760                         2.757
+200                        3.514                         3.497
+=========================  ============================  ============================
 
 9.3 Release latency
 -------------------
@@ -1171,9 +1193,10 @@ two or three edges, could then read a stale word on an idle module, or a
 word that the clear let the writer overwrite in mid-cycle (design review
 R33, R34).
 
-At release 1.4 the RTL and bench of release 1.3 stay as they are, and the
-change is the patch ``eco/eco14_rtl.patch``, applied to a copy by ``make
-eco14-src``.
+In release 1.4 the RTL and bench of release 1.3 stayed as they were, and
+the change was the patch ``eco/eco14_rtl.patch``, applied to a copy by
+``make eco14-src`` and mapped onto the 1.3 layout (section 13.4). From
+release 1.5 ``rtl/`` holds it (section 14).
 
 13.2 Transmit pins at a reset
 -----------------------------
@@ -1331,3 +1354,18 @@ nets rerouted                  401     the 164 nets whose pins change, the 31 ke
 The frozen layout keeps the base layers (every cell and fill cell in its
 place), the clock trees, the pins, their order and the outline of release
 1.3's final database. The used spares join no clock tree.
+
+14. Release 1.5
+===============
+
+Release 1.5 is the RTL of release 1.4 with the ring node's crossings
+changed as section 6.3 describes (design review R42 to R46), laid out again
+from the RTL by the flow of release 1.3. The footprint of release 1.0 is
+held by the frozen check of the sign-off configuration (pins, their order
+and the outline), and the goals on cell area and power stay those of
+release 1.3.
+
+The metal-only flow of release 1.4 (section 13.4) is not used for it, since
+the ring node change needs new registers and the block is laid out
+afresh. Its scripts and patch stay in the tree outside the build.
+

@@ -7,10 +7,10 @@
 # ------------------------------------------------------------------------------
 # RTL by default. NETLIST takes a Verilog netlist or an OpenROAD database.
 # TX_ASSERT_EDGES leaves the transmit valids unsampled in their first edges
-# with the reset low, which release 1.4's synchronized assertion needs (four,
-# design specification 13.3).
+# with the reset low, which the synchronized assertion needs (four, design
+# specification 13.3).
 NETLIST         ?=
-TX_ASSERT_EDGES ?=
+TX_ASSERT_EDGES ?= 4
 
 .PHONY: x-reset scan-shift
 x-reset:
@@ -58,3 +58,22 @@ slvt-share:
 # All three in one session per corner
 own-checks:
 	$(own_check) --doc $(LANE_DOC) lane-offsets clock-check slvt-share
+
+# ------------------------------------------------------------------------------
+# Reset paths into the launch register, through clear arcs too
+# ------------------------------------------------------------------------------
+# One OpenROAD session per corner on a final database and its SPEF
+PATHS_DB      ?= $(FLOW_BUILD)/final.odb
+PATHS_SPEF    ?= $(basename $(PATHS_DB)).spef
+PATHS_OUT     ?= build/checks/reset_paths/$(notdir $(patsubst %/,%,$(dir $(PATHS_DB))))
+
+.PHONY: reset-paths
+reset-paths:
+	@mkdir -p $(PATHS_OUT)
+	@for corner in ss ff; do \
+	  echo "reset paths at $$corner ..."; \
+	  env PATHS_DB=$(PATHS_DB) PATHS_SPEF=$(PATHS_SPEF) PATHS_CORNER=$$corner PATHS_OUT=$(PATHS_OUT) \
+	    timeout $(SESSION_TIMEOUT) $(OPENROAD) -threads 2 -no_init -exit scripts/reset_paths.tcl \
+	    > $(PATHS_OUT).$$corner.log 2>&1 || { tail -15 $(PATHS_OUT).$$corner.log; exit 1; }; \
+	  cat $(PATHS_OUT)/summary_$$corner.txt; \
+	done

@@ -4,9 +4,9 @@
 
 LATE_BUILD ?= build/late
 
-.PHONY: late late-bench late-r26
+.PHONY: late late-bench late-r26 late-r27
 
-late: late-bench late-r26
+late: late-bench late-r26 late-r27
 
 # ------------------------------------------------------------------------------
 # The sign-off runs, with the model
@@ -14,15 +14,30 @@ late: late-bench late-r26
 # design.json's twelve runs select the model by their plusargs, and each must
 # pass here as in the sign-off bench. The run after them puts the model on
 # the PHY reset synchronizers as well, which the twelve leave nominal in the
-# runs with a PHY reset in traffic. It is a listed miss that must fail: a
-# read pointer reset then reaches core_clk a cycle ahead of mod_down, and
-# the flit writer's slot assertion fires.
+# runs with a PHY reset in traffic (review R27), and must pass too.
 LATE_PHY_RUN  := +test=reset_min +seed=4 +late_sync=* +late_seed=4
-LATE_PHY_TEXT := Assertion failed in lanner_d2d_tb.dut.u_cutter.u_writer_
 
 late-bench:
-	tests/late_sync/run.sh --design-runs --fail-text "$(LATE_PHY_TEXT)" --out $(LATE_BUILD)/bench . \
-	  "fail:$(LATE_PHY_RUN)"
+	tests/late_sync/run.sh --design-runs --out $(LATE_BUILD)/bench . "$(LATE_PHY_RUN)"
+
+# ------------------------------------------------------------------------------
+# Review R27's case on release 1.3's reset timing
+# ------------------------------------------------------------------------------
+# With release 1.3's launch and FIFO resets, restored on a copy by the case
+# patch, the PHY reset run above must fail: a read pointer reset reaches
+# core_clk a cycle ahead of mod_down, and the flit writer's slot assertion
+# fires.
+LATE_R27_SRC  := $(LATE_BUILD)/r27/src
+LATE_R27_CASE := tests/cases/launch_reset_1_3.patch
+LATE_PHY_TEXT := Assertion failed in lanner_d2d_tb.dut.u_cutter.u_writer_
+
+late-r27:
+	rm -rf $(LATE_R27_SRC)
+	mkdir -p $(LATE_R27_SRC)
+	cp --parents $(RTL) $(wildcard tb/*.sv) $(wildcard sim/*.v) design.json $(LATE_R27_SRC)
+	cd $(LATE_R27_SRC) && patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/$(LATE_R27_CASE)
+	tests/late_sync/run.sh --quick --expect-fail --fail-text "$(LATE_PHY_TEXT)" --out $(LATE_BUILD)/r27/out \
+	  $(LATE_R27_SRC) "$(LATE_PHY_RUN)"
 
 # ------------------------------------------------------------------------------
 # Release 1.1's transmit FIFO depth

@@ -6,7 +6,8 @@
 module cdc_fifo #(
   parameter WIDTH            = 160,
   parameter DEPTH            = 8,
-  parameter READ_EXTRA_STAGE = 0
+  parameter READ_EXTRA_STAGE = 0,
+  parameter SYNC_RESET       = 0
 ) (
   input              wr_clk,
   input              wr_rst_n,
@@ -100,11 +101,17 @@ module cdc_fifo #(
   assign wr_shifted_next  = wr_position_next + OFFSET;
   assign wr_gray_next     = wr_shifted_next ^ (wr_shifted_next >> 1) ^ BASE_CODE;
 
+  // With SYNC_RESET the resets act at a clock edge, and the pointer
+  // synchronizers have none: they take the other side's pointer while it is
+  // held at zero.
+  wire sync_wr_rst_n = SYNC_RESET != 0 ? 1'b1 : wr_rst_n;
+  wire sync_rd_rst_n = SYNC_RESET != 0 ? 1'b1 : rd_rst_n;
+
   sync_2ff #(
     .WIDTH (POINTER_BITS)
   ) u_rd_gray_sync (
     .clk   (wr_clk),
-    .rst_n (wr_rst_n),
+    .rst_n (sync_wr_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_synced)
   );
@@ -128,18 +135,32 @@ module cdc_fifo #(
   assign wr_level   = wr_position[3:0] - rd_position_seen[3:0] + (wr_wrapped ? SPAN_LOW : 4'd0);
   assign wr_accept  = wr_en & ~wr_clear & (wr_level < CAPACITY);
 
-  always @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      wr_position <= {POINTER_BITS{1'b0}};
-      wr_gray     <= {POINTER_BITS{1'b0}};
-    end else if (wr_clear) begin
-      wr_position <= {POINTER_BITS{1'b0}};
-      wr_gray     <= {POINTER_BITS{1'b0}};
-    end else if (wr_accept) begin
-      wr_position <= wr_position_next;
-      wr_gray     <= wr_gray_next;
+  generate
+    if (SYNC_RESET != 0) begin : write_sync_reset
+      always @(posedge wr_clk) begin
+        if (!wr_rst_n || wr_clear) begin
+          wr_position <= {POINTER_BITS{1'b0}};
+          wr_gray     <= {POINTER_BITS{1'b0}};
+        end else if (wr_accept) begin
+          wr_position <= wr_position_next;
+          wr_gray     <= wr_gray_next;
+        end
+      end
+    end else begin : write_async_reset
+      always @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+          wr_position <= {POINTER_BITS{1'b0}};
+          wr_gray     <= {POINTER_BITS{1'b0}};
+        end else if (wr_clear) begin
+          wr_position <= {POINTER_BITS{1'b0}};
+          wr_gray     <= {POINTER_BITS{1'b0}};
+        end else if (wr_accept) begin
+          wr_position <= wr_position_next;
+          wr_gray     <= wr_gray_next;
+        end
+      end
     end
-  end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Read side
@@ -162,7 +183,7 @@ module cdc_fifo #(
     .WIDTH (POINTER_BITS)
   ) u_wr_gray_sync (
     .clk   (rd_clk),
-    .rst_n (rd_rst_n),
+    .rst_n (sync_rd_rst_n),
     .d     (wr_gray),
     .q     (wr_gray_synced)
   );
@@ -200,17 +221,31 @@ module cdc_fifo #(
   assign rd_level   = wr_position_seen[3:0] - rd_position[3:0] + (rd_wrapped ? SPAN_LOW : 4'd0);
   assign rd_accept  = rd_en & ~rd_clear & (rd_level != 4'd0);
 
-  always @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      rd_position <= {POINTER_BITS{1'b0}};
-      rd_gray     <= {POINTER_BITS{1'b0}};
-    end else if (rd_clear) begin
-      rd_position <= {POINTER_BITS{1'b0}};
-      rd_gray     <= {POINTER_BITS{1'b0}};
-    end else if (rd_accept) begin
-      rd_position <= rd_position_next;
-      rd_gray     <= rd_gray_next;
+  generate
+    if (SYNC_RESET != 0) begin : read_sync_reset
+      always @(posedge rd_clk) begin
+        if (!rd_rst_n || rd_clear) begin
+          rd_position <= {POINTER_BITS{1'b0}};
+          rd_gray     <= {POINTER_BITS{1'b0}};
+        end else if (rd_accept) begin
+          rd_position <= rd_position_next;
+          rd_gray     <= rd_gray_next;
+        end
+      end
+    end else begin : read_async_reset
+      always @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+          rd_position <= {POINTER_BITS{1'b0}};
+          rd_gray     <= {POINTER_BITS{1'b0}};
+        end else if (rd_clear) begin
+          rd_position <= {POINTER_BITS{1'b0}};
+          rd_gray     <= {POINTER_BITS{1'b0}};
+        end else if (rd_accept) begin
+          rd_position <= rd_position_next;
+          rd_gray     <= rd_gray_next;
+        end
+      end
     end
-  end
+  endgenerate
 
 endmodule

@@ -50,18 +50,27 @@ module d2d_port #(
     .rst_n_out (rx_rst_n)
   );
 
-  reset_sync u_tx_rst (
+  // The transmit domain's reset asserts at a tx_clk edge, and every register
+  // that the launch register reads is cleared synchronously, so that no pin
+  // or launch register input changes between edges (review R29)
+  reset_sync #(
+    .ASSERT_SYNC (1)
+  ) u_tx_rst (
     .clk       (tx_clk),
     .rst_n_in  (module_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (tx_rst_n)
   );
 
-  // PHY reset into core_clk as a level, both edges through two flops
+  // Module reset into core_clk as a level, both edges through two flops. A
+  // core reset then clears the transmit FIFO's write side at a core_clk
+  // edge, two edges after the assertion, as a PHY reset does, so that the
+  // write pointer's zero reaches tx_clk only after tx_rst_n has cleared the
+  // read side.
   sync_2ff u_phy_rst_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n_sync),
-    .d     (phy_rst_n),
+    .rst_n (1'b1),
+    .d     (module_rst_n),
     .q     (phy_running)
   );
 
@@ -168,12 +177,17 @@ module d2d_port #(
   wire [159:0] tx_fifo_data;
   wire         tx_read;
 
+  // Both sides of the transmit FIFO are cleared at their clock edges: the
+  // write side by mod_down, the read side by tx_rst_n. Its read pointer
+  // synchronizer has no reset and can show the old write position for two
+  // edges after the assertion, while the read position is already zero.
   cdc_fifo #(
-    .WIDTH (160),
-    .DEPTH (TX_FIFO_DEPTH)
+    .WIDTH      (160),
+    .DEPTH      (TX_FIFO_DEPTH),
+    .SYNC_RESET (1)
   ) u_tx_fifo (
     .wr_clk   (core_clk),
-    .wr_rst_n (core_rst_n_sync),
+    .wr_rst_n (1'b1),
     .wr_clear (mod_down),
     .wr_en    (tx_wr),
     .wr_data  (tx_flit),
@@ -195,6 +209,9 @@ module d2d_port #(
   // The first read waits for two visible entries, which absorbs the phase of
   // the pointer synchronizer. After that every visible entry is read. A STOP
   // ends the stream, so the first read after it waits for two entries again.
+  // While tx_rst_n is low, tx_read can still be high from the write pointer
+  // synchronizer, so the launch valid is gated by tx_rst_n and the launch
+  // data may take a stale word with valid low.
   localparam [2:0] KIND_STOP = 3'd2;
 
   reg         tx_started;
@@ -205,17 +222,16 @@ module d2d_port #(
   assign tx_read      = tx_started ? (tx_visible != 4'd0) : (tx_visible >= 4'd2);
   assign tx_read_more = tx_fifo_data[130:128] != KIND_STOP;
 
-  always @(posedge tx_clk or negedge tx_rst_n) begin
+  always @(posedge tx_clk) begin
     if (!tx_rst_n) begin
-      tx_started      <= 1'b0;
-      tx_launch_valid <= 1'b0;
+      tx_started <= 1'b0;
     end else begin
-      tx_started      <= tx_read ? tx_read_more : tx_started;
-      tx_launch_valid <= tx_read;
+      tx_started <= tx_read ? tx_read_more : tx_started;
     end
   end
 
   always @(posedge tx_clk) begin
+    tx_launch_valid <= tx_read & tx_rst_n;
     if (tx_read) begin
       tx_launch_data <= tx_fifo_data;
     end

@@ -137,8 +137,9 @@ module ring_node (
   // CONTROL
   // --------------------------------------------------------------------------
 
-  // Kept inverted, so that the reset value 0 reads 0x0003 and a core-side
-  // synchronizer in reset also gives both modules enabled.
+  // Kept inverted, so that the reset value 0 reads 0x0003. The core copy has
+  // no reset: a core reset does not clear CONTROL, so the copy must not
+  // read another value while the core side is in reset or just after it.
   reg  [1:0] control_tx_disable;
   wire [1:0] tx_disable_core;
 
@@ -154,7 +155,7 @@ module ring_node (
     .WIDTH (2)
   ) u_control_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n_sync),
+    .rst_n (1'b1),
     .d     (control_tx_disable),
     .q     (tx_disable_core)
   );
@@ -195,20 +196,18 @@ module ring_node (
     end
   end
 
-  // Core side, one pulse per rising request
+  // Core side, one pulse per rising request. The copy and its edge detector
+  // have no core reset, so a request that is in flight across a core reset
+  // gives one pulse, not a second one after the release.
   sync_2ff u_restart_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n_sync),
+    .rst_n (1'b1),
     .d     (restart_request),
     .q     (restart_core)
   );
 
-  always @(posedge core_clk or negedge core_rst_n_sync) begin
-    if (!core_rst_n_sync) begin
-      restart_taken <= 1'b0;
-    end else begin
-      restart_taken <= restart_core;
-    end
+  always @(posedge core_clk) begin
+    restart_taken <= restart_core;
   end
 
   assign cfg_restart = restart_core & ~restart_taken;
@@ -224,27 +223,48 @@ module ring_node (
   // Status snapshot loop
   // --------------------------------------------------------------------------
 
-  // The ring side of the loop has no reset. It follows the core's flag from
-  // any start state, so a ring reset neither stalls the loop nor ages the
-  // shadow, and a STATUS read right after a ring reset is still fresh.
+  // A four-phase request and acknowledge. The ring side has no reset and
+  // follows the request from any start state, so a ring reset neither stalls
+  // the loop nor ages the shadow, and a STATUS read right after a ring reset
+  // is still fresh.
   reg  [95:0] snapshot_hold;
-  reg         snapshot_flag;
+  reg         snapshot_run;
+  reg         snapshot_loaded;
+  reg         snapshot_request;
   wire        snapshot_ack_core;
   wire        snapshot_capture;
 
   reg  [95:0] snapshot_shadow;
   reg         snapshot_seen;
-  wire        snapshot_flag_ring;
+  wire        snapshot_request_ring;
   wire        snapshot_load;
 
-  // Core side: capture and toggle once the last toggle is acknowledged
-  assign snapshot_capture = (snapshot_ack_core == snapshot_flag);
+  // Core side: load the hold while the loop is idle, and raise the request
+  // one cycle later. A core reset can assert within the setup window of a
+  // load and tear it, and it clears snapshot_loaded before the request
+  // rises, so a torn hold is never copied. The reset also freezes the hold
+  // and only lowers the request, which copies nothing, and the acknowledge's
+  // synchronizer has no reset, so the hold never changes while the ring side
+  // may still copy it.
+  assign snapshot_capture = snapshot_run & ~snapshot_request & ~snapshot_ack_core & ~snapshot_loaded;
 
   always @(posedge core_clk or negedge core_rst_n_sync) begin
     if (!core_rst_n_sync) begin
-      snapshot_flag <= 1'b0;
-    end else if (snapshot_capture) begin
-      snapshot_flag <= ~snapshot_flag;
+      snapshot_run     <= 1'b0;
+      snapshot_loaded  <= 1'b0;
+      snapshot_request <= 1'b0;
+    end else begin
+      snapshot_run <= 1'b1;
+      if (snapshot_capture) begin
+        snapshot_loaded <= 1'b1;
+      end else begin
+        snapshot_loaded <= 1'b0;
+      end
+      if (snapshot_loaded) begin
+        snapshot_request <= 1'b1;
+      end else if (snapshot_ack_core) begin
+        snapshot_request <= 1'b0;
+      end
     end
   end
 
@@ -263,19 +283,19 @@ module ring_node (
     end
   end
 
-  // Ring side: copy on a flag change, acknowledge with snapshot_seen
-  sync_2ff u_snapshot_flag_sync (
+  // Ring side: copy on a rising request, acknowledge with snapshot_seen
+  sync_2ff u_snapshot_request_sync (
     .clk   (ring_clk),
     .rst_n (1'b1),
-    .d     (snapshot_flag),
-    .q     (snapshot_flag_ring)
+    .d     (snapshot_request),
+    .q     (snapshot_request_ring)
   );
 
   always @(posedge ring_clk) begin
-    snapshot_seen <= snapshot_flag_ring;
+    snapshot_seen <= snapshot_request_ring;
   end
 
-  assign snapshot_load = snapshot_flag_ring ^ snapshot_seen;
+  assign snapshot_load = snapshot_request_ring & ~snapshot_seen;
 
   always @(posedge ring_clk) begin
     if (snapshot_load) begin
@@ -285,7 +305,7 @@ module ring_node (
 
   sync_2ff u_snapshot_ack_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n_sync),
+    .rst_n (1'b1),
     .d     (snapshot_seen),
     .q     (snapshot_ack_core)
   );

@@ -272,3 +272,13 @@ stuck at 1 (10 there, which the ``reset_sync`` unit bench catches), and the
 inverted shadow load of ``ring_node`` (105). The tracker's tag-compare
 mutant was not drawn this time. R26 is closed with ``TX_FIFO_DEPTH`` 12
 (runs/late_sync.rst).
+
+In release 1.5, with release 1.4's transmit reset change in ``rtl/`` and the
+ring node's four-phase status copy, the draw on the working tree of that
+release caught 27 of 30 and 18 of 20 in control logic, with one proved
+equivalent. The survivors are the ingress room constant 63 (7), the
+tracker's tag compare stuck at 1 (27, caught by ``tests/tag_stops``), and
+three new ones in the ring node: a hold bit stuck at 0 (9), the loop's run
+flag without its reset (94), and the inverted shadow load (106, as 105
+before). ``ring_node_tb`` catches all three on a copy of the RTL with the
+mutant applied (runs/release_1_5.rst section 3).

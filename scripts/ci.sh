@@ -46,19 +46,17 @@ step signoff_front signoff_partial "$out/signoff_front.txt" signoff/lanner_d2d.t
   --only lock,design,bench,mutants,coverage --out "$out/signoff_front" -j 8
 
 # The late synchronizer model reached the sign-off bench runs that select
-# it, the same runs with it once more, the listed run with it on the PHY
-# reset synchronizers, and release 1.1's transmit FIFO depth under it. The
-# last two must fail.
+# it, the same runs with it once more and with it on the PHY reset
+# synchronizers, and then release 1.1's transmit FIFO depth and release
+# 1.3's reset timing under it, which must fail.
 step late_model    scripts/late_model_used.sh design.json "$out/signoff_front/bench"
 step late          make late
 
-# Release 1.4's RTL: the transmit pins under resets at every phase of
-# tx_clk, which release 1.3's RTL must fail, and the twelve bench runs and
-# review R27's case on the relaxed bench copy under the late model
-step eco14_src     make eco14-src eco14-relaxed
-step reset_phase   make reset-phase SRC=build/eco14/src
+# The transmit pins under resets at every phase of tx_clk, which release
+# 1.3's reset timing must fail, and a disabled module through core resets
+step reset_phase   make reset-phase
 step reset_reason  make reset-phase-reason
-step eco14_late    make eco14-late
+step disable_reset tests/disable_reset/run.sh --fault
 
 # Flow through global placement, then the floorplan check and the early sign-off
 step flow_gpl      make gpl THREADS=8

@@ -57,44 +57,20 @@ step views       make -j3 views VIEWS_THREADS=4
 # ------------------------------------------------------------------------------
 # Sign-off and the project's own checks
 # ------------------------------------------------------------------------------
-step signoff     signoff_whole lanner_d2d
-step own_checks  make own-checks DB=build/flow/final.odb LANE_DOC=doc/lane_offsets_1_3.rst
-step scan_shift  make scan-shift DB=build/flow/final.odb CHAINS=build/flow/chains_tree.txt
-step x_reset     make x-reset NETLIST=build/flow/final.odb
-step floorplan   make check-floorplan FLOORPLAN_DB=build/flow/final.odb
-step tag_stops   make tag-stops
-step late_model  scripts/late_model_used.sh design.json build/signoff/lanner_d2d/bench
-step late        make late
-
-# ------------------------------------------------------------------------------
-# Release 1.4: the metal-only change on release 1.3's final database
-# ------------------------------------------------------------------------------
-# The six bench runs that fail on the locked bench's valid check stand in
-# tb/pending, so the release's sign-off ends SIGNOFF OPEN and its step is
-# reported as failed, as above. The relaxed bench copy stands in for
-# coverage, mutants and the gate-level runs, which need every run to pass.
-signoff_relaxed() {
-  make eco14-relaxed || return 1
-  signoff run signoff/lanner_d2d_1_4_relaxed.toml --only lock,design,bench,coverage,mutants,gatesim \
-    --out build/signoff/lanner_d2d_1_4_relaxed -j "${SIGNOFF_JOBS:-8}" > "$out/lanner_d2d_1_4_relaxed.txt" 2>&1
-  local status=$?
-  cat "$out/lanner_d2d_1_4_relaxed.txt"
-  [ $status -eq 0 ] && tail -1 "$out/lanner_d2d_1_4_relaxed.txt" | grep -q "^SIGNOFF PARTIAL"
-}
-
-step eco14            make eco14 THREADS=8
-step signoff_1_4      signoff_whole lanner_d2d_1_4
-step relaxed_1_4      signoff_relaxed
-step own_checks_1_4   make own-checks DB=build/eco14/final.odb LANE_DOC=doc/lane_offsets_1_4.rst
-step scan_shift_1_4   make scan-shift DB=build/eco14/final.odb CHAINS=build/flow/chains_tree.txt
-step x_reset_1_4      make x-reset NETLIST=build/eco14/final.odb TX_ASSERT_EDGES=4
-step floorplan_1_4    make check-floorplan FLOORPLAN_DB=build/eco14/final.odb
-step reset_paths_1_4  make reset-paths PATHS_DB=build/eco14/final.odb
-step reset_phase_1_4  make reset-phase NETLIST=build/eco14/final.v
-step reset_phase_rtl  make reset-phase SRC=build/eco14/src
-step reset_phase_1_3  make reset-phase-reason NETLIST=build/flow/final.v
-step late_1_4         make eco14-late
-echo "release 1.3 final database: $(sha256sum build/flow/final.odb)"
+step signoff       signoff_whole lanner_d2d
+step own_checks    make own-checks DB=build/flow/final.odb LANE_DOC=doc/lane_offsets_1_5.rst
+step scan_shift    make scan-shift DB=build/flow/final.odb CHAINS=build/flow/chains_tree.txt
+step x_reset       make x-reset NETLIST=build/flow/final.odb
+step floorplan     make check-floorplan FLOORPLAN_DB=build/flow/final.odb
+step reset_paths   make reset-paths PATHS_DB=build/flow/final.odb
+step reset_phase   make reset-phase NETLIST=build/flow/final.v
+step reset_rtl     make reset-phase
+step reset_reason  make reset-phase-reason
+step disable_reset tests/disable_reset/run.sh --fault
+step tag_stops     make tag-stops
+step late_model    scripts/late_model_used.sh design.json build/signoff/lanner_d2d/bench
+step late          make late
+echo "final database: $(sha256sum build/flow/final.odb)"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -53,8 +53,8 @@ reason = "Gray-coded FIFO pointers, one bit changes per step. At RX_FIFO_DEPTH 8
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.control_tx_disable", "u_ring.restart_request", "u_ring.u_restart_sync.sync_out",
-          "u_ring.snapshot_flag", "u_ring.snapshot_seen"]
-reason = "Each is a level held for many cycles. The CONTROL bits are independent module enables, restart_request and its acknowledge form a four-phase handshake, and the snapshot flag and its acknowledge toggle once per refresh."
+          "u_ring.snapshot_request", "u_ring.snapshot_seen"]
+reason = "Each is a level held for many cycles. The CONTROL bits are independent module enables, and restart_request and snapshot_request each form a four-phase handshake with their acknowledges."
 
 # PHY resets into core_clk
 [[crossing]]
@@ -100,7 +100,7 @@ reason = "tx_started takes the kind bits of the FIFO word only in a cycle in whi
 scheme = "qualified"
 from   = ["u_ring.snapshot_hold"]
 to     = ["u_ring.snapshot_shadow"]
-reason = "snapshot_hold changes only after the acknowledge of the last flag toggle has returned to core_clk, and the shadow loads in the ring_clk cycle that launches that acknowledge, so the hold is stable while it is copied."
+reason = "snapshot_hold loads only while snapshot_request, its acknowledge and snapshot_loaded are all low, and the request rises one core_clk cycle after the load. The shadow loads at the rising request, and the acknowledge falls only after the request has fallen, so the hold is stable while it is copied. A core reset freezes the hold and clears snapshot_loaded before a torn load can raise the request, and a request that the reset clears copies nothing."
 
 # Node address
 [[crossing]]

@@ -172,12 +172,19 @@ module lanner_d2d_tb;
     .scan_out      (scan_out)
   );
 
+  // A module's transmit valid is unknown from power-up until the fourth
+  // tx_clk edge with its reset held (interface specification 5.4), and the
+  // far die ignores it until then.
+  int  tx_held_edges [2] = '{0, 0};
+  wire far_a_valid = tx_a_valid && tx_held_edges[0] >= 4;
+  wire far_b_valid = tx_b_valid && tx_held_edges[1] >= 4;
+
   far_die #(.NAME("far die"), .DIRECTION(1)) far (
     .in_fclk_a  (tx_fclk_a),
-    .in_a_valid (tx_a_valid),
+    .in_a_valid (far_a_valid),
     .in_a_data  (tx_a_data),
     .in_fclk_b  (tx_fclk_b),
-    .in_b_valid (tx_b_valid),
+    .in_b_valid (far_b_valid),
     .in_b_data  (tx_b_data),
     .out_fclk_a (rx_fclk_a),
     .out_a_valid(rx_a_valid),
@@ -471,6 +478,37 @@ module lanner_d2d_tb;
     .checks_on      (checks_on)
   );
 
+  // A module's reset asserts at the time its first reset input falls.
+  function automatic real module_low_since(input int m);
+    int  phy;
+    real since;
+    phy = m == 0 ? RESET_PHY_A : RESET_PHY_B;
+    since = -1.0;
+    if (reset_low(RESET_CORE))
+      since = low_since_ns[RESET_CORE];
+    if (reset_low(phy) && (since < 0.0 || low_since_ns[phy] < since))
+      since = low_since_ns[phy];
+    return since;
+  endfunction
+
+  // Rising tx_clk edges after a module's reset asserted. Valid falls from
+  // the third, or the fourth when the reset's first synchronizer stage
+  // resolves late (interface specification 5.4).
+  int tx_assert_edges [2] = '{0, 0};
+  int tx_valid_low_edge = 3;
+
+  always @(posedge tx_clk)
+    for (int m = 0; m < 2; m++) begin
+      if (module_low_since(m) >= 0.0 && module_low_since(m) < $realtime) begin
+        if (tx_assert_edges[m] < 8)
+          tx_assert_edges[m]++;
+        if (tx_held_edges[m] < 4)
+          tx_held_edges[m]++;
+      end else begin
+        tx_assert_edges[m] = 0;
+      end
+    end
+
   always @(negedge tx_fclk_a)
     tx_sample(0, tx_a_valid, tx_a_data);
 
@@ -484,8 +522,9 @@ module lanner_d2d_tb;
     if ($isunknown(valid))
       fail($sformatf("tx valid of module %0d unknown", m));
     if (!out_of_reset(RESET_CORE) || !out_of_reset(m == 0 ? RESET_PHY_A : RESET_PHY_B)) begin
-      if (valid && (in_reset(RESET_CORE) || in_reset(m == 0 ? RESET_PHY_A : RESET_PHY_B)))
-        fail($sformatf("tx valid of module %0d high while %s is low", m,
+      if (valid && (in_reset(RESET_CORE) || in_reset(m == 0 ? RESET_PHY_A : RESET_PHY_B))
+          && tx_assert_edges[m] >= tx_valid_low_edge)
+        fail($sformatf("tx valid of module %0d high %0d tx_clk edges after %s asserted", m, tx_assert_edges[m],
                        !core_rst_n ? "core_rst_n" : m == 0 ? "phy_a_rst_n" : "phy_b_rst_n"));
       tx_in_reset[m] = 1;
       tx_stream[m] = STREAM_QUIET;
@@ -2459,6 +2498,8 @@ module lanner_d2d_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     verbose = $test$plusargs("verbose");
+    if ($test$plusargs("late_sync="))
+      tx_valid_low_edge = 4;
     far.verbose = verbose;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.941;

@@ -218,10 +218,18 @@ module d2d_port_tb;
   // Transmit pin checker
   // --------------------------------------------------------------------------
 
+  // Valid falls by the third rising tx_clk edge after a reset asserts
+  integer tx_reset_edges = 0;
+
   always @(posedge tx_clk) begin
     #1;
-    if ((!phy_rst_n || !core_rst_n) && tx_valid) begin
-      $display("ERROR tx: tx_valid in reset at %0t", $time);
+    if (!phy_rst_n || !core_rst_n) begin
+      tx_reset_edges = tx_reset_edges + 1;
+    end else begin
+      tx_reset_edges = 0;
+    end
+    if (tx_reset_edges >= 3 && tx_valid) begin
+      $display("ERROR tx: tx_valid %0d tx_clk edges into a reset at %0t", tx_reset_edges, $time);
       errors = errors + 1;
     end
     if (tx_valid && tx_resync) begin

@@ -237,9 +237,78 @@ module ring_node_tb;
       end
     end
     restart_last = cfg_restart;
-    if (!core_rst_n_sync && (cfg_restart || (cfg_tx_enable != 2'b11))) begin
-      $display("ERROR: core outputs not at reset values in core reset at %0t", $time);
+  end
+
+  // Error lines of a check that fires at every edge are capped
+  localparam integer SHOWN = 5;
+
+  // CONTROL's core copy, in and out of core reset
+  reg [1:0] control_seen    = 2'bxx;
+  integer   control_stable  = 0;
+  integer   control_errors  = 0;
+
+  always @(negedge core_clk) begin
+    if ((^dut.control_tx_disable === 1'bx) || (dut.control_tx_disable !== control_seen)) begin
+      control_seen   = dut.control_tx_disable;
+      control_stable = 0;
+    end else if (control_stable < 3) begin
+      control_stable = control_stable + 1;
+    end
+    if (control_stable >= 3 && cfg_tx_enable !== ~control_seen) begin
+      control_errors = control_errors + 1;
+      if (control_errors <= SHOWN) begin
+        $display("ERROR: cfg_tx_enable %b does not follow CONTROL %b (core_rst_n_sync %b) at %0t",
+                 cfg_tx_enable, ~control_seen, core_rst_n_sync, $time);
+      end
       errors = errors + 1;
+    end
+  end
+
+  // Snapshot hold at each ring copy. The hold is loaded a core cycle or
+  // more before the ring side can see the change that asks for the copy,
+  // and that change takes two ring edges through the synchronizer, so the
+  // hold must have been stable for more than a ring period at the copy.
+  localparam integer HOLD_STABLE = 15000;
+
+  time    hold_changed_at = 0;
+  integer snapshot_errors = 0;
+  integer snapshot_copies = 0;
+
+  always @(dut.snapshot_hold) begin
+    hold_changed_at = $time;
+  end
+
+  // A copy is a ring edge with the load high or one at which the shadow
+  // changes
+  reg [95:0] shadow_before;
+  reg        load_before;
+
+  always @(posedge ring_clk) begin
+    shadow_before = dut.snapshot_shadow;
+    load_before   = dut.snapshot_load;
+    #1;
+    if (load_before === 1'b1 || dut.snapshot_shadow !== shadow_before) begin
+      snapshot_copies = snapshot_copies + 1;
+      if ($time - 1 - hold_changed_at < HOLD_STABLE) begin
+        snapshot_errors = snapshot_errors + 1;
+        if (snapshot_errors <= SHOWN) begin
+          $display("ERROR: snapshot_hold changed %0d ps before the ring copied it (core_rst_n_sync %b) at %0t",
+                   $time - 1 - hold_changed_at, core_rst_n_sync, $time - 1);
+        end
+        errors = errors + 1;
+      end
+    end
+  end
+
+  // Status count, one step per core cycle
+  reg     status_counting = 1'b0;
+  integer status_steps    = 0;
+
+  always @(posedge core_clk) begin
+    if (status_counting) begin
+      #100;
+      status_base  = status_base + 16'd1;
+      status_steps = status_steps + 1;
     end
   end
 
@@ -277,9 +346,19 @@ module ring_node_tb;
   // Sequence
   // --------------------------------------------------------------------------
 
+  localparam integer RESET_MINIMUM = 160000;
+
   reg [15:0] value;
+  reg [15:0] status_at_assert;
+  reg [15:0] status_at_release;
+  integer    status_start;
   integer    round;
+  integer    direction;
+  integer    offset;
   integer    pulses_before;
+  integer    pulses_release;
+  integer    restart_cases_late;
+  integer    restart_cases_early;
 
   initial begin
     #(50000);
@@ -512,25 +591,141 @@ module ring_node_tb;
     read_register(6'h01, 16'h0003);
     idle(2);
 
-    // Core reset: outputs at reset values, the snapshot loop recovers
+    // Core reset: CONTROL kept throughout, the snapshot loop recovers
     write_register(6'h01, 16'h0001, 16'h0001);
     idle(2);
+    if (cfg_tx_enable !== 2'b01) begin
+      $display("ERROR: cfg_tx_enable %b before core reset, expected 01", cfg_tx_enable);
+      errors = errors + 1;
+    end
     core_rst_n = 1'b0;
     set_status(16'h7777);
-    #(200000);
+    for (round = 0; round < 10; round = round + 1) begin
+      #(18000);
+      if (cfg_tx_enable !== 2'b01) begin
+        $display("ERROR: cfg_tx_enable %b in core reset, expected 01 at %0t", cfg_tx_enable, $time);
+        errors = errors + 1;
+      end
+    end
     core_rst_n = 1'b1;
-    repeat (6) @(posedge core_clk);
-    #1;
-    if (cfg_tx_enable != 2'b01) begin
-      $display("ERROR: cfg_tx_enable %b after core reset", cfg_tx_enable);
-      errors = errors + 1;
+    for (round = 0; round < 6; round = round + 1) begin
+      @(posedge core_clk);
+      #1;
+      if (cfg_tx_enable !== 2'b01) begin
+        $display("ERROR: cfg_tx_enable %b %0d core cycles after core reset, expected 01", cfg_tx_enable, round + 1);
+        errors = errors + 1;
+      end
     end
     #(1000000);
     read_register(6'h03, 16'h7777);
     idle(3);
 
+    // RESTART request in flight across a core reset: one pulse in all
+    restart_cases_late  = 0;
+    restart_cases_early = 0;
+    for (round = 0; round <= 24; round = round + 1) begin
+      pulses_before = restart_pulses;
+      write_register(6'h02, 16'h0001, 16'h0001);
+      #(round * 3000);
+      if (dut.restart_core === 1'b1 && dut.u_restart_ack_sync.sync_meta === 1'b0)
+        restart_cases_late = restart_cases_late + 1;
+      if (dut.restart_core === 1'b0 && dut.restart_request === 1'b1)
+        restart_cases_early = restart_cases_early + 1;
+      core_rst_n = 1'b0;
+      #(RESET_MINIMUM);
+      core_rst_n     = 1'b1;
+      pulses_release = restart_pulses;
+      #(300000);
+      if (restart_pulses != pulses_before + 1) begin
+        $display("ERROR: %0d cfg_restart pulses for a request across a core reset %0d ps after the write",
+                 restart_pulses - pulses_before, round * 3000);
+        errors = errors + 1;
+      end
+      if (pulses_release != pulses_before && restart_pulses != pulses_release) begin
+        $display("ERROR: second cfg_restart pulse after the core reset release, reset %0d ps after the write",
+                 round * 3000);
+        errors = errors + 1;
+      end
+      sample_register(6'h02, value);
+      if (value !== 16'h0000) begin
+        $display("ERROR: RESTART reads %h after a request across a core reset %0d ps after the write",
+                 value, round * 3000);
+        errors = errors + 1;
+      end
+      idle(2);
+    end
+    if (restart_cases_late == 0 || restart_cases_early == 0) begin
+      $display("ERROR: restart cases missed a phase: %0d with the core copy high before the acknowledge, %0d before the copy",
+               restart_cases_late, restart_cases_early);
+      errors = errors + 1;
+    end
+
+    // Core reset 0 to 64 core cycles after a hold load, the first or the
+    // second after a pause, with the status counting up every core cycle.
+    // A read in the reset must return a value from before the assertion,
+    // reads from four ring cycles after the release one from after it.
+    for (direction = 0; direction < 2; direction = direction + 1) begin
+      status_base     = 16'h0100;
+      status_start    = status_base;
+      status_steps    = 0;
+      status_counting = 1'b1;
+      for (offset = 0; offset <= 64; offset = offset + (offset < 12 ? 1 : 4)) begin
+        #(100000);
+        repeat (direction + 1) @(dut.snapshot_hold);
+        repeat (offset) @(posedge core_clk);
+        #(200);
+        status_at_assert = status_base;
+        core_rst_n       = 1'b0;
+        fork
+          begin
+            #(RESET_MINIMUM);
+            status_at_release = status_base;
+            core_rst_n        = 1'b1;
+          end
+          begin
+            #(60000);
+            sample_register(6'h03, value);
+            if (value < 16'h0100 || value > status_at_assert) begin
+              $display("ERROR: STATUS read %h in core reset, not a snapshot from before the reset (%h at the assertion, load %0d after a pause, %0d core cycles) at %0t",
+                       value, status_at_assert, direction + 1, offset, $time);
+              errors = errors + 1;
+            end
+          end
+        join
+        if (core_rst_n_sync !== 1'b0) begin
+          $display("ERROR: STATUS read in core reset ended after the release at %0t", $time);
+          errors = errors + 1;
+        end
+        #(40000);
+        sample_register(6'h03, value);
+        if (value < status_at_release || value > status_base) begin
+          $display("ERROR: STATUS read %h four ring cycles after the core reset, presented %h to %h (load %0d after a pause, %0d core cycles) at %0t",
+                   value, status_at_release, status_base, direction + 1, offset, $time);
+          errors = errors + 1;
+        end
+        #(1000000);
+        sample_register(6'h03, value);
+        if (value < status_at_release || value > status_base) begin
+          $display("ERROR: STATUS read %h a microsecond after the core reset, presented %h to %h (load %0d after a pause, %0d core cycles) at %0t",
+                   value, status_at_release, status_base, direction + 1, offset, $time);
+          errors = errors + 1;
+        end
+      end
+      status_counting = 1'b0;
+      if (status_start + status_steps > 16'hffff) begin
+        $display("ERROR: status count wrapped in the snapshot cases, %0d steps from %h", status_steps, status_start);
+        errors = errors + 1;
+      end
+    end
+    idle(3);
+
+    if (control_errors > SHOWN)
+      $display("ERROR: %0d more cfg_tx_enable errors", control_errors - SHOWN);
+    if (snapshot_errors > SHOWN)
+      $display("ERROR: %0d more snapshot_hold errors", snapshot_errors - SHOWN);
+
     if (errors == 0) begin
-      $display("PASS ring_node_tb (%0d restart pulses)", restart_pulses);
+      $display("PASS ring_node_tb (%0d restart pulses, %0d snapshot copies)", restart_pulses, snapshot_copies);
     end else begin
       $display("FAIL ring_node_tb: %0d errors", errors);
     end
@@ -538,7 +733,7 @@ module ring_node_tb;
   end
 
   initial begin
-    #(100 * 1000 * 1000);
+    #(200 * 1000 * 1000);
     $display("FAIL ring_node_tb: watchdog");
     $finish;
   end

@@ -25,7 +25,7 @@ while [ $# -gt 0 ]; do
 done
 
 if [ ${#steps[@]} -eq 0 ]; then
-  steps=(lint macro_pins clock_delay_sta cdc_fifo_tb d2d_port_tb ring_node_tb sram_tb reset_sync_tb reset_sync_fault)
+  steps=(lint macro_pins clock_delay_sta cdc_fifo_tb d2d_port_tb ring_node_tb sram_tb reset_sync_tb reset_sync_fault ring_node_core_reset_fault)
 fi
 
 out=build/infra/unit/$simulator
@@ -74,8 +74,10 @@ run_lint() {
     lint_one "cdc_fifo_$depth" --top-module cdc_fifo -GDEPTH=$depth "$r/cdc_fifo.v" "$r/sync_2ff.v"
     lint_one "cdc_fifo_${depth}_extra" --top-module cdc_fifo -GDEPTH=$depth -GREAD_EXTRA_STAGE=1 "$r/cdc_fifo.v" "$r/sync_2ff.v"
   done
-  lint_one d2d_port --top-module d2d_port -y "$r" -y "$cells" "$r/d2d_port.v"
-  lint_one d2d_port_12_6 --top-module d2d_port -GTX_FIFO_DEPTH=12 -GRX_FIFO_DEPTH=6 -y "$r" -y "$cells" "$r/d2d_port.v"
+  # module_rst_n clears the receive side at once and enters tx_clk and
+  # core_clk as data through synchronizers, so it is both a reset and data
+  lint_one d2d_port --top-module d2d_port -Wno-SYNCASYNCNET -y "$r" -y "$cells" "$r/d2d_port.v"
+  lint_one d2d_port_12_6 --top-module d2d_port -Wno-SYNCASYNCNET -GTX_FIFO_DEPTH=12 -GRX_FIFO_DEPTH=6 -y "$r" -y "$cells" "$r/d2d_port.v"
   lint_one ring_node --top-module ring_node -y "$r" "$r/ring_node.v"
   lint_one sram_128x64 --top-module sram_128x64 -y sim "$r/sram_128x64.v"
   lint_one sram_64x64 --top-module sram_64x64 -y sim "$r/sram_64x64.v"
@@ -172,7 +174,7 @@ run_reset_sync_fault() {
   rm -rf "$copy"
   mkdir -p "$copy"
   cp "$rtl_dir"/*.v "$copy/"
-  if ! patch -s -o "$copy/reset_sync.v" "$rtl_dir/reset_sync.v" tests/cases/reset_sync_first_stage_stuck.patch; then
+  if ! patch -s -p0 -d "$out/reset_sync_fault" < tests/cases/reset_sync_first_stage_stuck.patch; then
     echo "  reset_sync_fault: FAILED, the patch does not apply"
     failures=$((failures + 1))
     return
@@ -188,6 +190,60 @@ run_reset_sync_fault() {
   else
     failures=$kept_failures
     echo "  reset_sync_fault: caught, $(grep -m1 '^ERROR' "$out/reset_sync_fault/reset_sync_tb.log")"
+  fi
+}
+
+# The ring node's core-side copies reset by a core reset must fail
+# ring_node_tb with each of the texts below
+run_ring_node_core_reset_fault() {
+  local fault=tests/cases/ring_node_core_reset_copies.patch
+  local tree=$out/ring_node_core_reset_fault/tree
+  local kept_out=$out
+  local kept_rtl=$rtl_dir
+  local kept_failures=$failures
+  local text
+  local line
+  local missing=0
+  local expected=(
+    "does not follow CONTROL"
+    "second cfg_restart pulse after the core reset release"
+    "before the ring copied it"
+    "not a snapshot from before the reset"
+  )
+  rm -rf "$tree"
+  mkdir -p "$tree/rtl"
+  cp "$rtl_dir"/*.v "$tree/rtl/"
+  if ! patch -s -f -p1 -d "$tree" < "$fault" > "$out/ring_node_core_reset_fault.patch.log" 2>&1; then
+    echo "  ring_node_core_reset_fault: FAILED, the patch does not apply"
+    failures=$((failures + 1))
+    return
+  fi
+  rtl_dir=$tree/rtl
+  out=$out/ring_node_core_reset_fault
+  run_bench ring_node_tb > "$out/verdict.log"
+  rtl_dir=$kept_rtl
+  out=$kept_out
+  if [ $failures -eq $kept_failures ]; then
+    echo "  ring_node_core_reset_fault: FAILED, ring_node_core_reset_copies passes ring_node_tb"
+    failures=$((failures + 1))
+    return
+  fi
+  failures=$kept_failures
+
+  # A crash or time-out leaves texts missing, so it cannot pass here
+  for text in "${expected[@]}"; do
+    line=$(grep -F -- "$text" "$out/ring_node_core_reset_fault/ring_node_tb.log" | grep -m1 '^ERROR: ' || true)
+    if [ -n "$line" ]; then
+      echo "  ring_node_core_reset_fault: caught, $line"
+    else
+      echo "  ring_node_core_reset_fault: no error with \"$text\""
+      missing=$((missing + 1))
+    fi
+  done
+  if [ $missing -ne 0 ]; then
+    echo "  ring_node_core_reset_fault: FAILED, $missing expected texts not seen"
+    sed -n '1,10p' "$out/ring_node_core_reset_fault/verdict.log"
+    failures=$((failures + 1))
   fi
 }
 
@@ -221,6 +277,7 @@ for step in "${steps[@]}"; do
       ;;
     *_tb) echo "$step ($simulator, $rtl_dir)"; run_bench "$step" ;;
     reset_sync_fault) echo "reset_sync_fault ($simulator, $rtl_dir)"; run_reset_sync_fault ;;
+    ring_node_core_reset_fault) echo "ring_node_core_reset_fault ($simulator, $rtl_dir)"; run_ring_node_core_reset_fault ;;
     *)    echo "FAIL: unknown step $step"; exit 2 ;;
   esac
 done

@@ -616,13 +616,15 @@ module tx_tb;
     in_rate = 100;
     wait_acknowledged("disable after a lone selection");
 
-    // PHY reset of module A in traffic. Its flits in flight are lost, it
-    // starts again with INIT and sequence number 0, and a restart resends.
+    // PHY reset of module A in traffic. It sends two more flits in sequence,
+    // valid is low from the third tx_clk edge, its flits in flight are lost,
+    // it starts again with INIT and sequence number 0, and a restart resends.
     in_limit = in_limit + 600;
     wait_core(200);
     ack_delay = 1000000;
     wait_core(30);
     phy_rst_n[0] = 1'b0;
+    repeat (3) @(posedge tx_clk);
     expect_seq[0] = 0;
     started[0]    = 1'b0;
     need_init[0]  = 1'b1;

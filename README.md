@@ -20,6 +20,15 @@ picture is `runs/final.png`.
 
 ## Status
 
+**Release 1.5 is in progress and not signed off.** It takes release 1.4's
+transmit reset change into `rtl/`, mends two faults of the core reset's
+crossings into and out of the ring node (review R42 to R46, section
+"Release 1.5"), and lays the block out again from the RTL with release
+1.3's flow, footprint and limits. The locked testbench now checks a
+module's valid against interface specification 5.4, and all twelve of its
+runs pass on this RTL, so `tb/pending` holds no row. The layout run and its
+sign-off are not recorded at this commit.
+
 **Release 1.4 is built and not signed off.** It makes each module's
 transmit pins change only at a rising edge of `tx_clk`, whatever the phase
 of a core or PHY reset, and keeps every input of the launch register on a
@@ -89,8 +98,8 @@ The targets are listed below against the closing run of release 1.3
 
 | Target | Specification | Release 1.3 | Release 1.2 | Release 1.0 | Check |
 |---|---|---|---|---|---|
-| Transmit rate | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the late synchronizer model | 2.500 | bench `+test=workload` |
-| Receive rate | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the model | 2.499 | bench `+test=workload` |
+| Transmit rate, measured without lag between the modules | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the late synchronizer model | 2.500 | bench `+test=workload` |
+| Receive rate, measured without lag between the modules | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the model | 2.499 | bench `+test=workload` |
 | Release latency | 11.353 ns or less | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns | bench `+test=latency` |
 | Setup, func and shift, SS, TT, FF | met | +6.4 ps worst (transmit window, func SS); registers +15.9 ps | +4.1 ps worst (func SS) | +12.2 ps | sign-off `slack` |
 | Hold, func and shift, SS, TT, FF | met | +2.1 ps worst (func and shift FF) | +3.1 ps worst (func and shift FF) | +2.1 ps | sign-off `slack` |
@@ -228,13 +237,55 @@ relaxed bench copy). R28 and R32 do not move. The review of the change
 found R33 to R40, and the project's path report R41 (design review section
 7).
 
-A clean checkout builds release 1.3 and then release 1.4 on its final
-database and signs both off, beside the locked limits:
+A clean checkout of commit `cbbd7b7` builds release 1.3 and then release
+1.4 on its final database and signs both off, beside the locked limits of
+that commit:
 
-    SIGNOFF_RECORD=1 make signoff
+    git checkout cbbd7b7 && SIGNOFF_RECORD=1 make signoff
 
-`make eco14` alone builds 1.4 on an existing 1.3 build (`build/flow`), and
-its views are under `build/eco14/handoff/views/`.
+There `make eco14` alone builds 1.4 on an existing 1.3 build
+(`build/flow`), and its views are under `build/eco14/handoff/views/`.
+
+## Release 1.5
+
+Release 1.5 is release 1.4's RTL with two mends in the ring node
+(design specification 6.3):
+
+- The core copies of CONTROL and of the RESTART request have no reset, so
+  they follow the ring side through a core reset. Before, the copy of
+  CONTROL read "both enabled" for two core cycles after a core reset, and a
+  module that CONTROL had disabled sent INIT, INIT, STOP (review R42); a
+  request in flight across a core reset gave a second `cfg_restart` (R44).
+- The status copy is a four-phase handshake whose hold loads only while the
+  loop is idle, one cycle before the request rises, and a core reset
+  freezes the hold. Before, a core reset cleared the two-phase loop's core
+  side, and the hold reloaded at every core edge while the ring could copy
+  it (R43, R45).
+
+`tests/disable_reset` disables each module and both through the ring and
+applies 24 core resets at 13 `tx_clk` and 11 `core_clk` phases;
+`ring_node_tb` checks that CONTROL's copy follows the ring register, one
+`cfg_restart` for each request across core resets at 25 offsets, that the
+hold has been stable for 15 ns at every copy, and whole STATUS reads in and
+after core resets at 0 to 64 core cycles after a load. On the ring node of
+release 1.4, restored on a copy by `tests/cases/ring_node_core_reset_copies.patch`,
+both fail (runs/release_1_5.rst section 1).
+
+Each direction sustains one store per 2.5 link cycles while the two
+modules deliver flits at most 130 link cycles apart. Beyond that a store
+holds its staging slot for the lag plus 25 to 27 ns, and at 200 link cycles
+apart the bench's workload measures 3.514 (transmit) and 3.497 (receive)
+link cycles per store (interface specification 4.8, runs/release_1_5.rst
+section 4). The rate rows of the tables below are measured without lag.
+
+`rtl/` now holds release 1.4's change, so the metal-only flow of release
+1.4 (`mk/eco14.mk`, `eco/eco14_rtl.patch`, `flow/eco_metal.tcl`,
+`signoff/lanner_d2d_1_4.toml`, `signoff/lanner_d2d_1_4_relaxed.toml` and
+`tests/cases/bench_valid_low_1_4.patch`) stays in the tree outside the
+build and CI; it runs at commit `cbbd7b7`. Release 1.3's reset timing,
+which the reason runs need, is restored on a copy by
+`tests/cases/launch_reset_1_3.patch` (`make reset-phase-reason`, `make
+late-r27`).
 
 ## Release 1.3
 
@@ -485,8 +536,8 @@ The target table of release 1.0 is listed below against the closing run at
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Transmit rate | 2.5 link cycles per store or less | 2.500 | bench `+test=workload` |
-| Receive rate | 2.5 link cycles per store or less | 2.499 | bench `+test=workload` |
+| Transmit rate, without lag between the modules | 2.5 link cycles per store or less | 2.500 | bench `+test=workload` |
+| Receive rate, without lag between the modules | 2.5 link cycles per store or less | 2.499 | bench `+test=workload` |
 | Release latency | 11.353 ns or less | 11.349 ns (worst of 400) | bench `+test=latency` |
 | Setup, func and shift, SS, TT, FF | met | +12.2 ps worst (func SS) | sign-off `slack` |
 | Hold, func and shift, SS, TT, FF | met | +2.1 ps worst (func and shift FF) | sign-off `slack` |
@@ -636,23 +687,21 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: unit benches, `signoff run --only lock,design,bench,mutants,coverage` (the bench runs under the late synchronizer model), the check that the model reached them, `make late`, release 1.4's RTL under `make reset-phase` and `make eco14-late` with release 1.3's failing case, the flow through global placement, the floorplan check and `signoff run --early` |
+| `make ci` | the landing checks, also run by `.ci/run`: unit benches, `signoff run --only lock,design,bench,mutants,coverage` (the bench runs under the late synchronizer model), the check that the model reached them, `make late`, `make reset-phase` with release 1.3's failing case, `tests/disable_reset/run.sh --fault`, the flow through global placement, the floorplan check and `signoff run --early` |
 | `make bench` | the top-level testbench through `signoff run --only design,bench` |
 | `make place` | synthesis, floorplan, scan, power grid, placement with the spare cells (`build/flow/`) |
 | `make tree`, `make cts` | the planned clock trees, then setup and hold repair |
 | `make route`, `make eco`, `make final`, `make gds` | routing, the ECO on the routed database, fill and final views, GDS |
 | `make views` | LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, SDC per mode, and the Liberty's comparison with the block's timing |
-| `make signoff` | release 1.3: the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole, the project's own checks and the late-resolution runs; then release 1.4 on 1.3's final database, its sign-off, the relaxed bench's sign-off checks and its own checks (hours, outside CI) |
-| `make eco14` | release 1.4 on an existing 1.3 build: the patched copy, its synthesis, the metal-only change, final views, GDS and hand-off views under `build/eco14/` |
-| `make eco14-late` | the twelve bench runs and review R27's case under the late model on the relaxed bench copy of 1.4 |
-| `make reset-phase`, `make reset-phase-reason` | resets at every phase of `tx_clk` on a source folder (`SRC`) or netlist (`NETLIST`); the second must fail on release 1.3 |
+| `make signoff` | the flow to GDS, the views, `signoff run signoff/lanner_d2d.toml` whole, the project's own checks, the reset and late-resolution runs (hours, outside CI) |
+| `make reset-phase`, `make reset-phase-reason` | resets at every phase of `tx_clk` on a source folder (`SRC`) or netlist (`NETLIST`); the second must fail on release 1.3's reset timing, restored on a copy |
 | `make reset-paths` | the paths from the transmit reset synchronizer to the launch register, with and without clear arcs, on a final database (`PATHS_DB`) |
 | `make own-checks` | lane offsets (writes `LANE_DOC`), clock insertion and skew, SLVT share |
 | `make check-floorplan` | the floorplan, footprint, keep-out, pin, macro, scan and layer check |
-| `make x-reset`, `make scan-shift` | four-state reset check (`TX_ASSERT_EDGES=4` for release 1.4), scan shift through every chain |
+| `make x-reset`, `make scan-shift` | four-state reset check (the transmit valids unsampled in their first 4 edges of reset, `TX_ASSERT_EDGES`), scan shift through every chain |
 | `make hold-table` | every hold buffer of a final database (`HOLD_BUILD`) by the endpoint that it pads and the pass that inserted it, with the clock relation of each chain hop |
 | `make hold-slacks`, `make hold-drift` | hold slack of every endpoint at FF on a database, and its change between two such lists |
-| `make late-bench` | the twelve bench runs under the late synchronizer model, and the PHY reset case (review R27) that must fail |
+| `make late-bench`, `make late-r27` | the twelve bench runs and the PHY reset case (review R27) under the late synchronizer model; R27's case on release 1.3's reset timing, which must fail |
 | `make late-r26` | release 1.1's transmit FIFO depth under the model: review R26's failing runs, which must fail |
 | `make footprint` | writes `signoff/footprint_1_0.def` from the release 1.0 final database only |
 | `make model` | the Murphi models (outside CI) |
@@ -667,12 +716,12 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the register-file macros |
 | `tb/` | the top-level testbench and the far-die reference model |
-| `tests/` | unit benches, proofs, check benches, planted bad inputs |
+| `tests/` | unit benches, proofs, check benches (among them `tests/disable_reset`), planted bad inputs |
 | `model/` | Murphi models of the link protocol and the tracker pipeline |
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | the flow, one script per stage |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | sign-off configurations, locked limits, the release 1.0 footprint |
-| `eco/` | release 1.4's RTL change, applied to a copy by `make eco14-src` |
+| `eco/` | release 1.4's RTL change, now in `rtl/`; it runs with `make eco14` at commit `cbbd7b7` |
 | `doc/` | specifications, review table, integration notes, protocol models |
 | `runs/` | the run table, run records and the layout picture |
