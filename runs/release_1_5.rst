@@ -128,3 +128,98 @@ which follows the arrival of its flits on the lagging module, so a slot is
 held for the lag plus 25 to 27 ns, against the 160 ns that 64 slots cover at
 one store per 2.5 ns (interface specification 4.8, design specification
 9.2).
+
+5. Closing run
+==============
+
+The closing run was ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of
+commit ``b26fe3a`` (RTL state ``2992593820fe``) with ``build/`` empty at
+the start. A development run of the same commit's flow in the working
+checkout, started earlier, reached the ECO stage with the same placement,
+tree and route figures (its ``route_summary.txt`` was identical), and was
+then stopped by the kernel's out-of-memory killer while the closing run's
+detailed route ran beside it, each taking about 24 GB. It was not resumed.
+All 15 steps of the closing run passed:
+
+===============  ========  ==========================================================
+Step             Time (s)  Result
+===============  ========  ==========================================================
+flow             7,416     synth 53, place 189, tree 406, cts 569, route 2,660 (0
+                           overflow, 0 violations), eco 3,147 (196 cells new,
+                           moved or resized, 53 threshold swaps, 184 hold
+                           buffers, one route attempt, 0 violations), final 88
+views            316       LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
+signoff          1,442     ``SIGNOFF PASS``, 29 passed, 5 not applicable
+own_checks       171       lanes, clock insertion and skew, SLVT share: pass
+scan_shift       141       16 chains, 14,097 elements, 0 mismatches
+x_reset          64        no unknown control output after reset
+floorplan        19        pass, 64.5% over the L as placed
+reset_paths      156       setup at least +722.9 ps at SS, hold at least +44.9 ps
+                           at FF, the same with and without clear arcs
+reset_phase      137       the final netlist, 0 pin changes off the edge
+reset_rtl        9         the RTL, 0 pin changes off the edge
+reset_reason     10        release 1.3's reset timing fails as it must
+disable_reset    10        24 cases pass, and the earlier ring node fails
+tag_stops        29        pass, and the planted tracker fault fails
+late_model       1         the model reached every run that selects it
+late             225       13 of 13 runs under the model, R26's and R27's cases
+                           fail as they must
+===============  ========  ==========================================================
+
+The final database's SHA-256 is ``0c279e1e3715ef20``. The ECO's repair
+reached +25.4 ps of setup at SS and +7.0 ps of hold at FF on its estimate,
+from -20.4 and -3.0 ps after the route. The sign-off figures::
+
+    figures: ... synth_cells=43201 die_area_um2=26902 core_area_um2=26183 cell_area_um2=9284.3 wire_length_um=4.9307e+05 power_mw=168.63 period_ns=0.941 setup_slack_ns=0.004509 hold_slack_ns=0.005017 ...
+    SIGNOFF PASS lanner_d2d: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures are listed below against release 1.3's closing run, whose
+database release 1.4 changed in its metal layers only.
+
+====================================  =======================  =======================
+Figure                                Release 1.5              Release 1.3
+====================================  =======================  =======================
+Cells at synthesis                    43,221                   43,304
+Cells placed before the tree          47,882                   48,111
+Logic cells final                     53,485                   53,906
+Hold buffers (tree stage, ECO)        1,618 (1,434, 184)       1,718 (1,457, 261)
+Standard cell area                    9,284.3 um2              9,312.0 um2
+Power (TT, workload)                  168.63 mW                168.64 mW
+Register setup (SS)                   +9.8 ps                  +15.9 ps
+Transmit window setup, hold (SS)      +4.5, +11.7 ps           +6.4, +7.8 ps
+Hold (FF)                             +5.0 ps                  +2.1 ps
+Lanes, receive (SS, FF)               -86.1, -57.2 ps          -85.9, -56.8 ps
+Lanes, transmit (SS, FF)              -14.2, -10.0 ps          -16.2, -10.1 ps
+core_clk insertion and skew (SS)      327.3, 68.1 ps           318.5, 59.9 ps
+Clock pin slew (TT)                   44.2 ps                  45.1 ps
+Static IR drop, VDD and VSS           1.53%, 1.60%             1.52%, 1.54%
+SLVT share of logic cells             3.8% (2,050 of 53,485)   3.8% (2,048 of 53,906)
+Wire length                           493,067 um               490,980 um
+====================================  =======================  =======================
+
+Nothing failed. The core_clk skew rose by 8.2 ps and stays 11.9 ps under
+its limit of 80 ps, and the transmit window's setup margin is the smallest
+slack of the block, as in release 1.3.
+
+6. Release bars
+===============
+
+``signoff run signoff/lanner_d2d.toml --release --out
+build/signoff/release_1_5`` on the closing run's build gave::
+
+    PASS  frozen       3 of 3 items passed, 64 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS lanner_d2d: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record compares the figures with ``runs/signoff.csv`` as the closing
+run wrote it under ``--record``.
+
+7. Not run
+==========
+
+The hand-off views were built and checked by ``make views`` in the closing
+run, and were not read by a chip-level flow. No timing simulation of the
+status copy was run, so the torn hold of review R45 rests on analysis and on
+a zero-delay model of the tear. The development run of the same commit was
+stopped at its ECO stage (section 5) and not resumed.

@@ -80,6 +80,9 @@ release_1_4            ad2b45e47821  metal-only      +15.3    0         +2.1    
                                      change on 1.3,
                                      whole sign-off
                                      (open)
+release_1_5            2992593820fe  GDS, whole      +9.8     0         +5.0    0         0      9284    53,485
+                                     sign-off
+                                     (passes)
 =====================  ============  ==============  =======  ========  ======  ========  =====  ======  ======
 
 The worst setup slack of the ``place_b785`` and ``place_955b`` rows is on the
@@ -171,6 +174,8 @@ miss of ``route_third`` (``rx_write_path.rst``).
   on the locked bench's six runs, and the closing run from a clean clone
   of ``c07d1ea``, which rebuilt both databases byte for byte (1.4 open,
   ``--release`` failing on the same four checks).
+- ``release_1_5.rst``: release 1.5, the ring node's core reset crossings,
+  the store rate against lag and the closing run of the layout from the RTL.
 - ``release_1_2.rst``: the four whole ``make signoff`` runs of release
   1.2. The first, at ``dd7d312``: its ECO route (DRT-1231 twice, then the
   full route), three sign-off failures and the core_clk skew miss, and the

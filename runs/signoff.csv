@@ -4,20 +4,20 @@ lanner_d2d,bench_rx_link_cycles_per_store,2.5
 lanner_d2d,bench_tx_link_cycles_per_store,2.5
 lanner_d2d,bench_workload_end_ns,5737.3
 lanner_d2d,bench_workload_start_ns,3237
-lanner_d2d,cell_area_um2,9312.01
+lanner_d2d,cell_area_um2,9284.31
 lanner_d2d,core_area_um2,26183.3
 lanner_d2d,die_area_um2,26901.8
-lanner_d2d,excepted_endpoints,3846
+lanner_d2d,excepted_endpoints,3910
 lanner_d2d,exceptions,8
-lanner_d2d,hold_slack_ns,0.002064
+lanner_d2d,hold_slack_ns,0.005017
 lanner_d2d,max_delays_ns,1.141
 lanner_d2d,multicycles,-1
 lanner_d2d,period_ns,0.941
-lanner_d2d,power_mw,168.642
-lanner_d2d,setup_slack_ns,0.006388
-lanner_d2d,synth_cells,43284
-lanner_d2d,timed_endpoints,60456
-lanner_d2d,wire_length_um,490980
+lanner_d2d,power_mw,168.633
+lanner_d2d,setup_slack_ns,0.004509
+lanner_d2d,synth_cells,43201
+lanner_d2d,timed_endpoints,60560
+lanner_d2d,wire_length_um,493067
 lanner_d2d_1_4,bench_release_latency_ns,11.349
 lanner_d2d_1_4,bench_rx_link_cycles_per_store,2.5
 lanner_d2d_1_4,bench_tx_link_cycles_per_store,2.5

@@ -10,56 +10,48 @@ Tcl flow driven by make.
 
 ![Layout](runs/layout.png)
 
-The picture shows the final database of release 1.3's closing run
-(runs/release_1_3.rst section 3), drawn by `make picture-final` with
-routing, supply nets and fill hidden. The
-register files are green, in one row across the north half and two rows at
-the west, the logic cells grey, the pins marked on the north, south and
-west edges, and the notch is the empty south-east corner. The routed
-picture is `runs/final.png`.
+The picture shows the final database of release 1.5's closing run
+(runs/release_1_5.rst section 5), drawn by `make picture-final` with
+routing, supply nets and fill hidden. The register files are green, in one
+row across the north half and two rows at the west, the logic cells grey,
+the pins marked on the north, south and west edges, and the notch is the
+empty south-east corner. The routed picture is `runs/final.png`.
 
 ## Status
 
-**Release 1.5 is in progress and not signed off.** It takes release 1.4's
-transmit reset change into `rtl/`, mends two faults of the core reset's
-crossings into and out of the ring node (review R42 to R46, section
-"Release 1.5"), and lays the block out again from the RTL with release
-1.3's flow, footprint and limits. The locked testbench now checks a
-module's valid against interface specification 5.4, and all twelve of its
-runs pass on this RTL, so `tb/pending` holds no row. The layout run and its
-sign-off are not recorded at this commit.
-
-**Release 1.4 is built and not signed off.** It makes each module's
-transmit pins change only at a rising edge of `tx_clk`, whatever the phase
-of a core or PHY reset, and keeps every input of the launch register on a
-timed path (review R29). It is a metal-only change on release 1.3's final
-database: 24 spare cells and 202 pin moves, no cell added, moved or removed
-(section "Release 1.4").
+**Release 1.5 is signed off.** It takes release 1.4's transmit reset change
+into `rtl/`, mends two faults of the core reset's crossings into and out of
+the ring node (review R42 to R46, section "Release 1.5"), and lays the block
+out again from the RTL with release 1.3's flow, footprint and limits. The
+locked testbench checks a module's valid against interface specification
+5.4, and all twelve of its runs pass, so `tb/pending` holds no row and
+`signoff/pending` does not exist.
 
 Its closing run was a whole `SIGNOFF_RECORD=1 make signoff` from a clean
-clone of `c07d1ea`, with `build/` empty at the start (runs/release_1_4.rst
-section 6). It rebuilt release 1.3's final database byte for byte (SHA-256
-`6256ef07ff2b97af`), signed it off again with `SIGNOFF PASS`, made release
-1.4 on it, and signed that off: `SIGNOFF OPEN`, with 25 checks passing,
-among them `frozen`, `goals` (10 of 10), `equiv`, `rtl` and `slack`, and
-four open. Six of the twelve locked bench runs fail one check of the
-locked bench, which wants a module's valid low at the first falling edge
-of its forwarded clock after its reset asserts, while release 1.4 holds
-valid until the third `tx_clk` edge, as its specification says; coverage,
-mutants and gate-level runs cannot pass while those runs fail. They stand
-in `tb/pending`, and a relaxed copy of the bench, changed in that one
-check and in the far die's view of the pins at power-up, stands in for
-them. `signoff run signoff/lanner_d2d_1_4.toml --release` on that build
-gave `SIGNOFF FAIL` on the same four checks, since a release admits no
-open item. Of the run's 22 steps, 20 passed. The two that failed are the
-1.4 sign-off, counted as failed since it is not `SIGNOFF PASS`, and the
-relaxed copy's run, which started before the copy was built. Commit
-`f7f02cb` fixes that order. `make signoff` at `f7f02cb` on the same build,
-which kept every stage, then passed 21 of 22 steps, failing only the 1.4
-sign-off with `SIGNOFF OPEN`. Every project check passed on both final
-databases.
-`make ci` passed (14 of 14) on a clean clone of `f7f02cb` with an empty
-`HOME`, its steps taking 990 s.
+clone of `b26fe3a`, with `build/` empty at the start. All 15 steps passed
+(flow 7,416 s, sign-off 1,442 s). `signoff run` gave `SIGNOFF PASS`, with
+29 checks passing and 5 not applicable, among them bench 19 of 19,
+gate-level runs 24 of 24, coverage, mutants, `frozen` against the 1.0
+footprint and `goals` 6 of 6. Every project check passed on its final
+database (SHA-256 `0c279e1e3715ef20`): lanes, clock insertion and skew,
+SLVT share, scan shift, X after reset, the floorplan check, the reset
+paths, the reset phases on the RTL and the final netlist, the disabled
+modules across core resets, the tag stops and the late-resolution runs
+(runs/release_1_5.rst section 5). On that build,
+`signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS`, with
+30 checks passing, 4 not applicable, goals 6 of 6 and the record 21 of 21
+(runs/release_1_5.rst section 6). This is the commit that says "Release
+1.5", and the commits after `b26fe3a` change records and documents only.
+`make ci` passed (13 of 13) on a clean clone of `b26fe3a` with an empty
+`HOME`, its steps taking 1,469 s beside a layout run.
+
+**Release 1.4 was built and not signed off.** It was release 1.3 with the
+transmit reset at a `tx_clk` edge (review R29), made as a metal-only change
+on release 1.3's final database. Its closing run from a clean clone of
+`c07d1ea` ended `SIGNOFF OPEN`, since six runs of the locked bench of its
+time wanted valid low at the first falling edge of the forwarded clock
+(section "Release 1.4", runs/release_1_4.rst section 6). Release 1.5
+carries the change in its RTL.
 
 **Release 1.3 is signed off.** It is the commit whose message says
 "Release 1.3". It recovers the hold buffers, area and power of release 1.2
@@ -91,44 +83,96 @@ goals' pending rows, which the commit still held though both goals were met.
 The cts stage now runs `repair_design` after the restitch, and
 `signoff/pending` is empty (runs/release_1_3.rst section 2).
 
-The targets are listed below against the closing run of release 1.3
-(commit `770d16a`, runs/release_1_3.rst section 3), with release 1.2's
-(commit `262d392`, runs/release_1_2.rst section 13) and release 1.0's
-(commit `94fb1b3`, runs/route_fifth.rst) beside them.
+The targets are listed below against the closing run of release 1.5
+(commit `b26fe3a`, runs/release_1_5.rst section 5), with release 1.3's
+(commit `770d16a`, runs/release_1_3.rst section 3) and release 1.2's
+(commit `262d392`, runs/release_1_2.rst section 13) beside them. Release
+1.0's figures are in section "Release 1.0".
 
-| Target | Specification | Release 1.3 | Release 1.2 | Release 1.0 | Check |
+| Target | Specification | Release 1.5 | Release 1.3 | Release 1.2 | Check |
 |---|---|---|---|---|---|
-| Transmit rate, measured without lag between the modules | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the late synchronizer model | 2.500 | bench `+test=workload` |
-| Receive rate, measured without lag between the modules | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the model | 2.499 | bench `+test=workload` |
-| Release latency | 11.353 ns or less | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns | bench `+test=latency` |
-| Setup, func and shift, SS, TT, FF | met | +6.4 ps worst (transmit window, func SS); registers +15.9 ps | +4.1 ps worst (func SS) | +12.2 ps | sign-off `slack` |
-| Hold, func and shift, SS, TT, FF | met | +2.1 ps worst (func and shift FF) | +3.1 ps worst (func and shift FF) | +2.1 ps | sign-off `slack` |
-| Transmit window, SS, TT, FF | met | setup +6.4 ps, hold +7.8 ps at SS | setup +5.4 ps, hold +9.9 ps at SS | +8.1, +5.2 ps | sign-off `slack` |
-| FIFO pointer paths | 200 ps (design specification 9.2) | met in every mode and corner | met in every mode and corner | not bounded | sign-off `slack` |
-| Transmit outputs against forwarded clock | +/-50 ps | -16.2 ps at SS, -10.1 ps at FF | -15.1 ps at SS, -9.5 ps at FF | -19.6, -11.8 ps | doc/lane_offsets_1_3.rst |
-| Receive per-lane offset | +/-150 ps | -85.9 ps at SS, -56.8 ps at FF | -90.6 ps at SS, -57.2 ps at FF | -94.1, -58.8 ps | doc/lane_offsets_1_3.rst |
-| Clock insertion | 350 ps | core_clk 318.5 ps at SS; rx_fclk_a 189.7, rx_fclk_b 181.0, tx_clk 124.7 | core_clk 315.9 ps at SS; rx_fclk_a 188.8, rx_fclk_b 178.5, tx_clk 121.3 | 309.1 ps | `make own-checks` |
-| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 59.9 ps (SS), rx_fclk_a 47.8 ps (FF), rx_fclk_b 38.9 ps (FF) | core_clk 58.4 ps (SS), rx_fclk_a 47.4 ps (FF), rx_fclk_b 37.6 ps (FF) | 58.2, 51.8, 26.3 ps | `make own-checks` |
-| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 45.1 ps | 41.2 ps | 51.4 ps | sign-off `clocks` |
-| Utilization over the L-shaped core | 53% at start | 54.4% at floorplan (1.0 outline), 62.2% placed, 64.6% final | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.7% final | 53.4%, 60.7%, 65.9% | flow reports |
-| Die area and footprint | 26,902 um2 or less; 1.0 pins and outline | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2 | sign-off `goals`, `frozen` |
-| Standard cell area | 9,611.9 um2 or less (release 1.0's) | 9,312.0 um2 | 10,003.0 um2 | 9,611.9 um2 | sign-off `goals` |
-| Power (TT, workload) | 168.8 mW or less (release 1.0's) | 168.64 mW, register files from their typical-only views | 169.2 mW | 168.8 mW | sign-off `power`, `goals` |
-| Cells | about 50,000 placed | 43,304 at synthesis, 48,111 placed before the tree, 53,906 logic cells final, of them 588 spare cells | 43,304 at synthesis, 48,111 placed before the tree, 64,103 logic cells final | 42,793, 46,996, 62,390 | flow reports, `make own-checks` |
-| Hold buffers | fewer than 3,000 (the project's aim) | 1,718 (175.3 um2) | 11,914 (868.5 um2) | 11,410 | `make hold-table` |
-| SLVT share | 32% or less | 3.8% (2,048 of 53,906) | 3.2% (2,079 of 64,103) | 3.2% | `make own-checks` |
+| Transmit rate, measured without lag between the modules | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the model | 2.500 under the late synchronizer model | bench `+test=workload` |
+| Receive rate, measured without lag between the modules | 2.5 link cycles per store or less | 2.500 under the model | 2.500 under the model | 2.500 under the model | bench `+test=workload` |
+| Release latency | 11.353 ns or less | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns, synchronizers nominal (review R28) | 11.349 ns, synchronizers nominal (review R28) | bench `+test=latency` |
+| Setup, func and shift, SS, TT, FF | met | +4.5 ps worst (transmit window, func SS); registers +9.8 ps | +6.4 ps worst (transmit window, func SS); registers +15.9 ps | +4.1 ps worst (func SS) | sign-off `slack` |
+| Hold, func and shift, SS, TT, FF | met | +5.0 ps worst (func and shift FF) | +2.1 ps worst (func and shift FF) | +3.1 ps worst (func and shift FF) | sign-off `slack` |
+| Transmit window, SS, TT, FF | met | setup +4.5 ps, hold +11.7 ps at SS | setup +6.4 ps, hold +7.8 ps at SS | setup +5.4 ps, hold +9.9 ps at SS | sign-off `slack` |
+| FIFO pointer paths | 200 ps (design specification 9.2) | met in every mode and corner | met in every mode and corner | met in every mode and corner | sign-off `slack` |
+| Transmit outputs against forwarded clock | +/-50 ps | -14.2 ps at SS, -10.0 ps at FF | -16.2 ps at SS, -10.1 ps at FF | -15.1 ps at SS, -9.5 ps at FF | doc/lane_offsets_1_3.rst |
+| Receive per-lane offset | +/-150 ps | -86.1 ps at SS, -57.2 ps at FF | -85.9 ps at SS, -56.8 ps at FF | -90.6 ps at SS, -57.2 ps at FF | doc/lane_offsets_1_3.rst |
+| Clock insertion | 350 ps | core_clk 327.3 ps at SS; rx_fclk_a 186.1, rx_fclk_b 174.6, tx_clk 124.4 | core_clk 318.5 ps at SS; rx_fclk_a 189.7, rx_fclk_b 181.0, tx_clk 124.7 | core_clk 315.9 ps at SS; rx_fclk_a 188.8, rx_fclk_b 178.5, tx_clk 121.3 | `make own-checks` |
+| Clock skew | 80 ps (core_clk with macros, each rx_fclk) | core_clk 68.1 ps (SS), rx_fclk_a 45.3 ps (FF), rx_fclk_b 35.2 ps (FF) | core_clk 59.9 ps (SS), rx_fclk_a 47.8 ps (FF), rx_fclk_b 38.9 ps (FF) | core_clk 58.4 ps (SS), rx_fclk_a 47.4 ps (FF), rx_fclk_b 37.6 ps (FF) | `make own-checks` |
+| Clock pin slew | 60 ps at TT (sign-off, ASAP7) | 44.2 ps | 45.1 ps | 41.2 ps | sign-off `clocks` |
+| Utilization over the L-shaped core | 53% at start | 54.4% at synthesis (1.0 outline), 62.1% placed, 64.5% final | 54.4% at floorplan (1.0 outline), 62.2% placed, 64.6% final | 54.4% at floorplan (1.0 outline), 62.2% placed, 67.7% final | flow reports |
+| Die area and footprint | 26,902 um2 or less; 1.0 pins and outline | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2; pins, pin order, outline unchanged | 26,902 um2; pins, pin order, outline unchanged | sign-off `goals`, `frozen` |
+| Standard cell area | 9,611.9 um2 or less (release 1.0's) | 9,284.3 um2 | 9,312.0 um2 | 10,003.0 um2 | sign-off `goals` |
+| Power (TT, workload) | 168.8 mW or less (release 1.0's) | 168.63 mW, register files from their typical-only views | 168.64 mW, register files from their typical-only views | 169.2 mW | sign-off `power`, `goals` |
+| Cells | about 50,000 placed | 43,221 at synthesis, 47,882 placed before the tree, 53,485 logic cells final, of them 588 spare cells | 43,304 at synthesis, 48,111 placed before the tree, 53,906 logic cells final, of them 588 spare cells | 43,304 at synthesis, 48,111 placed before the tree, 64,103 logic cells final | flow reports, `make own-checks` |
+| Hold buffers | fewer than 3,000 (the project's aim) | 1,618 | 1,718 (175.3 um2) | 11,914 (868.5 um2) | `make hold-table` |
+| SLVT share | 32% or less | 3.8% (2,050 of 53,485) | 3.8% (2,048 of 53,906) | 3.2% (2,079 of 64,103) | `make own-checks` |
 | Global route overflow | none | 0 | 0 | 0 | flow reports |
-| DRC after detailed route | none | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | 0 | sign-off `routing`, `drc` |
+| DRC after detailed route | none | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | 0 after the route and after the ECO's route; the kit's deck: none beyond stock classes | sign-off `routing`, `drc` |
 | LVS | clean | pass | pass | pass | sign-off `lvs` |
-| Static IR drop | 3% per rail | VDD 1.52%, VSS 1.54% | VDD 1.52%, VSS 1.54% | 1.48%, 1.49% | sign-off `ir` |
-| Scan | 16 chains, shift through every chain | 16 chains, 14,091 elements in clock tree order, pass on the final netlist | 16 chains, 14,091 elements, pass on the final netlist | 16 chains, 13,451 elements | `make scan-shift` |
-| No unknown control output after reset | pass | pass on the final netlist | pass on the final netlist | pass | `make x-reset` |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100%, 98.7%; 27 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS, 28 pass | `make signoff` |
+| Static IR drop | 3% per rail | VDD 1.53%, VSS 1.60% | VDD 1.52%, VSS 1.54% | VDD 1.52%, VSS 1.54% | sign-off `ir` |
+| Scan | 16 chains, shift through every chain | 16 chains, 14,097 elements in clock tree order, pass on the final netlist | 16 chains, 14,091 elements in clock tree order, pass on the final netlist | 16 chains, 14,091 elements, pass on the final netlist | `make scan-shift` |
+| No unknown control output after reset | pass | pass on the final netlist | pass on the final netlist | pass on the final netlist | `make x-reset` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100% lines, 98.8% branches; 27 of 30, 18 of 20 (one more proved equivalent) | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | 100% lines, 98.7% branches; 28 of 30, 19 of 20 | sign-off `coverage`, `mutants` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | SIGNOFF PASS: 29 checks pass, 5 not applicable; `--release`: SIGNOFF PASS, 30 pass, 4 not applicable | `make signoff` |
 
 The planned size stays about 50,000 placed cells (design specification
-9.1). Release 1.3's final netlist holds 53,906 logic cells, 1,718 of them
-hold buffers and 588 spare cells, against 64,103 in release 1.2.
+9.1). Release 1.5's final netlist holds 53,485 logic cells, 1,618 of them
+hold buffers and 588 spare cells.
+
+## Release 1.5
+
+Release 1.5 is release 1.4's RTL with two mends in the ring node
+(design specification 6.3):
+
+- The core copies of CONTROL and of the RESTART request have no reset, so
+  they follow the ring side through a core reset. Before, the copy of
+  CONTROL read "both enabled" for two core cycles after a core reset, and a
+  module that CONTROL had disabled sent INIT, INIT, STOP (review R42); a
+  request in flight across a core reset gave a second `cfg_restart` (R44).
+- The status copy is a four-phase handshake whose hold loads only while the
+  loop is idle, one cycle before the request rises, and a core reset
+  freezes the hold. Before, a core reset cleared the two-phase loop's core
+  side, and the hold reloaded at every core edge while the ring could copy
+  it (R43, R45).
+
+`tests/disable_reset` disables each module and both through the ring and
+applies 24 core resets at 13 `tx_clk` and 11 `core_clk` phases;
+`ring_node_tb` checks that CONTROL's copy follows the ring register, one
+`cfg_restart` for each request across core resets at 25 offsets, that the
+hold has been stable for 15 ns at every copy, and whole STATUS reads in and
+after core resets at 0 to 64 core cycles after a load. On the ring node of
+release 1.4, restored on a copy by `tests/cases/ring_node_core_reset_copies.patch`,
+both fail (runs/release_1_5.rst section 1).
+
+Each direction sustains one store per 2.5 link cycles while the two
+modules deliver flits at most 130 link cycles apart. Beyond that a store
+holds its staging slot for the lag plus 25 to 27 ns, and at 200 link cycles
+apart the bench's workload measures 3.514 (transmit) and 3.497 (receive)
+link cycles per store (interface specification 4.8, runs/release_1_5.rst
+section 4). The rate rows of this README are measured without lag.
+
+`rtl/` now holds release 1.4's change, so the metal-only flow of release
+1.4 (`mk/eco14.mk`, `eco/eco14_rtl.patch`, `flow/eco_metal.tcl`,
+`signoff/lanner_d2d_1_4.toml`, `signoff/lanner_d2d_1_4_relaxed.toml` and
+`tests/cases/bench_valid_low_1_4.patch`) stays in the tree outside the
+build and CI; it runs at commit `cbbd7b7`. Release 1.3's reset timing,
+which the reason runs need, is restored on a copy by
+`tests/cases/launch_reset_1_3.patch` (`make reset-phase-reason`, `make
+late-r27`).
+
+A clean checkout builds release 1.5 to GDS, writes its hand-off views
+under `build/flow/views/`, signs it off and runs the project's checks,
+beside the locked limits:
+
+    SIGNOFF_RECORD=1 make signoff
+    signoff run signoff/lanner_d2d.toml --release --out build/signoff/release_1_5
+
+The first command took about 2 h 50 min on 8 threads in the closing run, and its
+detailed routes need about 24 GB.
 
 ## Release 1.4
 
@@ -246,47 +290,6 @@ that commit:
 There `make eco14` alone builds 1.4 on an existing 1.3 build
 (`build/flow`), and its views are under `build/eco14/handoff/views/`.
 
-## Release 1.5
-
-Release 1.5 is release 1.4's RTL with two mends in the ring node
-(design specification 6.3):
-
-- The core copies of CONTROL and of the RESTART request have no reset, so
-  they follow the ring side through a core reset. Before, the copy of
-  CONTROL read "both enabled" for two core cycles after a core reset, and a
-  module that CONTROL had disabled sent INIT, INIT, STOP (review R42); a
-  request in flight across a core reset gave a second `cfg_restart` (R44).
-- The status copy is a four-phase handshake whose hold loads only while the
-  loop is idle, one cycle before the request rises, and a core reset
-  freezes the hold. Before, a core reset cleared the two-phase loop's core
-  side, and the hold reloaded at every core edge while the ring could copy
-  it (R43, R45).
-
-`tests/disable_reset` disables each module and both through the ring and
-applies 24 core resets at 13 `tx_clk` and 11 `core_clk` phases;
-`ring_node_tb` checks that CONTROL's copy follows the ring register, one
-`cfg_restart` for each request across core resets at 25 offsets, that the
-hold has been stable for 15 ns at every copy, and whole STATUS reads in and
-after core resets at 0 to 64 core cycles after a load. On the ring node of
-release 1.4, restored on a copy by `tests/cases/ring_node_core_reset_copies.patch`,
-both fail (runs/release_1_5.rst section 1).
-
-Each direction sustains one store per 2.5 link cycles while the two
-modules deliver flits at most 130 link cycles apart. Beyond that a store
-holds its staging slot for the lag plus 25 to 27 ns, and at 200 link cycles
-apart the bench's workload measures 3.514 (transmit) and 3.497 (receive)
-link cycles per store (interface specification 4.8, runs/release_1_5.rst
-section 4). The rate rows of the tables below are measured without lag.
-
-`rtl/` now holds release 1.4's change, so the metal-only flow of release
-1.4 (`mk/eco14.mk`, `eco/eco14_rtl.patch`, `flow/eco_metal.tcl`,
-`signoff/lanner_d2d_1_4.toml`, `signoff/lanner_d2d_1_4_relaxed.toml` and
-`tests/cases/bench_valid_low_1_4.patch`) stays in the tree outside the
-build and CI; it runs at commit `cbbd7b7`. Release 1.3's reset timing,
-which the reason runs need, is restored on a copy by
-`tests/cases/launch_reset_1_3.patch` (`make reset-phase-reason`, `make
-late-r27`).
-
 ## Release 1.3
 
 Release 1.3 recovers the hold buffers, area and power of release 1.2. Its
@@ -334,9 +337,8 @@ and release 1.0 (`94fb1b3`).
 | Cells changed by the ECO | 275 | 2,526 | 2,364 |
 | Flow run time, 8 threads | 5,293 s | 8,193 s | 5,483 s |
 
-Release 1.3 is the commit that says "Release 1.3", and `make signoff` at
-HEAD builds and signs it off. A clean checkout rebuilds it, beside the
-locked limits:
+Release 1.3 is the commit that says "Release 1.3". A clean checkout of that
+commit rebuilds it, beside the locked limits of its time:
 
     git checkout <the "Release 1.3" commit> && SIGNOFF_RECORD=1 make signoff
     signoff run signoff/lanner_d2d.toml --release --out build/signoff_release
@@ -582,101 +584,74 @@ rows passed.
 ## Closed and open
 
 Closed: the interface and design specifications, the review table (R1 to
-R41), the RTL of every unit at full size (`TX_FIFO_DEPTH` 12,
+R46), the RTL of every unit at full size (`TX_FIFO_DEPTH` 12,
 `RX_FIFO_DEPTH` 8), the self-checking testbench with the far-die reference
 model (twelve runs, eleven of them under the late synchronizer model), the
 Murphi models, constraints for the func and shift modes with the 200 ps
 FIFO pointer bound, the flow from synthesis to GDS with scan chains, spare
 cells, the planned clock trees and an ECO that routes only the nets it
 changed and avoids the router's DRT-1231 stop at its cause, the release
-1.0 footprint held by the frozen check, the hand-off
-views (`make views`), the integration notes (doc/integration.rst), the
-per-lane tables (doc/lane_offsets.rst for 1.0, doc/lane_offsets_1_1.rst
-for 1.1, doc/lane_offsets_1_2.rst for 1.2, doc/lane_offsets_1_3.rst for
-1.3, doc/lane_offsets_1_4.rst for 1.4), the hold buffer
+1.0 footprint held by the frozen check, the hand-off views (`make views`),
+the integration notes (doc/integration.rst), the per-lane tables
+(doc/lane_offsets.rst for 1.0, doc/lane_offsets_1_1.rst to
+doc/lane_offsets_1_5.rst for the later releases), the hold buffer
 classification (`make hold-table`), the sign-off configurations, the
 project's own checks, and review R26. The separate bench `tests/tag_stops`
 catches the tracker's tag-compare survivor, which the sign-off count still
 lists since that bench is not one of the twelve runs.
 
-Also closed: the sign-off of release 1.2 (section "Release 1.2"), and
-the sign-off of release 1.3 (section "Status") with its two goals, cell
-area and power at release 1.0's figures or less, and the project's aim of
-fewer than 3,000 hold buffers. In release 1.4: review R29 and R27, the
-metal-only mapping with its frozen check and goals, `make reset-phase`,
-`make reset-paths`, and review R33 to R41 (section "Release 1.4").
+Also closed: the sign-off of releases 1.2 and 1.3 (sections "Release 1.2"
+and "Release 1.3"), with release 1.3's goals on cell area and power and the
+project's aim of fewer than 3,000 hold buffers. Release 1.4's change
+(review R27, R29, R33 to R41, `make reset-phase`, `make reset-paths`),
+which was built as a metal-only change and never signed off, since the
+locked bench of its time wanted valid low at the first falling edge of the
+forwarded clock. Release 1.5 carries it in the RTL and is signed off with
+the locked bench of interface specification 5.4, together with its ring
+node mends (R42 to R46), `tests/disable_reset`, and the store rate against
+lag between the modules (interface specification 4.8).
 
-Open in release 1.4, each in `tb/pending` with its figure and cause:
+Open, each listed in the review table (section 6) and none failing a check:
 
-- Six locked bench runs (`reset_each`, `reset_min` twice, `module_enable`,
-  `far_restart`, `ring`) fail the locked bench's check that a module's
-  valid is low at the first falling edge of its forwarded clock after its
-  reset asserts. A valid that changes only at a rising `tx_clk` edge
-  cannot meet it when the reset asserts in the clock's high phase, so the
-  check contradicts R29's requirement. With that check at the
-  specification's 3 ns, all twelve runs pass (`make eco14-late`).
-- Coverage, mutants and the gate-level runs of the locked bench, which need
-  every run to pass. On 1.4's netlists every gate-level run also fails at
-  its start, since the far die model reads the transmit pins from the first
-  edge, while they are unknown until the fourth `tx_clk` edge with a reset
-  held (integration notes section 18.2). `signoff/lanner_d2d_1_4_relaxed.toml`
-  runs these checks on the bench copy relaxed in those two places
-  (`tests/cases/bench_valid_low_1_4.patch`).
-- `signoff run signoff/lanner_d2d_1_4.toml --release`, whose bars allow no
-  open item, gave `SIGNOFF FAIL` on the closing run's build on these four
-  checks, and cannot pass while the rows above stand.
-- The whole `make signoff` from a clean checkout of `f7f02cb`, which
-  builds the relaxed copy before its run: the closing run at `c07d1ea` ran
-  that step too early, and `make signoff` at `f7f02cb` on the same build
-  passed every step but the open 1.4 sign-off.
-
-Open in release 1.3 and, apart from R27 and R29, in 1.4, each listed in the
-review table (section 6) and none failing a check:
-
-- R27 (release 1.3): at a PHY reset the transmit FIFO's read pointer can
-  reach `core_clk` one or two edges before the reset, so the free-slot
-  count is wrong for a cycle or two and the flit writer's assertions fire.
-  Only flits in flight on the module in reset are lost, which the restart
-  covers. `make late-bench` keeps it as a run that must fail, and the five
-  sign-off runs with a PHY reset keep that synchronizer nominal.
 - R28: the release latency budget leaves out the write pointer's path and
   setup, so at some phases a store leaves up to about 0.21 ns after the
   limit of 11.353 ns, and one edge later again when the last pointer
   change resolves late (12.29 ns under the bench's model). The locked
   figure is the bench's, with no path delay and nominal synchronizers
   (11.349 ns). The fix takes one receive stage out of the pipeline.
-- R29 (release 1.3): the launch register's reset asserts asynchronously,
-  so a reset in mid-cycle changes the transmit pins inside the far end's
-  capture window.
 - R32: the first-cycle counts after each reset assume nominal resolution of
   the reset synchronizers, which the bench's model does not replace.
+- R45 rests on analysis: a zero-delay simulation cannot tear a register,
+  so no test shows that a torn status hold is never copied.
 - Estimated: every figure that rests on the register files' typical-only
   views (their timing with a 10% derate, power and IR drop).
 
-Noticed and left: the power goal is met by a small margin (168.64 mW against at most 168.8), since
-the register files draw 142.2 mW of the block's power. Each ECO round routes
-about 1,330 nets again whose pins lie away from their access points,
-because the router draws the same wires every time. The new chain order
-puts 894 hops under one clock gate and 439 between branches, and the
-receive inputs still take about 150 hold buffers, where one `HB3xp67` per
-input falls a few ps short. The register files
-end the tree 15.5 ps before the flops' mean at SS, against the 20 ps that
-the tree aims for, since a pad (about 27 ps) is the step of its balancing.
-The sign-off configuration's limit of 100,000 cells is twice the planned
-size, and release 1.3's final netlist holds 53,906 logic cells against the
-planned 50,000. The LEF's outline polygon sits on an OVERLAP layer that
-the kit's technology LEF lacks, so tools warn and drop it while the covers
-over the L stay. The ECO stage keeps its margins of 25 ps for setup and 7 ps
-for hold; in release 1.3's closing run its route took 9.8 and 4.9 ps of
-them, and smaller margins have not been tried. The late synchronizer
-model reaches the sign-off bench as a cell model that Verilator reads ahead
-of the RTL (runs/late_sync.rst), which rests on the order in which the
-sign-off command compiles its files, so `scripts/late_model_used.sh`
-checks every such run's log. The transmit unit bench stays at
-`TX_FIFO_DEPTH` 10, where its planted stop fault shows at the pins. The
-tracker's RTL assertion catches the tag-compare mutant in every bench run,
-but the sign-off mutants are made in a netlist without assertions. Three
-mutant survivors stay listed in runs/mutants.rst.
+Noticed and left: the power goal is met by a small margin (168.63 mW
+against at most 168.8), since the register files draw 142.2 mW of the
+block's power. The transmit window's setup margin at SS is +4.5 ps, the
+smallest slack of the block, and the core_clk skew rose to 68.1 ps against
+59.9 in release 1.3. Each ECO round routes about 1,330 nets again whose
+pins lie away from their access points, because the router draws the same
+wires every time. A detailed route of the block takes about 24 GB, so two
+layout runs cannot route side by side on this machine (runs/release_1_5.rst
+section 5). In release 1.3 the register files ended the tree 15.5 ps before the
+flops' mean at SS, against the 20 ps that the tree aims for, since a pad
+(about 27 ps) is the step of its balancing, and release 1.5 has not been
+measured for it. The sign-off configuration's limit of
+100,000 cells is twice the planned size, and release 1.5's final netlist
+holds 53,485 logic cells against the planned 50,000. The LEF's outline
+polygon sits on an OVERLAP layer that the kit's technology LEF lacks, so
+tools warn and drop it while the covers over the L stay. The ECO stage
+keeps its margins of 25 ps for setup and 7 ps for hold, and smaller margins
+have not been tried. The late synchronizer model reaches the sign-off bench
+as a cell model that Verilator reads ahead of the RTL (runs/late_sync.rst),
+which rests on the order in which the sign-off command compiles its files,
+so `scripts/late_model_used.sh` checks every such run's log. The transmit
+unit bench stays at `TX_FIFO_DEPTH` 10, where its planted stop fault shows
+at the pins. The tracker's RTL assertion catches the tag-compare mutant in
+every bench run, but the sign-off mutants are made in a netlist without
+assertions. Five mutant survivors stay listed in runs/mutants.rst, three
+of them in the ring node, which `ring_node_tb` catches.
 
 ## Use
 
