@@ -126,3 +126,4 @@ include mk/late.mk
 include mk/footprint.mk
 include mk/hold.mk
 include mk/reset_phase.mk
+include mk/rate.mk
