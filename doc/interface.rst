@@ -371,12 +371,15 @@ release, so the release read of a tag never meets a write to the same tag.
 --------------------------
 
 Each direction sustains one store per 2.5 link cycles, which keeps every
-lane of both modules busy, while the two modules deliver flits at most 130
-link cycles apart. A store keeps its staging slot until the far end reports
-its release, which the far end can do only after the store's flits on the
-lagging module have arrived. A slot is therefore held for the lag plus 25
-to 27 ns, while the 64 slots cover 160 ns at the full rate. At 200 link
-cycles apart each direction carries one store per 3.5 link cycles (design
+lane of both modules busy, while the two modules deliver flits at most 100
+link cycles apart and each flit is captured at the far end at most three
+link cycles after its launch edge. A store keeps its staging slot until the
+far end reports its release, which the far end can do only after the
+store's flits on the lagging module have arrived. With this design at both
+ends, a slot is held for the lag, plus the launch-to-capture time of both
+directions, plus 42 to 46 ns in the two designs. The 64 slots cover 160 ns
+at the full rate, and beyond that they set the rate. At 200 link cycles
+apart each direction carries one store per 3.8 to 3.9 link cycles (design
 specification, section 9.2).
 
 From the ``rx_fclk`` edge that captures the last flit of a store to

@@ -712,25 +712,42 @@ TX depth    RX depth    FIFO entry cells,       South band        Transmit link 
 
 The testbench's workload run measures the rate over 1,000 stores as
 ``FIGURE tx_link_cycles_per_store`` and ``FIGURE rx_link_cycles_per_store``,
-each limited to 2.5. The limit applies without lag between the two
-modules, which is the bench's default. With ``+lag_b=N`` the far die
-delivers module B's flits N link cycles late in each direction, which holds
-each staging slot longer (interface specification, section 4.8). The
-figures below come from the bench ``lanner_d2d_tb`` built by Verilator
-5.046 with the late synchronizer model, on the RTL of release 1.5. Each
-run used the plusargs ``+test=workload +seed=1 +late_sync=* +late_seed=1
-+period_ns=0.941`` and the lag listed. The runs at 140 link cycles and more fail the bench's
-limit of 2.5.
+each limited to 2.5, without lag between the two modules. Its far die
+releases a store as soon as the store's flits have arrived and reports the
+release in its next flit, sooner than this design does, so its ``+lag_b``
+runs do not give the design's rate against lag.
 
-=========================  ============================  ============================
-Lag (link cycles)          ``tx_link_cycles_per_store``  ``rx_link_cycles_per_store``
-=========================  ============================  ============================
-0                          2.500                         2.500
-130                        2.500                         2.500
-140                        2.609                         2.604
-150                        2.760                         2.757
-200                        3.514                         3.497
-=========================  ============================  ============================
+The rate against lag is measured with two instances of the design back to
+back (``make back-to-back``, ``tests/back_to_back``). Both run from nominal
+clocks (``core_clk`` 1.0625 GHz, ``tx_clk`` 1.0 GHz) at random phases, each
+ingress offers a new store in every ``core_clk`` cycle, and each egress is
+always ready. Module B's flits reach the far design the lag later than
+module A's, in both directions. After 4 us of traffic the rate is counted
+over 20 us, as ``tx_clk`` cycles per HEADER flit sent and ``rx_fclk_a``
+cycles per store released, and every released store is compared with the
+store sent. The table below gives the range over both directions and over
+every run, transmit and receive together, with each flit captured one
+link cycle after its launch edge (50 runs per lag) and three link cycles
+after it (30 runs per lag). The figures come from ``make back-to-back`` at
+commit ``5d1003b`` on the RTL of release 1.5 (runs/back_to_back.rst).
+
+=================  ===========================  ===========================
+Lag (link cycles)  Link cycles per store,       Link cycles per store,
+                   captured after 1 cycle       captured after 3 cycles
+=================  ===========================  ===========================
+0 to 105           2.500                        2.500
+110                2.500                        2.500 to 2.514
+115                2.500 to 2.532               2.575 to 2.589
+120                2.578 to 2.607               2.652 to 2.667
+130                2.734 to 2.763               2.806 to 2.816
+140                2.890 to 2.917               2.961 to 3.001
+150                3.049 to 3.070               3.116 to 3.129
+200                3.816 to 3.837               3.876 to 3.906
+=================  ===========================  ===========================
+
+Once the slots set the rate, a slot is held 64 times the time per store.
+Less the lag and both launch-to-capture times, that leaves 42 to 46 ns in
+the two designs (interface specification, section 4.8).
 
 9.3 Release latency
 -------------------

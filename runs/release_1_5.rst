@@ -124,10 +124,12 @@ limit of 2.5, as expected.
 =====================  ==============  ==============
 
 A store holds its staging slot until the far end reports its release,
-which follows the arrival of its flits on the lagging module, so a slot is
-held for the lag plus 25 to 27 ns, against the 160 ns that 64 slots cover at
-one store per 2.5 ns (interface specification 4.8, design specification
-9.2).
+which follows the arrival of its flits on the lagging module. The bench's
+far die releases a store as soon as its flits have arrived, so with it a
+slot was held for the lag plus 25 to 27 ns, against the 160 ns that 64
+slots cover at one store per 2.5 ns. This design at the far end takes
+longer, and the figures of two designs back to back replace these in the
+documents (runs/back_to_back.rst).
 
 5. Closing run
 ==============

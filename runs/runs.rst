@@ -175,7 +175,11 @@ miss of ``route_third`` (``rx_write_path.rst``).
   of ``c07d1ea``, which rebuilt both databases byte for byte (1.4 open,
   ``--release`` failing on the same four checks).
 - ``release_1_5.rst``: release 1.5, the ring node's core reset crossings,
-  the store rate against lag and the closing run of the layout from the RTL.
+  the store rate against lag under the bench's far die and the closing run
+  of the layout from the RTL.
+- ``back_to_back.rst``: the store rate against lag with two designs back to
+  back, at two flight times, which replaced the far die's figures in the
+  documents.
 - ``release_1_2.rst``: the four whole ``make signoff`` runs of release
   1.2. The first, at ``dd7d312``: its ECO route (DRT-1231 twice, then the
   full route), three sign-off failures and the core_clk skew miss, and the

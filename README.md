@@ -41,7 +41,9 @@ modules across core resets, the tag stops and the late-resolution runs
 `signoff run signoff/lanner_d2d.toml --release` gave `SIGNOFF PASS`, with
 30 checks passing, 4 not applicable, goals 6 of 6 and the record 21 of 21
 (runs/release_1_5.rst section 6). This is the commit that says "Release
-1.5", and the commits after `b26fe3a` change records and documents only.
+1.5". The commits after `b26fe3a` change records and documents, and add
+the back-to-back rate bench (`tests/back_to_back`, `make back-to-back`);
+`rtl/`, the flow and the sign-off configuration are those of `b26fe3a`.
 `make ci` passed (13 of 13) on a clean clone of `b26fe3a` with an empty
 `HOME`, its steps taking 1,469 s beside a layout run.
 
@@ -148,12 +150,16 @@ after core resets at 0 to 64 core cycles after a load. On the ring node of
 release 1.4, restored on a copy by `tests/cases/ring_node_core_reset_copies.patch`,
 both fail (runs/release_1_5.rst section 1).
 
-Each direction sustains one store per 2.5 link cycles while the two
-modules deliver flits at most 130 link cycles apart. Beyond that a store
-holds its staging slot for the lag plus 25 to 27 ns, and at 200 link cycles
-apart the bench's workload measures 3.514 (transmit) and 3.497 (receive)
-link cycles per store (interface specification 4.8, runs/release_1_5.rst
-section 4). The rate rows of this README are measured without lag.
+With this design at both ends, each direction sustains one store per 2.5
+link cycles while the two modules deliver flits at most 100 link cycles
+apart and each flit is captured at most three link cycles after its launch.
+Beyond that a store holds its staging slot for the lag, plus the
+launch-to-capture time of both directions, plus 42 to 46 ns, so at 200 link
+cycles apart each direction carries one store per 3.8 to 3.9 link cycles.
+These figures come from `make back-to-back` at commit `5d1003b`, two
+instances of the design back to back (interface specification 4.8, design
+specification 9.2, runs/back_to_back.rst). The rate rows of this README
+are measured without lag.
 
 `rtl/` now holds release 1.4's change, so the metal-only flow of release
 1.4 (`mk/eco14.mk`, `eco/eco14_rtl.patch`, `flow/eco_metal.tcl`,
@@ -609,7 +615,8 @@ locked bench of its time wanted valid low at the first falling edge of the
 forwarded clock. Release 1.5 carries it in the RTL and is signed off with
 the locked bench of interface specification 5.4, together with its ring
 node mends (R42 to R46), `tests/disable_reset`, and the store rate against
-lag between the modules (interface specification 4.8).
+lag between the modules, measured with two designs back to back
+(interface specification 4.8).
 
 Open, each listed in the review table (section 6) and none failing a check:
 
@@ -681,6 +688,7 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make footprint` | writes `signoff/footprint_1_0.def` from the release 1.0 final database only |
 | `make model` | the Murphi models (outside CI) |
 | `make tag-stops` | the far-die stops after every tag's early flits, with the planted tracker fault that must fail |
+| `make back-to-back` | two instances of the design back to back: the store rate against the lag between the modules at two flight times, and a planted egress fault that the bench's store check must find (outside CI) |
 
 `build/` holds every result and is rebuilt by make from committed files.
 
@@ -691,7 +699,7 @@ anything. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | the RTL, one module per file |
 | `sim/` | simulation models of the register-file macros |
 | `tb/` | the top-level testbench and the far-die reference model |
-| `tests/` | unit benches, proofs, check benches (among them `tests/disable_reset`), planted bad inputs |
+| `tests/` | unit benches, proofs, check benches (among them `tests/disable_reset`), the back-to-back rate bench, planted bad inputs |
 | `model/` | Murphi models of the link protocol and the tracker pipeline |
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | the flow, one script per stage |
